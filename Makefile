@@ -99,6 +99,8 @@ placed: $(CHIP_DIR)/9_placed.odb
 early: $(CHIP_DIR)/9_placed.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
+include flow/route.mk
+
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------

@@ -43,6 +43,9 @@ module rx_link (
   logic        ready_seen;
   logic        ready_state;
   logic        lost_toggle;
+  logic        ready_next;
+
+  assign ready_next = core_ready_rx & (write_free > 6'(READY_ROOM));
 
   // Words count only once rx_ready has been high since the reset.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
@@ -54,25 +57,21 @@ module rx_link (
     end else begin
       input_valid <= rx_valid & (ready_state | ready_seen);
       ready_seen  <= ready_seen | ready_state;
-      ready_state <= core_ready_rx & (write_free > 6'(READY_ROOM));
+      ready_state <= ready_next;
       lost_toggle <= lost_toggle ^ (input_valid & (write_free == '0));
     end
   end
 
   // rx_ready has only 4.7 ns from the clock pin to its own pin, so the pad is
   // driven by a copy of the ready register that drives nothing else and is
-  // placed beside the pad.
-  (* keep *) logic rx_ready_pin;
-
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      rx_ready_pin <= 1'b0;
-    end else begin
-      rx_ready_pin <= core_ready_rx & (write_free > 6'(READY_ROOM));
-    end
-  end
-
-  assign rx_ready = rx_ready_pin;
+  // placed beside the pad. The copy is a kit cell, because synthesis merges
+  // equal registers.
+  sg13g2_dfrbpq_2 u_ready_pin (
+    .CLK     (rx_clk),
+    .D       (ready_next),
+    .RESET_B (rx_rst_n),
+    .Q       (rx_ready)
+  );
 
   always_ff @(posedge rx_clk) begin
     input_sol  <= rx_sol;

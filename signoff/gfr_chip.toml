@@ -87,7 +87,7 @@ output_ns = [0.0, 10.0]
 # ---------------------------------------------------------------------------
 
 [[timing.offset]]
-name   = ["u_core.u_rx_link.rx_ready_pin*"]
+name   = ["u_core.u_rx_link.u_ready_pin"]
 reason = "rx_ready has 4.7 ns from the rx_clk pin to its own pin into 4 pF, so its register sits beside the pad on a short branch from the rx_clk pad instead of the balanced tree"
 
 [[timing.offset]]

@@ -1,0 +1,387 @@
+# ============================================================================
+# cts.tcl
+# Port registers, clock trees and clock offset branches
+# ============================================================================
+
+read_db $::env(INPUT_ODB)
+source flow/scripts/timing_setup.tcl
+source flow/scripts/routing_layers.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set site_width 0.48
+set row_height 3.78
+set core        [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc move_to {inst x y} {
+  set x [expr {round($x / $::site_width) * $::site_width}]
+  set y [expr {round(($y - $::core_bottom) / $::row_height) * $::row_height + $::core_bottom}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Centre of a pad's core-side pin
+proc pad_pin {pad_name pin_name} {
+  set pad [$::block findInst $pad_name]
+  if {$pad eq "NULL"} {
+    error "no pad $pad_name"
+  }
+  set box [[$pad findITerm $pin_name] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [$box yMax]]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Port registers beside their pads
+# ----------------------------------------------------------------------------
+
+# Each link register goes on the second row above its pad's core-side pin,
+# before the tree is built, so that the tree and the offset branches see
+# its final place. Legalization follows with the repair buffers.
+set port_rows 2
+set port_registers {}
+
+# Receive inputs: input_data[i], input_valid, input_sol behind rx_data_i,
+# rx_valid, rx_sol. The valid register has an AND gate in front, which goes
+# along with it.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_core\.u_rx_link\.input_(data\\\[(\d+)\\\]|valid|sol)\$} $name -> port index]} continue
+  set pad [expr {$index ne "" ? "u_pad_rx_data_$index" : "u_pad_rx_$port"}]
+  lappend port_registers $inst $pad p2c
+  set data_driver [driver_of [[$inst findITerm D] getNet]]
+  set driver_inst [$data_driver getInst]
+  if {![[$driver_inst getMaster] isPad]} {
+    lappend port_registers $driver_inst $pad p2c
+  }
+}
+
+# Transmit outputs, launched on the falling edge
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_core\.u_tx_link\.(tx_data\\\[(\d+)\\\]|tx_valid|tx_sol)\$} $name -> port index]} continue
+  set pad [expr {$index ne "" ? "u_pad_tx_data_$index" : "u_pad_$port"}]
+  lappend port_registers $inst $pad c2p
+}
+
+# rx_ready and the tx_ready capture register, found from their pads. The
+# rx_ready pad may sit behind repair buffers.
+proc source_register {net} {
+  set inst [[driver_of $net] getInst]
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
+  }
+  return $inst
+}
+set rx_ready_register [source_register [[[$block findInst u_pad_rx_ready] findITerm c2p] getNet]]
+set tx_ready_register ""
+foreach term [[[[$block findInst u_pad_tx_ready] findITerm p2c] getNet] getITerms] {
+  if {[[$term getMTerm] getName] eq "D"} {
+    set tx_ready_register [$term getInst]
+  }
+}
+if {![string match u_core.u_rx_link.u_ready_pin [$rx_ready_register getName]] ||
+    ![string match u_core.u_tx_link.ready_capture* [$tx_ready_register getName]]} {
+  error "rx_ready or tx_ready is not driven or taken by its link register"
+}
+lappend port_registers $rx_ready_register u_pad_rx_ready c2p $tx_ready_register u_pad_tx_ready p2c
+
+if {[llength $port_registers] != 3 * (18 + 1 + 18 + 2)} {
+  error "expected 37 link registers and one AND gate, found [expr {[llength $port_registers] / 3}] cells"
+}
+
+set offset 0
+set previous_pad ""
+foreach {inst pad pin} $port_registers {
+  lassign [pad_pin $pad $pin] x y
+  set offset [expr {$pad eq $previous_pad ? $offset + 8.0 : 0}]
+  move_to $inst [expr {$x + $offset}] [expr {$core_bottom + $port_rows * $row_height}]
+  set previous_pad $pad
+}
+
+# Tie cells follow their register. Buffers behind an output register were
+# sized and placed for its old place, so they are removed, and repair
+# rebuilds them for the new one.
+set stale_buffers {}
+foreach {inst pad pin} $port_registers {
+  lassign [location $inst] x y
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match sg13g2_tie* $master]} {
+        move_to $cell [expr {$x - 4.0}] [expr {$y + $row_height}]
+      } elseif {[string match sg13g2_buf_* $master] && [$term isOutputSignal] && [$other isInputSignal]} {
+        lappend stale_buffers $cell
+      }
+    }
+  }
+}
+# Done in odb, because remove_buffers strips every buffer of the design
+# when its argument matches nothing
+foreach buffer [lsort -unique $stale_buffers] {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "[$buffer getName] drives a port"
+  }
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $buffer} {
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "Link registers placed beside their pads, [llength [lsort -unique $stale_buffers]] buffers behind them removed"
+
+# The tx_ready delay line stands beside its register, and the tx_clk delay
+# line beside the tx_clk pad
+set ready_line {}
+set clock_line {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_clk_rst\.u_tx_ready_delay\.stage\\\[(\d+)\\\]} [$inst getName] -> stage]} {
+    lappend ready_line [list $stage $inst]
+  } elseif {[regexp {u_clk_rst\.u_tx_clock_delay\.stage\\\[(\d+)\\\]} [$inst getName] -> stage]} {
+    lappend clock_line [list $stage $inst]
+  }
+}
+lassign [location $tx_ready_register] x y
+foreach entry [lsort -integer -index 0 $ready_line] {
+  lassign $entry stage inst
+  move_to $inst [expr {$x - 8.0 * ([llength $ready_line] - $stage)}] [expr {$y + $row_height}]
+}
+lassign [pad_pin u_pad_tx_clk c2p] x y
+foreach entry [lsort -integer -index 0 $clock_line] {
+  lassign $entry stage inst
+  move_to $inst [expr {$x + 8.0 * $stage}] [expr {$core_bottom + $row_height}]
+}
+
+# The lockup latch on the tx_ready capture branch follows its register
+lassign [location $tx_ready_register] x y
+foreach term [[[$tx_ready_register findITerm CLK] getNet] getITerms] {
+  set inst [$term getInst]
+  if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+    move_to $inst [expr {$x + 8.0}] $y
+  }
+}
+
+# The rx_ready register drives its pad alone. Its scan path goes on through
+# a buffer beside it.
+set ready_net [[$rx_ready_register findITerm Q] getNet]
+set ready_loads {}
+foreach term [$ready_net getITerms] {
+  if {[$term isInputSignal] && ![[[$term getInst] getMaster] isPad]} {
+    lappend ready_loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  }
+}
+lassign [location $rx_ready_register] x y
+if {[llength $ready_loads]} {
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [$ready_net getName] -load_pins $ready_loads \
+    -location [list [expr {$x - 4.0}] $y] -buffer_name rx_ready_scan_buffer -net_name rx_ready_scan
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# scan_en and the other test inputs reach thousands of pins. The flow SDC
+# leaves them free, so they are buffered here.
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, which clocks them
+# apart from their capture registers. Their clock pins leave the net here
+# and are hung on the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  set term [$inst findITerm A_CLK]
+  lappend sram_clock_pins $term
+  $term disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Offset branches
+# ----------------------------------------------------------------------------
+
+proc pad_net {pad_name} {
+  [[$::block findInst $pad_name] findITerm p2c] getNet
+}
+
+proc net_of {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+
+proc clock_term {inst} {
+  $inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_dllrq_1" ? "GATE_N" : "CLK"}]
+}
+
+# The tree builder passes over a net whose driver is a buffer, so every tree
+# starts at its pad. The offset branches leave the pad nets while the trees
+# are built and are hung back on them afterwards through buffers of their own.
+set rx_net [pad_net u_pad_rx_clk]
+set rx_ready_clock [clock_term $rx_ready_register]
+$rx_ready_clock disconnect
+
+# tx_ref_clk: the forwarded clock's delay line and the inverter of the
+# falling-edge output registers share one trunk from the north pad down to
+# the transmit pads, so that the two branches differ only below it.
+set tx_net [pad_net u_pad_tx_ref_clk]
+set delay_input [lindex [lsort -integer -index 0 $clock_line] 0 1]
+set fall_inverter ""
+foreach term [$tx_net getITerms] {
+  if {[$term isInputSignal] && [string match sg13g2_inv_* [[[$term getInst] getMaster] getName]]} {
+    set fall_inverter [$term getInst]
+  }
+}
+if {$fall_inverter eq ""} {
+  error "no inverter of the falling-edge transmit registers on [$tx_net getName]"
+}
+lassign [location $delay_input] x y
+move_to $fall_inverter [expr {$x - 4.0}] $y
+set trunk_terms [list [$delay_input findITerm A] [$fall_inverter findITerm A]]
+foreach term $trunk_terms {
+  $term disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Trees are built on the three pad nets, below the inverter of the
+# falling-edge registers and below every clock gate. Levels are balanced
+# across the clock gates, whose branches would otherwise run late.
+set tree_nets [list [pad_net u_pad_core_clk] $rx_net $tx_net [net_of $fall_inverter Y]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend tree_nets [net_of $inst GCLK]
+  }
+}
+set tree_net_names {}
+foreach net $tree_nets {
+  lappend tree_net_names [$net getName]
+}
+
+clock_tree_synthesis -clk_nets [join $tree_net_names " "] \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -balance_levels \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Offset branches on their pads
+# ----------------------------------------------------------------------------
+
+# rx_ready: one buffer beside the rx_clk pad drives the 1.7 mm to the
+# register beside the rx_ready pad
+$rx_ready_clock connect $rx_net
+lassign [pad_pin u_pad_rx_clk p2c] x y
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$rx_net getName] \
+  -load_pins [get_pins [$rx_ready_register getName]/CLK] \
+  -location [list [expr {$x + 10.0}] [expr {$core_bottom + $row_height}]] \
+  -buffer_name rx_ready_clock_buffer -net_name rx_ready_clock
+
+# tx trunk: one buffer beside the tx_ref_clk pad
+foreach term $trunk_terms {
+  $term connect $tx_net
+}
+lassign [pad_pin u_pad_tx_ref_clk p2c] x y
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$tx_net getName] \
+  -load_pins [list [get_pins [$delay_input getName]/A] [get_pins [$fall_inverter getName]/A]] \
+  -location [list [expr {$x + 10.0}] [expr {[ord::dbu_to_microns [$core yMax]] - $row_height}]] \
+  -buffer_name tx_clock_trunk -net_name tx_clock_hub
+
+# Later electrical repair leaves the two branches as they are
+set_dont_touch [get_nets {rx_ready_clock* tx_clock_hub*}]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf nets of the ungated core_clk tree, found through its buffers
+set leaf_nets {}
+set pending [list [pad_net u_pad_core_clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set buffered 0
+  set flops 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set master [[[$term getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend pending [net_of [$term getInst] X]
+      set buffered 1
+    } elseif {[string match sg13g2_*df* $master]} {
+      incr flops
+    }
+  }
+  if {!$buffered && $flops} {
+    lappend leaf_nets $net
+  }
+}
+
+# Each SRAM takes the nearest leaf that still has room under the fanout
+# limit of 8
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach term $sram_clock_pins {
+  lassign [centre [$term getBBox]] pin_x pin_y
+  set best ""
+  foreach net $leaf_nets {
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [centre [[[driver_of $net] getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $term connect $best
+  puts [format "%s/A_CLK on %s, %.0f um from its driver" [[$term getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/scripts/routing_layers.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUTPUT_ODB)

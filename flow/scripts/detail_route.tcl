@@ -1,0 +1,34 @@
+# ============================================================================
+# detail_route.tcl
+# Fill cells and detailed routing on Metal1 to Metal5
+# ============================================================================
+
+read_db $::env(INPUT_ODB)
+source flow/scripts/routing_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------------
+
+# Fill cells go in before routing. Decap cells are left out, because they
+# break M1.b in the kit's DRC deck.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set_thread_count 8
+detailed_route \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer    Metal5 \
+  -droute_end_iter      64 \
+  -or_seed              1 \
+  -output_drc           $::env(REPORTS)/13_route_drc.rpt \
+  -verbose 1
+
+check_antennas -report_file $::env(REPORTS)/13_antennas.rpt
+
+write_db $::env(OUTPUT_ODB)
