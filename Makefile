@@ -11,7 +11,7 @@ STAMPS     := build/stamps
 
 export FLOW_HOME
 
-.PHONY: all help model cases check-cases bench early placed ci signoff FORCE
+.PHONY: all help model cases check-cases bench coverage early placed ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: placed
@@ -58,6 +58,9 @@ check-cases:
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff/bench
 
+coverage:
+	$(SIGNOFF) --only coverage -j 4 --out build/signoff/coverage
+
 # ---------------------------------------------------------------------------
 # Flow
 # ---------------------------------------------------------------------------
@@ -71,6 +74,7 @@ include flow/scan.mk
 # ---------------------------------------------------------------------------
 
 FUNC_SDC  := constraints/gfr_chip_func.sdc
+FLOW_SDC  := constraints/gfr_chip_flow.sdc
 SHIFT_SDC := constraints/gfr_chip_shift.sdc
 KIT_LIB_DIR := build/kit
 export KIT_LIB_DIR
@@ -87,11 +91,11 @@ $(KIT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@
 
 STAMP_INPUTS_place_repair := flow/scripts/place_repair.tcl flow/scripts/timing_setup.tcl \
-                             flow/scripts/routing_layers.tcl $(FUNC_SDC) \
+                             flow/scripts/routing_layers.tcl $(FLOW_SDC) \
                              views/ts_monitor/ts_monitor.lib
 $(CHIP_DIR)/9_placed.odb: $(CHIP_DIR)/8_scan.odb $(STAMPS)/place_repair.sha $(SRAM_LIBS)
 	@mkdir -p $(CHIP_LOGS)
-	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FUNC_SDC) $(OPENROAD_RUN) flow/scripts/place_repair.tcl \
+	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/place_repair.tcl \
 	  > $(CHIP_LOGS)/9_place_repair.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/9_place_repair.log; exit 1; }
 
 placed: $(CHIP_DIR)/9_placed.odb
@@ -100,6 +104,8 @@ early: $(CHIP_DIR)/9_placed.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
 include flow/route.mk
+include flow/handoff.mk
+include flow/checks.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -126,7 +132,8 @@ check-floorplan-faults: $(CHIP_DIR)/9_placed.odb $(CHAIN_REPORT)
 # CI
 # ---------------------------------------------------------------------------
 
-CI_STEPS := model check-cases bench placed check-floorplan check-floorplan-faults scan-sim early
+CI_STEPS := model check-cases bench coverage placed check-floorplan check-floorplan-faults scan-sim \
+            check-bonding-list early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

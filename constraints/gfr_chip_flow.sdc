@@ -75,30 +75,30 @@ set_input_delay  -clock tx_clk -min  0.0 [get_ports tx_ready]
 # Test ports
 # -----------------------------------------------------------------------------
 
-# test_mode is set for a whole test session while the clocks are stopped,
-# so its own transitions are never timed.
-set_false_path -from [get_ports test_mode]
+# test_mode and scan_en are set for a whole test session or a whole shift
+# and capture sequence, and each sign-off mode holds them by case analysis,
+# so their own transitions are never timed. They are still buffered as
+# ordinary nets.
+set_false_path -from [get_ports {test_mode scan_en}]
 
-# The other test pins reach registers of all three domains, so they are
-# timed against each clock. The maximum delays are tighter than the
-# tester's, to fit the functional periods.
-set test_inputs  [get_ports {scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-foreach clock {core_clk rx_clk tx_ref_clk} {
-  set_input_delay  -clock $clock -max 2.0 -add_delay $test_inputs
-  set_input_delay  -clock $clock -min 0.0 -add_delay $test_inputs
-  set_output_delay -clock $clock -max 0.0 -add_delay $test_outputs
-  set_output_delay -clock $clock -min 0.0 -add_delay $test_outputs
+# The scan pins carry chain data alone and are bounded as in the functional
+# mode. Shift mode times them against the tester's 40 ns period.
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+if {[llength [get_pins -quiet */SCD]]} {
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_max_delay 8.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
-# The tester drives the clocks in phase, so a test pin is timed only
-# against the clock of the register it meets.
-foreach launch {core_clk rx_clk tx_ref_clk} {
-  foreach capture {core_clk rx_clk tx_ref_clk} {
-    if {$launch eq $capture} continue
-    set_false_path -from [get_clocks $launch] -through $test_inputs -to [get_clocks $capture]
-    set_false_path -from [get_clocks $launch] -through $test_outputs -to [get_clocks $capture]
-  }
+# A chain passes from one domain or clock edge to the next through a lockup
+# latch, whose transparent half period covers the hold of the next flop.
+# The hop behind each latch is bounded like a crossing.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay 8.5 -ignore_clock_latency -from $lockup_latches -to [get_pins */SCD]
+  set_false_path -hold -from $lockup_latches -to [get_pins */SCD]
 }
 
 # -----------------------------------------------------------------------------

@@ -4,10 +4,11 @@
 # ============================================================================
 
 # Read after the placement stages, whose CHIP_DIR, CHIP_LOGS, OPENROAD_RUN,
-# FUNC_SDC and content stamps it uses
+# FLOW_SDC and content stamps it uses
 
 TIMING_INPUTS := flow/scripts/timing_setup.tcl flow/scripts/routing_layers.tcl \
-                 $(FUNC_SDC) views/ts_monitor/ts_monitor.lib
+                 flow/scripts/mixed_corners.tcl flow/scripts/buffer_chains.tcl \
+                 $(FLOW_SDC) views/ts_monitor/ts_monitor.lib
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -16,23 +17,23 @@ TIMING_INPUTS := flow/scripts/timing_setup.tcl flow/scripts/routing_layers.tcl \
 STAMP_INPUTS_cts := flow/scripts/cts.tcl $(TIMING_INPUTS)
 $(CHIP_DIR)/10_cts.odb: $(CHIP_DIR)/9_placed.odb $(STAMPS)/cts.sha $(SRAM_LIBS)
 	@mkdir -p $(CHIP_LOGS)
-	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FUNC_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl \
+	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FLOW_SDC) $(OPENROAD_RUN) flow/scripts/cts.tcl \
 	  > $(CHIP_LOGS)/10_cts.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/10_cts.log; exit 1; }
 
 STAMP_INPUTS_cts_repair := flow/scripts/cts_repair.tcl $(TIMING_INPUTS)
 $(CHIP_DIR)/11_cts_repair.odb: $(CHIP_DIR)/10_cts.odb $(STAMPS)/cts_repair.sha
 	@mkdir -p $(CHIP_LOGS)
-	REPAIR_PHASE=setup INPUT_ODB=$< OUTPUT_ODB=$(CHIP_DIR)/11_cts_setup.odb STAGE_SDC=$(FUNC_SDC) \
+	REPAIR_PHASE=setup INPUT_ODB=$< OUTPUT_ODB=$(CHIP_DIR)/11_cts_setup.odb STAGE_SDC=$(FLOW_SDC) \
 	  $(OPENROAD_RUN) flow/scripts/cts_repair.tcl \
 	  > $(CHIP_LOGS)/11_cts_setup.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/11_cts_setup.log; exit 1; }
-	REPAIR_PHASE=hold INPUT_ODB=$(CHIP_DIR)/11_cts_setup.odb OUTPUT_ODB=$@ STAGE_SDC=$(FUNC_SDC) \
+	REPAIR_PHASE=hold INPUT_ODB=$(CHIP_DIR)/11_cts_setup.odb OUTPUT_ODB=$@ STAGE_SDC=$(FLOW_SDC) \
 	  $(OPENROAD_RUN) flow/scripts/cts_repair.tcl \
 	  > $(CHIP_LOGS)/11_cts_hold.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/11_cts_hold.log; exit 1; }
 
 STAMP_INPUTS_global_route := flow/scripts/global_route.tcl $(TIMING_INPUTS)
 $(CHIP_DIR)/12_grt.odb: $(CHIP_DIR)/11_cts_repair.odb $(STAMPS)/global_route.sha
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
-	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FUNC_SDC) REPORTS=$(CHIP_DIR)/reports \
+	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FLOW_SDC) REPORTS=$(CHIP_DIR)/reports \
 	  $(OPENROAD_RUN) flow/scripts/global_route.tcl \
 	  > $(CHIP_LOGS)/12_global_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/12_global_route.log; exit 1; }
 
@@ -47,7 +48,7 @@ $(CHIP_DIR)/13_route.odb: $(CHIP_DIR)/12_grt.odb $(STAMPS)/detail_route.sha
 STAMP_INPUTS_finish := flow/scripts/finish.tcl $(TIMING_INPUTS)
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/finish.sha
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
-	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FUNC_SDC) REPORTS=$(CHIP_DIR)/reports \
+	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FLOW_SDC) REPORTS=$(CHIP_DIR)/reports \
 	  $(OPENROAD_RUN) flow/scripts/finish.tcl \
 	  > $(CHIP_LOGS)/14_finish.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/14_finish.log; exit 1; }
 

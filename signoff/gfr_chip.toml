@@ -99,6 +99,18 @@ name   = ["u_core.u_tx_link.ready_capture*"]
 reason = "tx_ready is captured on a branch delayed about 1.8 ns (slow) behind the forwarded clock, so the receiver's tx_clk-launched ready still meets setup in the same cycle"
 
 # ---------------------------------------------------------------------------
+# Pins whose own limits no cell meets
+# ---------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_tx_*/pad", "u_pad_rx_ready/pad", "u_pad_scan_out_*/pad", "u_pad_status_*/pad"]
+reason = "the output pads' Liberty limits (2.6 pF for the 30 mA pad, 1.2 ns) lie below the board loads of 4 and 10 pF that the specification sets; their delay tables reach 30 pF"
+
+[[timing.macro_pin]]
+name   = ["u_core.*.u_macro/A_DOUT*"]
+reason = "the SRAM views state the read data's max_capacitance as 6.4e-14 in a library whose unit is the picofarad, so no load meets it; the flow holds the pins to the intended 0.064 pF"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

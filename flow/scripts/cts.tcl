@@ -310,6 +310,14 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [$rx_net getName] \
   -location [list [expr {$x + 10.0}] [expr {$core_bottom + $row_height}]] \
   -buffer_name rx_ready_clock_buffer -net_name rx_ready_clock
 
+# A second buffer at the register restores the edge after the long wire, for
+# the clock pin's slew and the register's clock-to-output delay
+lassign [location $rx_ready_register] x y
+insert_buffer -buffer_cell sg13g2_buf_8 -net [[$rx_ready_clock getNet] getName] \
+  -load_pins [get_pins [$rx_ready_register getName]/CLK] \
+  -location [list [expr {$x - 6.0}] [expr {$y + $row_height}]] \
+  -buffer_name rx_ready_clock_repeater -net_name rx_ready_clock_local
+
 # tx trunk: one buffer beside the tx_ref_clk pad
 foreach term $trunk_terms {
   $term connect $tx_net
@@ -373,12 +381,146 @@ foreach term $sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates and SRAMs balanced against the registers
+# ----------------------------------------------------------------------------
+
+# The tree builder clocks each gate at a leaf of its own tree and builds the
+# gated tree below it, so gated registers run up to 0.9 ns behind the others
+# and small gated groups ahead of them. Each gate's clock pin, and each
+# SRAM's, is moved to the core_clk tree net whose arrival leaves its
+# registers nearest the mean of the ungated ones.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing
+
+proc arrival {term} {
+  set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path ne "" && $path ne "NULL"} {
+      return [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  error "no clock arrival at [[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Nets below a root through buffers, and the clock pins of the flip-flops
+# on them
+proc tree_below {root} {
+  set nets {}
+  set flop_pins {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[[$term getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [net_of [$term getInst] X]
+      } elseif {[string match sg13g2_*df* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend flop_pins $term
+      }
+    }
+  }
+  list $nets $flop_pins
+}
+
+proc mean_arrival {terms} {
+  set total 0.0
+  foreach term $terms {
+    set total [expr {$total + [arrival $term]}]
+  }
+  expr {$total / [llength $terms]}
+}
+
+lassign [tree_below [pad_net u_pad_core_clk]] core_nets core_flop_pins
+set register_mean [mean_arrival $core_flop_pins]
+puts [format "core_clk register mean %.3f ns over %d registers" $register_mean [llength $core_flop_pins]]
+
+# Arrival at each tree net's driver output
+set candidates {}
+foreach net $core_nets {
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  lappend candidates [list $net [arrival $driver] [centre [[$driver getInst] getBBox]]]
+}
+
+set moves {}
+set core_net_ids {}
+foreach net $core_nets {
+  dict set core_net_ids [$net getId] 1
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    set clock [$inst findITerm CLK]
+    lassign [tree_below [net_of $inst GCLK]] gated_nets gated_pins
+    if {![llength $gated_pins]} continue
+    set late [expr {[mean_arrival $gated_pins] - $register_mean}]
+  } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    set clock [$inst findITerm A_CLK]
+    set late [expr {[arrival $clock] - $register_mean}]
+  } else {
+    continue
+  }
+  if {abs($late) < 0.1 || ![dict exists $core_net_ids [[$clock getNet] getId]]} continue
+  lappend moves [list $clock [expr {[arrival $clock] - $late}] $late]
+}
+
+# About 0.3 ps a micrometre of clock wire at the slow corner
+set wire_delay 0.0003
+foreach move $moves {
+  lassign $move clock target late
+  lassign [centre [$clock getBBox]] pin_x pin_y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net driven_at place
+    if {$net eq [$clock getNet] || [llength [$net getITerms]] > 8} continue
+    lassign $place x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > 800} continue
+    set error [expr {abs($driven_at + $wire_delay * $distance - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq "" || $best_error > abs($late) / 2} continue
+  $clock disconnect
+  $clock connect $best
+  puts [format "%s/%s moved to %s, %+.2f ns from the register mean before" \
+    [[$clock getInst] getName] [[$clock getMTerm] getName] [$best getName] $late]
+}
+
+# Tree buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set loads 0
+    foreach term [[net_of $inst X] getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      set output [net_of $inst X]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
 source flow/scripts/routing_layers.tcl
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 detailed_placement

@@ -14,6 +14,8 @@ read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 source flow/scripts/routing_layers.tcl
+source flow/scripts/mixed_corners.tcl
+source flow/scripts/buffer_chains.tcl
 
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -31,6 +33,13 @@ if {$phase eq "setup"} {
   repair_design -verbose
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+  if {[remove_buffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+  }
+  # The transmit pins miss hold only at the slow corner, where the forwarded
+  # clock's delay line is longest, and only a session of one corner sees them.
+  repair_timing -hold -hold_margin 0.1 -verbose
 } else {
   repair_timing -hold -hold_margin 0.1 -verbose
 }
@@ -43,11 +52,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-foreach corner [split $::env(TIMING_CORNERS)] {
-  puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 3
-  report_worst_slack -min -corner $corner -digits 3
-}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
 

@@ -9,6 +9,8 @@ set ::env(TIMING_CORNERS) "slow fast"
 set ::clock_tree_built 1
 source flow/scripts/timing_setup.tcl
 source flow/scripts/routing_layers.tcl
+source flow/scripts/mixed_corners.tcl
+source flow/scripts/buffer_chains.tcl
 
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -40,6 +42,10 @@ report_worst_slack -min -digits 3
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+if {[remove_buffer_chains]} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 global_route -start_incremental
@@ -62,11 +68,8 @@ check_antennas -report_file $::env(REPORTS)/12_antennas.rpt
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 3
-  report_worst_slack -min -corner $corner -digits 3
-}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
