@@ -5,11 +5,12 @@
 
 SHELL      := /bin/bash
 FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
 PYTHON     ?= python3
 SIGNOFF    := signoff run signoff/gfr_chip.toml
 STAMPS     := build/stamps
 
-export FLOW_HOME
+export FLOW_HOME PDK_ROOT
 
 .PHONY: all help model cases check-cases bench coverage early placed ci signoff FORCE
 .DELETE_ON_ERROR:
@@ -106,6 +107,7 @@ early: $(CHIP_DIR)/9_placed.odb
 include flow/route.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/gds.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -129,11 +131,59 @@ check-floorplan-faults: $(CHIP_DIR)/9_placed.odb $(CHAIN_REPORT)
 	done; echo "every planted fault was caught"
 
 # ---------------------------------------------------------------------------
+# Four-state reset simulation
+# ---------------------------------------------------------------------------
+
+# No control output may be unknown after reset, in the RTL, the synthesized
+# netlist and the stitched, placed netlist
+.PHONY: reset-x-sim reset-x-sim-faults
+reset-x-sim: $(CHIP_DIR)/1_synth.v $(CHIP_DIR)/9_placed.odb
+	scripts/reset_x_sim.sh --rtl --work build/xsim/rtl
+	scripts/reset_x_sim.sh --netlist $(CHIP_DIR)/1_synth.v --work build/xsim/synth
+	scripts/reset_x_sim.sh --odb $(CHIP_DIR)/9_placed.odb --work build/xsim/placed
+
+reset-x-sim-faults:
+	@for fault in no_reset short_reset stray_valid; do \
+	  if scripts/reset_x_sim.sh --rtl --fault $$fault --work build/xsim/$$fault > build/xsim_$$fault.log 2>&1; then \
+	    echo "reset_x_sim passed with the planted fault $$fault"; exit 1; \
+	  fi; \
+	  grep -m 3 'FAIL' build/xsim_$$fault.log || { echo "no check failed for $$fault"; exit 1; }; \
+	done; echo "every planted fault was caught"
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff/gfr_chip
+
+# The chip to GDS, the whole sign-off run and the project's own checks.
+# Every step runs, and the target fails unless all pass.
+SIGNOFF_STEPS := signoff-run scan-sim-final reset-x-sim-final check-utilization check-clock-tree \
+                 check-analog-rail check-bonding-list
+
+signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
+	scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+# signoff run exits 0 on OPEN, so the verdict is read from its last line
+.PHONY: signoff-run scan-sim-final reset-x-sim-final
+signoff-run: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
+	@mkdir -p build/signoff
+	$(SIGNOFF) -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/gfr_chip.log
+	tail -n 1 build/signoff/gfr_chip.log | grep -q '^SIGNOFF PASS'
+
+scan-sim-final: $(CHIP_DIR)/final.odb $(CHAIN_REPORT)
+	scripts/scan_shift_sim.sh --odb $(CHIP_DIR)/final.odb --report $(CHAIN_REPORT) \
+	  --work $(CHIP_DIR)/scan_sim_final
+
+reset-x-sim-final: $(CHIP_DIR)/final.odb
+	scripts/reset_x_sim.sh --odb $(CHIP_DIR)/final.odb --work build/xsim/final
+
+# ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
 
 CI_STEPS := model check-cases bench coverage placed check-floorplan check-floorplan-faults scan-sim \
-            check-bonding-list early
+            reset-x-sim reset-x-sim-faults check-bonding-list early
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

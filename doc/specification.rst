@@ -364,6 +364,40 @@ ends. From the sheet resistance of 0.103 ohm per square, each net has about
 density is 0.12 mA/um against the 2 mA/um allowed on these layers. These are
 estimates from the drawn rails.
 
+7.6 Clock trees
+---------------
+
+Each clock has one balanced tree that starts at its pad. The tree builder uses
+sg13g2_buf_2 to sg13g2_buf_16, clusters at most eight sinks on a leaf, because
+the kit's fanout limit of 8 binds clock nets too, and places a buffer at least
+every 100 um. The deliberate offset branches are kept out of the trees and are
+listed in the following table.
+
+=====================  ==================================================  ==========================
+Branch                 Built as                                            Purpose
+=====================  ==================================================  ==========================
+rx_ready register      sg13g2_buf_16 beside the rx_clk pad, two            rx_ready within 4.7 ns of
+                       sg13g2_buf_8 repeaters at the thirds of the         rx_clk at its pin
+                       1.7 mm to the register beside the rx_ready pad
+tx_clk forwarding      sg13g2_buf_16 trunk from the tx_ref_clk pad to the  transmit data timed
+                       transmit pads, then the delay line and the tx_clk   against tx_clk at its pin
+                       pad
+Falling-edge outputs   the same trunk, an inverter and a tree of their     data launched half a
+                       own                                                 period before tx_clk
+tx_ready capture       three more delay cells behind the forwarded         tx_ready captured late in
+                       clock's delay line                                  the same cycle
+=====================  ==================================================  ==========================
+
+The tree builder clocks every clock gate at a leaf of a tree of its own and
+builds the gated tree below it, so gated registers would arrive up to 0.9 ns
+apart from the others. After the trees are built, the clock pin of each
+core_clk gate and each SRAM is moved to the register tree net whose arrival
+brings its registers nearest the mean of the ungated registers, within 300 um.
+The monitor sits at a leaf, and its 0.8 ns internal insertion is counted by
+the tree builder. Each transmit register drives its pad through a delay cell
+(sg13g2_dlygate4sd1_1), because the transmit pins miss hold at the slow corner
+by about 0.1 ns without it, where the forwarded clock's delay line is longest.
+
 8. Interface timing
 ===================
 

@@ -69,6 +69,46 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain or clock edge"
 
 # ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_rx_link.lost_toggle",
+          "u_core.u_rx_link.u_fifo.read_gray", "u_core.u_rx_link.u_fifo.read_bin[5]",
+          "u_core.u_rx_link.u_fifo.write_gray", "u_core.u_rx_link.u_fifo.write_bin[5]",
+          "u_core.u_tx_link.u_fifo.read_gray", "u_core.u_tx_link.u_fifo.read_bin[5]",
+          "u_core.u_tx_link.u_fifo.write_gray", "u_core.u_tx_link.u_fifo.write_bin[5]"]
+reason = "Gray pointers of the two link FIFOs and the overflow toggle, each into a two-stage synchronizer; synthesis merges each pointer's top binary bit with its equal Gray bit"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core.u_clk_rst.u_core_reset.u_stage1", "u_core.u_clk_rst.u_core_reset.u_stage2",
+          "u_core.u_clk_rst.u_rx_reset.u_stage1", "u_core.u_clk_rst.u_rx_reset.u_stage2",
+          "u_core.u_clk_rst.u_tx_reset.u_stage1"]
+reason = "the reset pin is asserted asynchronously and released through one reset synchronizer per domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core.u_clk_rst.u_core_reset.u_stage2"]
+reason = "the core domain's released reset enters the receive and transmit domains through synchronizers as core_ready, so no link accepts a word while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_rx_link.u_fifo.entry[*].value"]
+to     = ["u_core.u_rx_link.word_data", "u_core.u_rx_link.word_sol"]
+reason = "receive FIFO words are read in the core domain only at entries that the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_tx_link.u_fifo.entry[*].value"]
+to     = ["u_core.u_tx_link.send_data", "u_core.u_tx_link.send_sol"]
+reason = "transmit FIFO words are read in the tx_ref_clk domain only at entries that the synchronized Gray write pointer has passed"
+
+# ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------------------
 

@@ -188,6 +188,18 @@ foreach term [[[$tx_ready_register findITerm CLK] getNet] getITerms] {
   }
 }
 
+# The transmit pins hold only 0.11 ns short of the forwarded clock at the
+# slow corner, where its delay line is longest, and the resizer does not
+# buffer into an output pad. A delay cell beside each register fills that.
+foreach {inst pad pin} $port_registers {
+  if {$pin ne "c2p" || ![string match u_pad_tx_* $pad] || $inst eq $rx_ready_register} continue
+  lassign [location $inst] x y
+  set pad_pin_name [get_pins $pad/c2p]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[[$block findInst $pad] findITerm c2p] getNet] \
+    -load_pins $pad_pin_name -location [list [expr {$x + 12.0}] $y] \
+    -buffer_name [string map {u_pad_ tx_hold_} $pad] -net_name [string map {u_pad_ tx_hold_} $pad]_net
+}
+
 # The rx_ready register drives its pad alone. Its scan path goes on through
 # a buffer beside it.
 set ready_net [[$rx_ready_register findITerm Q] getNet]
@@ -301,22 +313,25 @@ clock_tree_synthesis -clk_nets [join $tree_net_names " "] \
 # Offset branches on their pads
 # ----------------------------------------------------------------------------
 
-# rx_ready: one buffer beside the rx_clk pad drives the 1.7 mm to the
-# register beside the rx_ready pad
+# rx_ready: a buffer beside the rx_clk pad and two repeaters at the thirds
+# of the 1.7 mm to the register beside the rx_ready pad. Short segments keep
+# the edge sharp at the register's clock pin, for its slew limit and its
+# clock-to-output delay.
 $rx_ready_clock connect $rx_net
-lassign [pad_pin u_pad_rx_clk p2c] x y
+lassign [pad_pin u_pad_rx_clk p2c] start_x y
+lassign [location $rx_ready_register] end_x end_y
+set branch_y [expr {$core_bottom + $row_height}]
 insert_buffer -buffer_cell sg13g2_buf_16 -net [$rx_net getName] \
   -load_pins [get_pins [$rx_ready_register getName]/CLK] \
-  -location [list [expr {$x + 10.0}] [expr {$core_bottom + $row_height}]] \
+  -location [list [expr {$start_x + 10.0}] $branch_y] \
   -buffer_name rx_ready_clock_buffer -net_name rx_ready_clock
-
-# A second buffer at the register restores the edge after the long wire, for
-# the clock pin's slew and the register's clock-to-output delay
-lassign [location $rx_ready_register] x y
-insert_buffer -buffer_cell sg13g2_buf_8 -net [[$rx_ready_clock getNet] getName] \
-  -load_pins [get_pins [$rx_ready_register getName]/CLK] \
-  -location [list [expr {$x - 6.0}] [expr {$y + $row_height}]] \
-  -buffer_name rx_ready_clock_repeater -net_name rx_ready_clock_local
+foreach third {1 2} {
+  set x [expr {$start_x + ($end_x - $start_x) * $third / 3.0}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [[$rx_ready_clock getNet] getName] \
+    -load_pins [get_pins [$rx_ready_register getName]/CLK] \
+    -location [list $x $branch_y] \
+    -buffer_name rx_ready_clock_repeater_$third -net_name rx_ready_clock_$third
+}
 
 # tx trunk: one buffer beside the tx_ref_clk pad
 foreach term $trunk_terms {
@@ -388,7 +403,8 @@ foreach term $sram_clock_pins {
 # gated tree below it, so gated registers run up to 0.9 ns behind the others
 # and small gated groups ahead of them. Each gate's clock pin, and each
 # SRAM's, is moved to the core_clk tree net whose arrival leaves its
-# registers nearest the mean of the ungated ones.
+# registers nearest the mean of the ungated ones. Only nets within 300 um
+# are taken, because a longer clock wire reads far slower once routed.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -481,7 +497,7 @@ foreach move $moves {
     if {$net eq [$clock getNet] || [llength [$net getITerms]] > 8} continue
     lassign $place x y
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    if {$distance > 800} continue
+    if {$distance > 300} continue
     set error [expr {abs($driven_at + $wire_delay * $distance - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $net

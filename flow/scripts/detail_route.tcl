@@ -22,8 +22,6 @@ check_placement -verbose
 
 set_thread_count 8
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer    Metal5 \
   -droute_end_iter      64 \
   -or_seed              1 \
   -output_drc           $::env(REPORTS)/13_route_drc.rpt \

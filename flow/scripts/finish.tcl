@@ -17,8 +17,7 @@ set violations [check_antennas -report_file $::env(REPORTS)/14_antennas_before.r
 if {$violations > 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   global_connect
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -droute_end_iter 64 -or_seed 1 -output_drc $::env(REPORTS)/14_route_drc.rpt
+  detailed_route -droute_end_iter 64 -or_seed 1 -output_drc $::env(REPORTS)/14_route_drc.rpt
   set violations [check_antennas -report_file $::env(REPORTS)/14_antennas.rpt]
 }
 puts "Antenna violations after the last round: $violations"

@@ -33,12 +33,24 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(REPORTS)/12_congestion.rpt
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in first, so that the repairs below see their load. Each is
+# planned with a margin on every ratio, since the detailed router's wires
+# differ from the global routes.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+
+# ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
@@ -52,14 +64,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/12_congestion_repair.rpt
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# A diode is planned with a margin on every ratio, since the detailed
-# router's wires differ from the global routes.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/12_antennas.rpt
 

@@ -12,6 +12,7 @@ set chain_count  4
 set column_width [ord::microns_to_dbu 40]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master   [$db findMaster sg13g2_tiehi]
+set gate_master  [$db findMaster sg13g2_and2_1]
 
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flop
@@ -188,7 +189,14 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lappend cell_lines [format "cell    %d  %5d  %-28s  %s" $k $index $domain [$inst getName]]
     set previous $inst
   }
-  [$scan_out findITerm c2p] connect $previous_net
+  # The last flop of a chain may hold any value in functional mode, and has
+  # no reset, so the pad shows the chain only while scan_en is high.
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_enable
+  [$scan_out findITerm c2p] connect [output_net $gate X scan_out_$k]
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
 
   set head [lindex $chains $k 0]
   set head_edge [expr {[string match */fall* [dict get $domain_of $head]] ? "falling" : "rising"}]
