@@ -159,7 +159,7 @@ SIGNOFF_OUT := build/signoff/gfr_chip
 # The chip to GDS, the whole sign-off run and the project's own checks.
 # Every step runs, and the target fails unless all pass.
 SIGNOFF_STEPS := signoff-run scan-sim-final reset-x-sim-final check-utilization check-clock-tree \
-                 check-analog-rail check-bonding-list
+                 check-analog-rail check-ir-drop gds-keepout check-bonding-list
 
 signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
 	scripts/ci_steps.sh $(SIGNOFF_STEPS)

@@ -84,15 +84,13 @@ set_input_delay  -clock tx_clk -min  0.0 [get_ports tx_ready]
 set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
-# The scan pins carry chain data alone, which no register takes and no
-# receiver reads while scan_en is low. Both are bounded like asynchronous
-# pins, with no budget and no hold. Before the chains are stitched the pins
-# reach nothing.
+# scan_in carries chain data alone, which no register takes while scan_en is
+# low, so it is bounded like an asynchronous pin, with no budget and no hold.
+# scan_out is held low by its scan_en gate in this mode. Before the chains are
+# stitched the pins reach nothing.
 if {[llength [get_pins -quiet */SCD]]} {
   set_max_delay 8.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_max_delay 8.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-  set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # -----------------------------------------------------------------------------

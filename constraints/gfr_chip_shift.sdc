@@ -54,8 +54,12 @@ set_load 10.0 [all_outputs]
 # Scan ports
 # -----------------------------------------------------------------------------
 
+# The tester drives scan_in 6 to 10 ns after the rising edge of the shift
+# clock. The chains' first flip-flops lie up to 5 ns of clock tree behind the
+# pad, so an earlier change would race their hold, and the falling-edge head
+# of chain 0 captures at 20 ns.
 set_input_delay  -clock core_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay  -clock core_clk -min  0.0 [get_ports {scan_in[*]}]
+set_input_delay  -clock core_clk -min  6.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min  0.0 [get_ports {scan_out[*]}]
 

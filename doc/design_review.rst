@@ -37,9 +37,9 @@ DR-3   serious   Transmit data launched on the falling       tx_clk is forwarded
 DR-4   serious   tx_ready, launched on tx_clk by the         The tx_ready register is clocked    sign-off timing of tx_ready in
                  receiver, arrived 0.73 ns after the         about 1.5 ns after the forwarded    func at slow and fast
                  capture edge at the slow corner.            clock's branch, same cycle.
-DR-5   serious   rx_ready through a test clock mux and       No test clock muxes. rx_ready is    placed timing from the first
-                 1.7 mm of clock arrived 0.1 to 0.25 ns      launched on its own rx_clk branch,  placement (runs/), sign-off
-                 late into 4 pF.                             listed as a timing offset.          timing later
+DR-5   serious   rx_ready through a test clock mux and       No test clock muxes. rx_ready is    sign-off slack, still short
+                 1.7 mm of clock arrived 0.1 to 0.25 ns      launched on its own rx_clk branch,  (runs/first_layout.rst and
+                 late into 4 pF.                             listed as a timing offset.          signoff/pending)
 DR-6   moderate  The pad table added up to 75 pads.          An I/O supply pair is added on the  pad-order check of the placed
                                                              west edge.                          design (scripts/)
 DR-7   moderate  The analog pad's core pin is on Metal2 and  AVDD and AVSS run on Metal2 and     analog-rail drop and current
@@ -83,10 +83,10 @@ DR-14  serious   A line cut short followed by a held         A line cut short af
                  configuration packet waits for a window     is closed with all bins blind, the
                  that can never run, and the link hangs.     link error flag is set, and its
                                                              window runs.
-DR-15  moderate  Chip fill is drawn inside the monitor's     Fill is kept out of the monitor     not built yet: the fill stage
-                 empty placeholder, and would overlap the    and its halo by the kit's no-fill   and its density check are part
-                 real layout later.                          layers, and density is checked      of the first full pass
-                                                             with that area empty.
+DR-15  moderate  Chip fill is drawn inside the monitor's     Fill is kept out of the monitor     fill keep-out check with
+                 empty placeholder, and would overlap the    and its halo by the kit's no-fill   planted faults (make
+                 real layout later.                          layers, and density is checked      gds-keepout-faults), sign-off
+                                                             with that area empty.               density
 DR-16  moderate  The outcome of a gap-table miss or a        Each entry has a valid bit that     bench run ``gapmiss``
                  double match is not defined, and unloaded   reset clears, the lowest matching
                  entries can match.                          index wins, and a miss gives a

@@ -53,7 +53,7 @@ status[1:0]             out    core    0: monitor alarm, 1: link error
 test_mode               in     static  1 selects scan test
 scan_en                 in     static  1 shifts the scan chains
 scan_in[3:0]            in     core    scan chain inputs
-scan_out[3:0]           out    core    scan chain outputs
+scan_out[3:0]           out    core    scan chain outputs, 0 while scan_en is 0
 ======================  =====  ======  =========================================
 
 The three input clocks are asynchronous to each other. In functional mode

@@ -250,20 +250,21 @@ rounded up to the 3.78 um row grid, plus one row of margin. The macro area is
 320 x 260 um. The cell area is that of the synthesized netlist, and the
 floorplan stage prints the derivation in its log.
 
-The first synthesis of the RTL has 489,436 um2 of cells, which gives the
-figures in the following table. The planning estimate of 560,000 um2 would give
-a core height of 1,171.80 um. The height is fixed at RTL freeze, and the rows
-below are derived from it by the same rules.
+The synthesis of the frozen RTL (commit aa5a283) has 482,857 um2 of cells,
+which gives the figures in the following table. The floorplan stage repeats the
+derivation from the netlist it reads, so the outline follows the frozen RTL.
 
 =========================  ==========================  ===================
 Quantity                   Derivation                  Value
 =========================  ==========================  ===================
-Raw core height            2,223,762 / 1,967.60        1,130.19 um
+Raw core height            2,217,183 / 1,967.60        1,126.85 um
 Core height                299 + 1 rows                1,134.00 um
 Core                                                   3,783.84 x 1,134.00
 Die height                 362.88 + 1,134.00 + 360,    1,858 um
                            up to an even micrometre
-Utilization                                            51.8 %
+Die                                                    4,504 x 1,858 um
+                                                       (8,368,432 um2)
+Utilization                                            51.7 %
 =========================  ==========================  ===================
 
 7.3 Macro rows
@@ -447,6 +448,13 @@ chain, so no chain shifts twice in a cycle. The first stages of the synchronizer
 are kept out of the chains, so no chain ends on one. The SRAMs are not scanned.
 Clock gates are the kit's integrated clock gate, with the test enable driven by
 scan_en.
+
+The last flip-flop of a chain has no reset, so each scan_out pad is driven
+through an AND gate with scan_en, and the pins are low in functional mode from
+the reset on. The tester drives scan_in between 6 and 10 ns after the rising
+edge of the shift clock, because the first flip-flops of the chains lie up to
+5 ns of clock tree behind the pad, and reads scan_out within 10 ns before the
+next rising edge. The shift constraints carry these figures.
 
 10. Size
 ========

@@ -30,12 +30,16 @@ $(CHIP_DIR)/11_cts_repair.odb: $(CHIP_DIR)/10_cts.odb $(STAMPS)/cts_repair.sha
 	  $(OPENROAD_RUN) flow/scripts/cts_repair.tcl \
 	  > $(CHIP_LOGS)/11_cts_hold.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/11_cts_hold.log; exit 1; }
 
-STAMP_INPUTS_global_route := flow/scripts/global_route.tcl $(TIMING_INPUTS)
+STAMP_INPUTS_global_route := flow/scripts/global_route.tcl flow/scripts/shift_hold.tcl $(TIMING_INPUTS) \
+                             $(SHIFT_SDC)
 $(CHIP_DIR)/12_grt.odb: $(CHIP_DIR)/11_cts_repair.odb $(STAMPS)/global_route.sha
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
-	INPUT_ODB=$< OUTPUT_ODB=$@ STAGE_SDC=$(FLOW_SDC) REPORTS=$(CHIP_DIR)/reports \
+	INPUT_ODB=$< OUTPUT_ODB=$(CHIP_DIR)/12_grt_func.odb STAGE_SDC=$(FLOW_SDC) REPORTS=$(CHIP_DIR)/reports \
 	  $(OPENROAD_RUN) flow/scripts/global_route.tcl \
 	  > $(CHIP_LOGS)/12_global_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/12_global_route.log; exit 1; }
+	INPUT_ODB=$(CHIP_DIR)/12_grt_func.odb OUTPUT_ODB=$@ STAGE_SDC=$(SHIFT_SDC) REPORTS=$(CHIP_DIR)/reports \
+	  $(OPENROAD_RUN) flow/scripts/shift_hold.tcl \
+	  > $(CHIP_LOGS)/12_shift_hold.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/12_shift_hold.log; exit 1; }
 
 # Detailed routing takes most of the run, so it gets eight threads
 STAMP_INPUTS_detail_route := flow/scripts/detail_route.tcl flow/scripts/routing_layers.tcl
@@ -53,12 +57,25 @@ $(CHIP_DIR)/final.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/finish.sha
 	  > $(CHIP_LOGS)/14_finish.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/14_finish.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+$(CHIP_DIR)/final.def: $(CHIP_DIR)/final.odb
+	echo 'read_db $(CHIP_DIR)/final.odb; write_def $@' > $(CHIP_DIR)/write_def.tcl
+	$(OPENROAD_RUN) $(CHIP_DIR)/write_def.tcl > $(CHIP_LOGS)/final_def.log 2>&1
+
+$(CHIP_DIR)/final.png: $(CHIP_DIR)/final.def flow/scripts/layout_image.py
+	$(PYTHON_EXE) flow/scripts/layout_image.py $< $@ $(CHIP_LEFS) \
+	  > $(CHIP_LOGS)/final_image.log 2>&1 || { tail -n 20 $(CHIP_LOGS)/final_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Shorthands
 # ----------------------------------------------------------------------------
 
-.PHONY: chip-cts chip-cts-repair chip-grt chip-route chip-final
+.PHONY: chip-cts chip-cts-repair chip-grt chip-route chip-final chip-image
 chip-cts:        $(CHIP_DIR)/10_cts.odb
 chip-cts-repair: $(CHIP_DIR)/11_cts_repair.odb
 chip-grt:        $(CHIP_DIR)/12_grt.odb
 chip-route:      $(CHIP_DIR)/13_route.odb
 chip-final:      $(CHIP_DIR)/final.odb
+chip-image:      $(CHIP_DIR)/final.png

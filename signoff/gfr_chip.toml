@@ -115,7 +115,7 @@ reason = "transmit FIFO words are read in the tx_ref_clk domain only at entries 
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [6.0, 10.0]
 
 [[timing.port]]
 name      = ["scan_out*"]

@@ -309,6 +309,12 @@ clock_tree_synthesis -clk_nets [join $tree_net_names " "] \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Some tree buffers stand far from their sinks, across an SRAM row, and such
+# a clock wire breaks the slew limit and collects antenna diodes once routed.
+# The offset branches are still off the pads here, so they stay as built.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 200
+
 # ----------------------------------------------------------------------------
 # Offset branches on their pads
 # ----------------------------------------------------------------------------

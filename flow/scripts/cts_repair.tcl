@@ -27,10 +27,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Setup reads about 0.6 ns worse at global route than here, so setup is
-# repaired with margin. The hold margin covers the spread between the
-# placement estimate and extraction.
+# repaired with margin. Extracted wires load more than the estimate, so slew
+# and capacitance are repaired with 20 % to spare. The hold margin covers the
+# spread between the placement estimate and extraction.
 if {$phase eq "setup"} {
-  repair_design -verbose
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
   if {[remove_buffer_chains]} {

@@ -15,7 +15,10 @@ source flow/scripts/routing_layers.tcl
 set_thread_count 8
 set violations [check_antennas -report_file $::env(REPORTS)/14_antennas_before.rpt]
 if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  # The fill cells leave no room for diodes, so they come out for the round
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -droute_end_iter 64 -or_seed 1 -output_drc $::env(REPORTS)/14_route_drc.rpt
   set violations [check_antennas -report_file $::env(REPORTS)/14_antennas.rpt]

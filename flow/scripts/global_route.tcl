@@ -52,7 +52,9 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-repair_design -verbose
+# Extracted wires load more than the global routes, so slew and capacitance
+# are repaired with 20 % to spare
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 if {[remove_buffer_chains]} {
   estimate_parasitics -global_routing
