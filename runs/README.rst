@@ -12,10 +12,11 @@ GFR chip: flow runs
 =======
 
 Each run that decided something is listed in the following table, with its
-record. Slack is at the slow corner (1.08 V, 125 C) with 5 % OCV, from the
-placement estimate of OpenROAD, with ideal core and receive clocks and the
-forwarded transmit clock propagated. No run has reached global routing yet, so
-overflow and DRC are not measured.
+record. Slack is at the slow corner (1.08 V, 125 C) with 5 % OCV. Runs 1 to 3
+give the placement estimate with ideal core and receive clocks, runs 4 and 5
+the estimate of the stage named, and runs 6 and 7 the whole sign-off run on
+extracted parasitics. Hold is the worst over slow and fast. DRC is the
+detailed router's count; the kit's decks are reported by sign-off.
 
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflow   DRC       Cells  Area (um2)    Record
@@ -24,7 +25,12 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 2    2461402+    placement       -4.65                -104      --       --         --        40941  2,337,244     trial_placement
 3    326d2cb     placement       -1.78 (tx pins),     -26.5     --       --         --        41098  2,337,208     trial_placement
                                  +0.03 (core_clk)
+4    aa5a283     clock tree      -1.41 (rx_ready)     -1.9      -0.91    --         --        42586  2,397,731     first_layout
+5    0d24c35     global route    -3.43 (slews)        -22.6     -0.37    0          --        --     2,418,647     first_layout
+6    81e9d65+    sign-off        -3.98 (tap array)    -90.4     -0.15    0          0         --     --            first_layout
+7    d0abcac     sign-off        -3.73 (tap array),   -93.8     -0.17    0          0         --     2,446,913     first_layout
+                                 -0.38 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
-Runs 1 and 2 used uncommitted edits on top of their commit, which are described in the record. Cells are the placed standard cells, including 9,798 buffers and inverters and
+Runs 1, 2 and 6 used uncommitted edits on top of their commit, which are described in the record. Cells are the placed standard cells, including 9,798 buffers and inverters and
 5,572 tie cells in run 3. Area is cells and macros, 54.5 % of the core.

@@ -5,7 +5,7 @@
    ===========================================================================
 
 ==========================================
-Runs 4 to 8: clock trees to the first GDS
+Runs 4 to 7: clock trees to the first GDS
 ==========================================
 
 1. Clock trees (runs 4 and 5)
@@ -105,3 +105,37 @@ simulation run on the final netlist in Icarus instead.
 
 The ports of the chip are the bond pads' TopMetal2 openings, which the routing
 check counts against the Metal5 limit. No signal wire lies above Metal5.
+
+5. Run 7
+========
+
+Run 7 repairs long clock wires right after the tree, repairs slew and
+capacitance with 20 % to spare, and repairs hold in a second session with the
+shift constraints. It routed with no violation in 23 minutes on eight threads,
+and 3 nets stayed over the antenna ratio after the round of diodes. The
+following table compares the two whole sign-off runs.
+
+==============================  ============  ============
+Figure                          Run 6         Run 7
+==============================  ============  ============
+Setup, func, slow (ns)          -3.98         -3.73
+Setup endpoints missing         110           95
+rx_ready (ns)                   -0.49         -0.38
+Hold, func, fast (ns)           -0.15         -0.09
+Hold, shift, slow (ns)          -2.73         -0.17
+Slew, slow, pins over           459           92
+Capacitance, slow, pins over    168           74
+Clock pins over 150 ps, typ     94            5
+Antenna nets over the ratio     3             3
+==============================  ============  ============
+
+The setup misses sit in the tap array's adder trees. The placement spreads the
+array over two clusters in the south band and one in the array channel, so the
+product and sum registers are joined by wires of 1 to 2 mm with 2 to 5 ns
+slews. The placement is not timing-driven, because no Liberty is read before
+the chains are stitched. A timing-driven global placement of the same netlist
+ran in 12 minutes on three threads (build only, not carried on), and a run with
+every wire over 500 um buffered at repair is the next step. The own clock tree
+check reads 1.98 ns of core_clk register skew at the slow corner on the routed
+database (placement estimate), against 0.85 ns right after the tree, so the
+later repairs and legalization also move the clock arrivals.
