@@ -146,7 +146,29 @@ Run                            Stimulus and checks                              
                                from the seed
 =============================  ==================================================  =========  ===========
 
-5. What is not checked
+5. Own simulations of the netlists
+==================================
+
+Two short benches run outside the sign-off command on the gate netlists, with
+the kit's Verilog models in Icarus. They are listed in the following table.
+
+===================================  ===============================  ===========================
+Bench                                Netlists                         Checked
+===================================  ===============================  ===========================
+tests/scan/scan_shift_tb.sv          placed (CI), final (signoff)     a pattern passes through
+(scripts/scan_shift_sim.sh)                                           every chain after exactly
+                                                                      its length
+tests/xsim/reset_x_tb.sv             RTL, synthesized, placed (CI),   no control output is X or Z
+(scripts/reset_x_sim.sh)             final (signoff)                  from the reset release for
+                                                                      400 core cycles
+===================================  ===============================  ===========================
+
+The reset bench starts every register unknown, pulses rst_n for 80 ns and
+checks rx_ready, tx_valid, tx_sol, tx_clk, status and scan_out on every change.
+Its planted faults (no reset pulse, a 10 ns pulse, a forced tx_valid) must fail
+it (make reset-x-sim-faults).
+
+6. What is not checked
 ======================
 
 Scan is not exercised, because ``test_mode`` and ``scan_en`` are held at 0 and

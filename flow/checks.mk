@@ -24,7 +24,7 @@ CHECK_CLOCK_TREE  = INPUT_ODB=$(ODB) STAGE_SDC=$(FUNC_SDC) KIT_LIB_DIR=$(KIT_LIB
 CHECK_ANALOG_RAIL = INPUT_ODB=$(ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
                     $(OPENROAD_RUN) scripts/check_analog_rail.tcl
 
-.PHONY: check-utilization check-clock-tree check-analog-rail
+.PHONY: check-utilization check-clock-tree check-analog-rail check-ir-drop
 .PHONY: check-utilization-faults check-clock-tree-faults check-analog-rail-faults
 
 # ----------------------------------------------------------------------------
@@ -42,6 +42,12 @@ check-clock-tree: $(ODB) $(SRAM_LIBS)
 
 check-analog-rail: $(ODB)
 	FAULT=$(FAULT) $(CHECK_ANALOG_RAIL)
+
+# Vectorless power at the typical corner and the static drop of VDD and VSS
+# from the supply pads
+check-ir-drop: $(ODB) $(SRAM_LIBS)
+	FAULT=$(FAULT) INPUT_ODB=$(ODB) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
+	  STAGE_SDC=$(FUNC_SDC) IR_DIR=$(CHECKS_DIR)/ir $(OPENROAD_RUN) scripts/check_ir_drop.tcl
 
 # ----------------------------------------------------------------------------
 # Planted faults

@@ -50,9 +50,24 @@ read_spef -corner $corner $work/gfr_chip_typ.spef
 # Power
 # ----------------------------------------------------------------------------
 
-# Vectorless: every input toggles at the given activity and every clock at
-# its SDC frequency
-set_power_activity -input -activity $activity
+# Vectorless: every input toggles at the given activity per period of the
+# fastest clock, and every clock at its SDC frequency. The activity is given
+# as a density, because -activity divides by a clock period that reads zero
+# until timing has been updated.
+set fastest_period 1e9
+foreach clock [all_clocks] {
+  set fastest_period [expr {min($fastest_period, [get_property $clock period])}]
+}
+set_power_activity -input -density [expr {$activity / $fastest_period}]
+
+# Tie-cell outputs would take the input activity, so they are held at
+# their constant level
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *] {
+  set level [expr {[string match *tiehi [get_property $cell ref_name]] ? 1 : 0}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set_power_activity -pins $pin -density 0 -duty $level
+  }
+}
 report_power -scene $corner
 
 # Order of the figures: internal, switching, leakage, total
@@ -63,6 +78,11 @@ set index 0
 foreach group $groups {
   set power($group) [lrange $figures $index [expr {$index + 3}]]
   incr index 4
+}
+foreach figure $power(total) {
+  if {[catch {expr {$figure >= 0 && $figure < 1e3}} finite] || !$finite} {
+    error "design power $power(total) W is not a usable figure"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -92,9 +112,59 @@ close $lef
 # Planted faults
 # ----------------------------------------------------------------------------
 
+# Three of every four core straps on the top metals taken out, the ring kept
+proc thin_straps {net_name layer_name keep} {
+  set layer [$::tech findLayer $layer_name]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set straps {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+      set width [expr {$vertical ? [$wire getDX] : [$wire getDY]}]
+      if {abs([ord::dbu_to_microns $width] - 4.0) > 0.01} continue
+      lappend straps [list [expr {$vertical ? [$wire xMin] : [$wire yMin]}] $wire]
+    }
+  }
+  set positions [lsort -integer -unique [lmap strap $straps {lindex $strap 0}]]
+  set removed {}
+  foreach strap $straps {
+    lassign $strap position wire
+    if {[lsearch -exact -integer $positions $position] % $keep != 0} {
+      lappend removed [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      odb::dbSBox_destroy $wire
+    }
+  }
+
+  # Vias landing on a removed strap go with it, so no island is left
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} continue
+      lassign [$wire getViaXY] x y
+      foreach box $removed {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          odb::dbSBox_destroy $wire
+          break
+        }
+      }
+    }
+  }
+  puts [format "weak_grid: %d of %d %s straps of %s removed" [llength $removed] [llength $straps] $layer_name $net_name]
+}
+
 switch $fault {
   "" {}
   weak_grid {
+    foreach net_name {VDD VSS} {
+      foreach layer_name {TopMetal1 TopMetal2} {
+        thin_straps $net_name $layer_name 4
+      }
+    }
   }
   default {
     error "unknown fault $fault"
@@ -183,10 +253,10 @@ foreach {net_name pattern} $rails {
   gets $file
   while {[gets $file line] >= 0} {
     lassign [split $line ,] inst_name term_name layer_name x y voltage
-    set drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
+    set pin_drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
     incr pins
-    if {$drop > $worst_drop} {
-      set worst_drop $drop
+    if {$pin_drop > $worst_drop} {
+      set worst_drop $pin_drop
       set worst_pin [format "%s/%s at (%.1f, %.1f)" $inst_name $term_name $x $y]
     }
   }
