@@ -139,3 +139,11 @@ every wire over 500 um buffered at repair is the next step. The own clock tree
 check reads 1.98 ns of core_clk register skew at the slow corner on the routed
 database (placement estimate), against 0.85 ns right after the tree, so the
 later repairs and legalization also move the clock arrivals.
+
+LVS of run 7 passed (25 of 25 items, with the monitor black-boxed). The
+density deck failed on the global Metal2 density (M2.j, under 35 %) and on one
+800 x 800 um Metal5 window (M5Fil.h), because the fill was drawn for the
+placed design and the router's wires take the fill around them. The other DRC
+decks, the mutants and the record of run 7 had not finished when these results
+were written up; runs/signoff.csv holds the figures of a run of the timing,
+placement, bench and coverage checks on the same database.

@@ -37,15 +37,16 @@ commit d0abcac) and its sign-off run, unless the source says otherwise.
 | Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 57.0 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | wiring on Metal1 to Metal5; the 55 ports are the bond pads' TopMetal2 | signoff routing |
 | Analog rail | under 6 mV at 3 mA, DC current limits | 1.04 mV (supply and return), 3 % of the density limit | scripts/check_analog_rail.tcl |
-| Static IR drop | 3 % per core rail | not measured by sign-off (power does not run, see below) | signoff/pending |
+| Static IR drop | 3 % per core rail | 9.4 % on VDD, 10.2 % on VSS, vectorless estimate at 630 mW with pad power; sign-off's power does not run (see below) | scripts/check_ir_drop.tcl |
 | Coverage | 90 % of lines and branches | 100 % and 100 % | signoff coverage |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
-| DRC, LVS | no violation | see signoff/pending | signoff drc, lvs |
+| LVS | layout matches the netlist, monitor black-boxed | passes | signoff lvs |
+| DRC | no violation | density: global Metal2 under 35 % and one Metal5 window; the decks' other results had not come in when this was written | signoff drc, partial |
 
 What is open, with its figure, is listed in signoff/pending: the tap array's
 setup, rx_ready, hold, slew and capacitance on long nets, clock skew at some
-port registers, a few antenna ratios, and the checks that the sign-off command
-cannot run on this chip. gatesim, power and ir stop because the command's
+port registers, a few antenna ratios, fill density, the static IR drop, and
+the checks that the sign-off command cannot run on this chip. gatesim, power and ir stop because the command's
 flattened netlist turns the kit's analog pad model into a wire that drives
 itself; the four-state reset simulation and the scan shift simulation run the
 final netlist in Icarus instead. The routing check counts the bond pads, the
