@@ -324,3 +324,95 @@ proc clock_tree_cells {root_net} {
   }
   return $cells
 }
+
+# ----------------------------------------------------------------------------
+# Clock wires across an SRAM row
+# ----------------------------------------------------------------------------
+
+# An SRAM obstructs Metal1 to Metal4, and Metal5 runs across it only in its
+# own direction, so a clock wire from one side of an SRAM row to the other
+# goes round the row's end. The placement estimate draws it straight (run
+# 10: a 340 um connection routed as 1.3 mm, 0.29 pF behind a buf_2, 0.93 ns
+# of slew). A net counts as crossing when an SRAM lies wholly between two
+# of its pins in y and overlaps the span between them in x.
+proc clock_balance::macro_boxes {} {
+  variable sram_master
+  variable boxes
+  if {![info exists boxes]} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc clock_balance::crosses_macro {x1 y1 x2 y2} {
+  set low_x  [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y  [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box [macro_boxes] {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_y0 >= $low_y && $box_y1 <= $high_y && $box_x1 >= $low_x && $box_x0 <= $high_x} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_balance::term_centre {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Whether a net's driver reaches any load only round an SRAM row, or over
+# more than long_wire micrometres of half perimeter
+proc clock_balance::detoured_net {net long_wire} {
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    return 0
+  }
+  lassign [term_centre $driver] x0 y0
+  set xs [list $x0]
+  set ys [list $y0]
+  foreach term $loads {
+    lassign [term_centre $term] x y
+    if {[crosses_macro $x0 $y0 $x $y]} {
+      return 1
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[ord::dbu_to_microns $half_perimeter] > $long_wire}]
+}
+
+# Every buffer of a tree that drives a crossing or long net becomes the
+# strongest buffer, so that the detour costs wire delay and not the slew of
+# a weak driver. Returns the number of cells resized.
+proc upsize_detoured_clock_drivers {root_net {long_wire 300} {cell sg13g2_buf_16}} {
+  set master [[ord::get_db] findMaster $cell]
+  set resized 0
+  foreach inst [clock_tree_cells $root_net] {
+    set name [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $name] || $name eq $cell} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || ![clock_balance::detoured_net $out $long_wire]} continue
+    $inst swapMaster $master
+    incr resized
+  }
+  return $resized
+}

@@ -487,7 +487,9 @@ foreach inst [$block getInsts] {
   lappend moves [list $clock [expr {[arrival $clock] - $late}] $late]
 }
 
-# About 0.3 ps a micrometre of clock wire at the slow corner
+# About 0.3 ps a micrometre of clock wire at the slow corner. A net across
+# an SRAM row is routed round the row's end, so it is not taken.
+source flow/scripts/clock_balance.tcl
 set wire_delay 0.0003
 foreach move $moves {
   lassign $move clock target late
@@ -499,6 +501,8 @@ foreach move $moves {
     lassign $place x y
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     if {$distance > 300} continue
+    lassign [clock_balance::term_centre [driver_of $net]] driver_x driver_y
+    if {[clock_balance::crosses_macro $driver_x $driver_y $pin_x $pin_y]} continue
     set error [expr {abs($driven_at + $wire_delay * $distance - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $net
@@ -547,8 +551,18 @@ while {$removed} {
 # The tree is legalized first, since that moves its buffers by up to 200 um.
 # Legalization moves the chains and their neighbours, so a second pass
 # follows it.
-source flow/scripts/clock_balance.tcl
+# Legalization takes the repeaters that the builder put over an SRAM to the
+# nearest free row, often across the SRAM from their loads. Buffers that
+# then drive a net across an SRAM row, or a long one, are made buf_16 and
+# legalized again (clock_balance.tcl). The tx_ref_clk trunk keeps its
+# cells, since the interface timing of the forwarded clock rests on them.
 source flow/scripts/routing_layers.tcl
+detailed_placement
+set resized 0
+foreach root [list [pad_net u_pad_core_clk] $rx_net] {
+  incr resized [upsize_detoured_clock_drivers $root]
+}
+puts "Clock buffers on detoured or long nets made buf_16: $resized"
 detailed_placement
 foreach pass {a b} rounds {6 4} {
   estimate_parasitics -placement

@@ -309,26 +309,26 @@ if {$phase eq "route"} {
   source flow/scripts/routing_layers.tcl
   set_thread_count $::env(ECO_THREADS)
 
-  # Routed again around the ECO's cells, the old wires left about 100,000
-  # violations that the router's passes did not reduce. Every signal wire is
-  # therefore taken out, and the nets are routed again along their guides.
-  set destroyed 0
+  # The timing sessions took the wires off every net whose pins changed or
+  # moved (legalize_changes), so the router connects those and leaves the
+  # rest, the clock trees included, as they were routed and extracted. Run
+  # 9 routed every signal net again here instead, and its sign-off setup
+  # came out about 1 ns behind the repair's own figure (trial run 10).
+  set unrouted 0
   foreach net [signal_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
     }
   }
-  puts "Wires of $destroyed nets destroyed"
+  puts "Nets to route: $unrouted of [llength [signal_nets]]"
 
   # A further antenna round reroutes the nets of its new diodes, at the cost
-  # of the router's first passes again (about 15 minutes), so there are two
-  # at most (run 8: 65 nets after the first route, 5 after one round).
+  # of the router's first passes again (about 15 minutes in run 9, whose
+  # rounds left 77, 9 and 2 nets), so there are four at most.
   set round 1
   set violations [route_and_check $round]
   write_db $::env(OUTPUT_ODB)
-  while {$violations != 0 && $round < 3} {
+  while {$violations != 0 && $round < 4} {
     incr round
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
