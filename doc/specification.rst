@@ -456,9 +456,16 @@ gated line slices latest. The clock stage therefore pads
 the tree (flow/scripts/clock_balance.tcl): it finds the latest register,
 SRAM or monitor arrival (the monitor with its internal insertion) and puts a
 chain of sg13g2_buf_2 in front of the highest branch whose sinks all arrive
-earlier than that by more than 0.08 ns, and repeats on fresh arrivals. The
+earlier than that by more than 0.08 ns, and repeats on fresh arrivals. An SRAM obstructs Metal1 to Metal4 and Metal5 crosses it only in its own
+direction, so a clock wire between the two sides of an SRAM row is routed
+round the row's end, which the placement estimate does not see (run 10: a
+340 um connection routed as 1.3 mm behind a sg13g2_buf_2, 0.93 ns of slew).
+After the tree is legalized, every tree buffer that drives a net across an
+SRAM row, or one of more than 300 um half perimeter, is made sg13g2_buf_16,
+and a gate or SRAM pin is not moved to a net across an SRAM row. The
 repair after routing balances again on extracted parasitics, to 0.05 ns,
-before any timing repair. Both the core_clk and the rx_clk tree are padded;
+before any timing repair, and routes only the nets whose pins it changed
+or moved, so that the balanced clock wires stay as they were extracted. Both the core_clk and the rx_clk tree are padded;
 the rx_ready register, a deliberate offset, is left out. Each transmit register drives its pad through a delay cell
 (sg13g2_dlygate4sd1_1), because the transmit pins miss hold at the slow corner
 by about 0.1 ns without it, where the forwarded clock's delay line is longest.
