@@ -191,3 +191,43 @@ nets whose pins moved lose theirs), to repair once more on the extraction
 after it, and to shorten the tree (about 10 ns of insertion at slow, of
 which the padding to the latest branch is a part), for which the shift hold
 on scan_in (-0.83 ns) also calls.
+
+6. Trial run 11: only the changed nets routed again
+===================================================
+
+Run 11 is a trial on run 10's repaired database (14_eco_shift.odb): the
+repair's routing session of commit ff21878, which routes only the nets whose
+pins the repair changed or moved and leaves every other wire, the clock
+trees' included, as it was. Its four report sessions time each mode at each
+corner as sign-off does (build/try/run11; the report of run 10 had matched
+sign-off's setup figure to the picosecond).
+
+========================================  ======================  ======================
+Figure (slow unless said)                 Run 10 (all nets)       Run 11 (changed nets)
+========================================  ======================  ======================
+Nets routed again                         43,720                  2,258
+First route, time / violations left       16 min / 0              11 min / 0
+Antenna nets after rounds 1 to 4          79, 7, 3, --            71, 7, 4, 0
+Routing session in all                    38 min                  50 min
+Setup, func                               -1.079 ns, 89 endp.     -1.280 ns, 85 endp.
+Hold, func, slow / fast                   -0.238 / -0.215 ns      -0.268 / -0.258 ns
+Hold, shift, slow                         -0.827 ns               -0.862 ns
+Slew / capacitance pins                   14 / 15                 12 / 11
+========================================  ======================  ======================
+
+The full reroute was not what took the repair's -0.11 ns to -1.08 ns. The
+worst path of run 11 (a weight register through the tap array into
+product_i[1][93]) shows where it goes: the launching register's clock
+arrives 10.62 ns after the pad, through 27 padding buffers in front of the
+weight store's capture gate, and the capturing register's at 8.92 ns, and
+with the 5 % OCV of the sign-off limits on both branches below the root the
+derates cost about 1 ns. Timed on the same extraction without derates, run
+11 reads -0.161 ns of setup (TNS -0.31 ns) instead of -1.280 ns (TNS
+-32.2 ns). The setup miss is therefore the tree's length below its root
+(about 6 ns of the 10 ns insertion), most of it padding that lifts every
+branch to the latest sink: in run 10's repair the register arrivals spread
+from 6.95 to 9.51 ns before its balancing, the latest a gated receive
+parser word behind two sg13g2_buf_2 that drive 0.29 pF each round an SRAM
+row, and the mean rose from 7.44 to 8.81 ns to meet it. The partial
+reroute is kept, since it routes a twentieth of the nets and leaves the
+balanced trees as extracted.
