@@ -18,10 +18,10 @@ pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
 The port timing and hand-off figures in sections 2 and 3 come from run 7 (the
-scripts of commit d0abcac) and its whole sign-off run, and the supply figures
-and the results of section 8 from run 8 (runs/routed_repair.rst), unless a
-figure is marked as an estimate or as to be measured. Neither run is signed
-off. The open items are listed in section 8.
+scripts of commit d0abcac) and its whole sign-off run, the supply figures
+from run 8 (runs/routed_repair.rst), and the results of section 8 from run
+14 (runs/closing_run14.rst), unless a figure is marked as an estimate or as
+to be measured. None of these runs is signed off. The open items are listed in section 8.
 
 2. Hand-off views
 =================
@@ -228,22 +228,24 @@ table.
 ===============================  ===============================================
 Run                              Result
 ===============================  ===============================================
-Sign-off, run 8, every check     open, with setup -1.04 ns (53 endpoints),
-but drc                          rx_ready -0.37 ns, hold -0.079 ns at slow and
-                                 met at fast, 36 slew and 30 capacitance pins,
-                                 5 antenna nets, one shift port register 1.28 ns
-                                 from the core_clk tree mean
-LVS, run 8                       passes, with the monitor as a black box
-DRC, run 8                       eight of ten decks clean but for the kit's
-                                 Pad.fR markers, two unfinished
-Hand-off views, run 7            written and read back in OpenROAD, OpenSTA and
-                                 KLayout with no mismatch
-Monitor views                    pass: outline, timing figures and the pins of
+Sign-off, run 14, every check    failed on three stale pending rows only;
+                                 open: setup -0.308 ns at slow (16
+                                 endpoints), rx_ready -0.071 ns, 14 slew and
+                                 18 capacitance pins at slow; hold met at
+                                 every corner in both modes, no antenna net
+LVS, run 14                      passes, with the monitor as a black box
+DRC, run 14                      front, back, wells and density decks clean
+                                 but for the kit's Pad.fR markers, which
+                                 sign-off does not count; extra rules not run
+Hand-off views, run 14           written and read back in OpenROAD, OpenSTA and
+                                 KLayout with no mismatch; Liberty port timing
+                                 against sign-off in runs/closing_run14.rst
+Monitor views, run 14            pass: outline, timing figures and the pins of
                                  LEF, Liberty, Verilog and GDS agree
-IR drop, workload, run 8         0.76 % on VDD and 0.78 % on VSS
-Analog rail, run 8               1.04 mV at 3 mA
-Clock trees, run 8               core_clk registers 1.04 ns at slow, over the
-                                 0.40 ns budget
+IR drop, workload, run 14        0.77 % on VDD and 0.79 % on VSS at 62.5 mW
+Analog rail, run 14              1.04 mV at 3 mA
+Clock trees, run 14              core_clk registers 0.47 ns apart at slow, over
+                                 the 0.40 ns budget; insertion 7.70 ns at slow
 ===============================  ===============================================
 
 The following were not run:

@@ -38,7 +38,19 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  FIFO read behind
                                  shift hold cells),
                                  -0.071 (rx_ready)
+10   b35dc5c     repair (trial)  -1.08 (tap array)    -29.3     -0.827   0          0         --     --            clock_tree
+11   ff21878     repair (trial)  -1.28 (tap array)    -32.2     -0.862   0          0         --     --            clock_tree
+12   ff21878     repair (trial)  -0.446 (tap array)   -3.35     -0.166   0          0         --     --            clock_tree
+13   ff21878+    repair, first   -0.131 (repair's     -0.54     --       --         --        --     --            clock_tree
+                 session         own figure)
+14   d903b0b     sign-off        -0.308 (weight       -2.25     +0.044   0          0         42558  2,419,549     closing_run14
+                                 SRAM read),
+                                 -0.071 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
-Runs 1, 2 and 6 used uncommitted edits on top of their commit, which are described in the record. Cells are the placed standard cells, including 9,798 buffers and inverters and
+Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
+run 9's clock stage and repair, run 12 from run 9's placement, run 13 from
+run 12's routed database with an uncommitted balance target), timed by
+``signoff run --only`` or by the repair's own reports. Run 14 is ``make
+signoff`` in one piece from a clean checkout. Runs 1, 2 and 6 used uncommitted edits on top of their commit, which are described in the record. Cells are the placed standard cells, including 9,798 buffers and inverters and
 5,572 tie cells in run 3. Area is cells and macros, 54.5 % of the core.

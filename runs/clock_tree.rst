@@ -231,3 +231,45 @@ parser word behind two sg13g2_buf_2 that drive 0.29 pF each round an SRAM
 row, and the mean rose from 7.44 to 8.81 ns to meet it. The partial
 reroute is kept, since it routes a twentieth of the nets and leaves the
 balanced trees as extracted.
+
+7. Trial runs 12 and 13: buffers on nets across an SRAM row
+===========================================================
+
+Run 12 is a trial from run 9's placement (9_placed.odb) with the clock stage
+and repair of commit ff21878: after the tree is legalized, 33 tree buffers
+that drive a net across an SRAM row or over 300 um are made buf_16, and no
+gate or SRAM pin is moved onto a net across a row. It was taken to the
+repaired database by ``make`` (build/try/run12), then through ``signoff run
+--only slack,electrical,clocks,antenna`` (build/signoff/run12) and the own
+clock-tree check. No GDS, DRC or LVS was made for it.
+
+========================================  ======================  ======================
+Figure (slow unless said)                 Run 10                  Run 12 (trial)
+========================================  ======================  ======================
+Global route, core_clk registers          5.97 to 7.88 ns         5.91 to 7.50 ns
+(global-route estimate, no derates)
+Repair, arrivals before its balancing     6.95 to 9.51 ns,        6.83 to 8.12 ns,
+                                          mean 7.44               mean 7.26
+Repair, after its balancing               to 8.99 ns target       7.47 to 7.80 ns
+Repair, setup after repair                -0.113 ns               -0.220 ns
+Sign-off setup, func                      -1.08 ns, 88 endp.      -0.446 ns, 32 endp.
+Sign-off hold, func, slow / fast          -0.238 / -0.215 ns      met / met
+Sign-off hold, shift, slow                -0.827 ns               -0.166 ns (scan_in[2])
+Slew / capacitance pins                   14 / 15                 14 / 16
+Antenna nets                              3                       0
+Own check, core_clk skew slow / fast      0.91 / 0.55 ns          0.51 / 0.30 ns
+Own check, core_clk insertion             10.15 ns                7.89 ns
+========================================  ======================  ======================
+
+Run 13 took run 12's routed database through the repair's first session
+with the balance target set at the 99th percentile of the register
+arrivals instead of the latest one, so that a few late sinks would not lift
+every branch. It was dropped after that session: the target fell only from
+8.12 to 7.96 ns, the branches then ended 7.27 to 7.90 ns apart (mean
+7.74 ns, spread 0.63 ns) against run 12's 7.47 to 7.80 ns (mean 7.66 ns,
+spread 0.33 ns), and the repair's setup figure moved from -0.220 to
+-0.131 ns. The late sinks are not a few outliers but whole gated branches,
+so the change is not in the flow.
+
+Run 14, the closing run of the same flow as run 12 from a clean checkout,
+is recorded in runs/closing_run14.rst.

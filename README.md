@@ -12,74 +12,71 @@ and supply monitor.
 
 ![Routed chip](doc/figures/gfr_chip_routed.png)
 
-The picture is the routed chip of run 9 (4,504 x 1,858 um): bond pads around
+The picture is the routed chip of run 14 (4,504 x 1,858 um): bond pads around
 the edge, three SRAM rows, the monitor in the north-east corner of the core
 with its halo, and the signal wiring on Metal1 to Metal5.
 
 ## Targets and results
 
-The chip is **not signed off**. Run 9 is `make signoff` at commit 48fec38,
+The chip is **not signed off**. Run 14 is `make signoff` at commit d903b0b,
 run in one piece from a clean checkout (HOME empty, thread counts as the
 Makefile pins them: 4 for the stages, 8 for detailed routing and the repair's
-routing, `signoff -j 4`), from synthesis to GDS and through the whole
-sign-off run and the project's own checks. It ended SIGNOFF FAIL: besides
-the rows of signoff/pending, sign-off failed on two pending rows under which
-nothing failed any longer (drc, and the shift port skew of clocks), on a new
-setup miss at the typical corner, and on two figures that moved from
-runs/signoff.csv (wire length, excepted endpoints). The pending list and the
-record are brought up to date from run 9 since. Of the own checks, all pass
-but the clock tree (runs/README.rst, runs/clock_tree.rst). The figures below are run 9's unless the source says
-otherwise.
+routing, `signoff -j 4`; the sign-off run with `--record`, which wrote
+runs/signoff.csv), from synthesis to GDS and through the whole sign-off run
+and the project's own checks, 09:36 to 11:48 UTC. It ended SIGNOFF FAIL:
+besides the rows of signoff/pending (setup at slow, rx_ready, electrical and
+the three `tool:` rows), it failed only on three pending rows under which
+nothing failed any longer (hold in func, hold in shift, antenna nets). Those
+rows are removed since (commit e93dd9a). Of the own checks, all pass but the
+clock tree. The figures below are run 14's unless the source says otherwise
+(runs/README.rst, runs/closing_run14.rst).
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
-| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | -8.06 ns worst setup slack at slow (78 endpoints), -1.71 ns at typical, met at fast: the receive FIFO read behind about 6.5 ns of hold delay cells that the shift-mode constraints called for (fixed after the run, see below) | signoff slack, func |
-| Hold | 50 ps uncertainty, every corner | -0.133 ns at slow (8 endpoints), -0.157 ns at fast (19); shift -0.656 ns at slow on scan_in[2] | signoff slack |
+| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | -0.308 ns worst setup slack at slow (16 endpoints, TNS -2.25 ns): weight SRAM output into the weight registers and weight registers into the tap array products; +0.94 ns at typical, +0.56 ns at fast (run 9: -8.06 ns) | signoff slack, func |
+| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.044 ns at fast (run 9: -0.157 ns; shift -0.656 ns) | signoff slack |
 | Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met | signoff slack, output setup and hold |
 | rx_ready | 5.0 ns output delay, 4 pF | -0.071 ns (run 8: -0.371 ns) | signoff slack, output setup |
-| Receive pins | input delay 1.0 to 4.5 ns | met; port registers -0.13 to +0.07 ns from the tree mean at slow, latest 1.18 ns at fast (budget 1.1) | signoff slack and clocks, scripts/check_clock_tree.tcl |
-| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 1.02 ns apart at slow (budget 0.40), 0.52 ns at fast, insertion 10.0 ns at slow (budget 5.0); rx_clk 0.26 ns, tx_ref_clk 0.30 ns | scripts/check_clock_tree.tcl, extracted as sign-off |
-| Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold -0.656 ns at slow | scripts/scan_shift_sim.sh, signoff slack |
+| Receive pins | input delay 1.0 to 4.5 ns | met; port registers -0.13 to -0.01 ns from the tree mean at slow, latest 1.15 ns at fast (budget 1.1) | signoff slack and clocks, scripts/check_clock_tree.tcl |
+| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 0.47 ns apart at slow (budget 0.40), 0.35 ns at fast, insertion 7.70 ns at slow (budget 5.0); monitor 0.46 ns after the register mean at fast; rx_clk 0.26 ns, tx_ref_clk 0.30 ns (run 9: 1.02 ns, 10.04 ns) | scripts/check_clock_tree.tcl, extracted as sign-off |
+| Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
 | Control outputs after reset | never unknown | known from the reset release in the final netlist | scripts/reset_x_sim.sh |
-| Slew and capacitance | Liberty and SDC limits | 14 pins over slew and 8 over capacitance at slow (run 8: 36 and 30) | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | within the ceiling | signoff size |
-| Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.7 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
+| Slew and capacitance | Liberty and SDC limits | 14 pins over slew and 18 over capacitance at slow; line slice 2's SRAM A_DIN at 0.73 ns typical and 0.61 ns fast (run 9: 14 and 8 pins) | signoff electrical |
+| Cells | about 31,000 planned, 62,000 ceiling | 42,558 placed standard cells, within the ceiling | signoff size |
+| Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.3 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
-| Antennas | no violation | 2 nets (ratios 231 and 348) | signoff antenna |
+| Antennas | no violation | none (run 9: 2 nets) | signoff antenna |
 | Analog rail | under 6 mV at 3 mA, DC current limits | 1.04 mV (supply and return), 3 % of the density limit | scripts/check_analog_rail.tcl |
-| Static IR drop | 3 % per core rail | 0.80 % on VDD, 0.82 % on VSS at 63.8 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
+| Static IR drop | 3 % per core rail | 0.77 % on VDD (9.24 mV), 0.79 % on VSS (9.42 mV) at 62.5 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
 | Coverage | 90 % of lines and branches | passes | signoff coverage |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes, 25 of 25 items | signoff lvs |
 | DRC | no violation | the front, back, wells and density decks find nothing counted; the back deck's 1,020 Pad.fR markers are the kit's bond pad against its I/O cell, which sign-off notes and does not count; the extra rules were not run | signoff drc |
 | Sensor views | the customer's figures | 320 x 260 um, 1.5 / 0.4 / 3.0 / 0.8 ns in every view | scripts/check_monitor_views.py |
 
-What is open, with its figure, is listed in signoff/pending. Two findings of
-this session change the picture of earlier runs:
+What is open, with its figure, is listed in signoff/pending. What changed
+from run 9 to run 14:
 
-- The own clock-tree check read no wire parasitics, so the core_clk figures
-  given for runs 7 and 8 (1.04 ns of skew, 4.25 ns of insertion for run 8)
-  were far too low. Extracted as sign-off extracts (the kit's via
-  resistance, capacitance x 1.12 at slow), run 8 reads 3.22 ns and 7.88 ns.
-  The repair after routing had also timed both corners on one nominal SPEF.
-  Both now use flow/scripts/extraction.tcl (runs/clock_tree.rst).
-- Run 9's largest miss comes from the shift constraints, which timed the
-  receive FIFO's storage into the functional input of the core_clk word
-  registers with a hold check; with core_clk's insertion of 8.5 to 10 ns at
-  slow, hold repair put about 6.5 ns of delay cells on the read mux. The
-  shift constraints now keep only the functional bound on that path (the
-  word registers take their scan input during shift); that change came after
-  run 9 and is not in a closing run. A trial from run 9's clock stage with
-  it (run 10, build/try/run10) gave -1.08 ns of setup at slow (88
-  endpoints, a weight register into a tap array product), typical met, hold
-  -0.24 ns at slow and -0.22 ns at fast, and 0.91 ns of core_clk skew
-  (runs/clock_tree.rst, section 5).
+- The shift constraints no longer hold the receive FIFO's storage to the
+  core_clk word registers' functional input with a hold check (commit
+  b35dc5c), which had put about 6.5 ns of delay cells on the read mux.
+- An SRAM obstructs Metal1 to Metal4, so clock wires between the two sides
+  of an SRAM row are routed round its end; the clock stage now makes every
+  tree buffer on such a net, or on one over 300 um, a buf_16 (33 of them),
+  which took the core_clk register arrivals before the repair's balancing
+  from 6.95 to 9.51 ns (run 10) to 6.83 to 8.12 ns (trial run 12), and the
+  insertion at slow from 10.04 ns to 7.70 ns.
+- The repair after routing routes only the nets whose pins it changed or
+  moved (about 1,300 of 43,000), instead of every signal net.
 
-The trees are balanced by delay padding at the clock stage and again after
-routing (flow/scripts/clock_balance.tcl), which took run 8's 3.22 ns of
-core_clk skew to 1.02 ns in run 9, at the cost of insertion: the padding
-lifts every branch to the latest one. Insertion and skew stay open.
+In trial run 11 the setup miss was the 5 % OCV of the limits over the
+core_clk tree below its root, most of it padding that lifts each branch to
+the latest sink: timed without derates, it read -0.16 ns instead of
+-1.28 ns (runs/clock_tree.rst, section 6). Run 14 was not timed without
+derates; its tree is 2.3 ns shorter and its miss 0.97 ns smaller. A
+shorter tree, with the clock gates nearer their registers and no branch
+across an SRAM row, is the next step.
 
 The command's gatesim, power and ir checks stop because its flattened
 netlist turns the kit's analog pad model into a wire that drives itself (the
