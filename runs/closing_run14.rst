@@ -132,3 +132,14 @@ so they are optimistic at the receive pins by up to 0.39 ns.
 6. Sign-off again on run 14's database
 ======================================
 
+``signoff run signoff/gfr_chip.toml -j 4`` at commit e93dd9a (the pending
+list without the three stale rows, and runs/signoff.csv as run 14 recorded
+it), on run 14's database, GDS and netlist in the same clone, 13:21 to
+14:05 UTC. This is a second sign-off run on the closing run's results, not
+a ``make signoff`` from a clean checkout.
+
+Verdict: SIGNOFF OPEN. 23 checks passed, the record among them; open are
+slack (setup at slow, rx_ready), electrical, routing (the bond-pad ports,
+a ``tool:`` row), and gatesim, power and ir (``tool:`` rows, the flattened
+analog pad model). Every open item is on the pending list; setup,
+rx_ready and electrical are design misses, not ``tool:`` rows.
