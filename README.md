@@ -27,7 +27,7 @@ and the project's own checks, 09:36 to 11:48 UTC. It ended SIGNOFF FAIL:
 besides the rows of signoff/pending (setup at slow, rx_ready, electrical and
 the three `tool:` rows), it failed only on three pending rows under which
 nothing failed any longer (hold in func, hold in shift, antenna nets). Those
-rows are removed since (commit e93dd9a). Of the own checks, all pass but the
+rows are removed since (commit e93dd9a); sign-off run again on run 14's database with that list gave SIGNOFF OPEN, every open item on the list (runs/closing_run14.rst, section 6). Of the own checks, all pass but the
 clock tree. The figures below are run 14's unless the source says otherwise
 (runs/README.rst, runs/closing_run14.rst).
 
