@@ -225,6 +225,15 @@ clock-to-Q of 0.12 ns, so short paths get delay cells whatever the tree does
 (sg13g2_dlygate4sd3_1, 0.26 ns at fast), and a spread within the budget adds
 at most two of them.
 
+An SRAM whose read path is short may be clocked ahead of the registers. Its
+inputs have at least 2.7 ns of setup slack at slow (run 14, sign-off
+parasitics), and an earlier SRAM clock only adds to their hold margin at
+fast, while its read output keeps over 1.9 ns of hold slack at fast, so the
+lead is bound by the read path alone. The flow leads such an SRAM by at
+most 0.8 ns (section 7.6). An SRAM pin ahead of the earliest register is
+listed with its lead over that register, held to 0.8 ns, and not counted in
+the spread.
+
 6. Pads
 =======
 
@@ -466,7 +475,18 @@ and a gate or SRAM pin is not moved to a net across an SRAM row. The
 repair after routing balances again on extracted parasitics, to 0.05 ns,
 before any timing repair, and routes only the nets whose pins it changed
 or moved, so that the balanced clock wires stay as they were extracted. Both the core_clk and the rx_clk tree are padded;
-the rx_ready register, a deliberate offset, is left out. Each transmit register drives its pad through a delay cell
+the rx_ready register, a deliberate offset, is left out. After that balance,
+an SRAM whose read path has less than 0.4 ns of setup slack gets an earlier
+clock (section 5.4): the branch that clocks only that SRAM, its padding chain
+included, is taken off its tree net and hung on the buffer-driven tree net
+within 300 um, on its side of every SRAM row, whose arrival comes nearest
+the earlier time. The lead is the read path's shortfall, at most 0.8 ns, and
+never so much that the SRAM's inputs keep less than the same 0.4 ns. No cell
+is added or removed. The repair after routing runs twice: the second pass
+repairs, on the routed and extracted result of the first, what the first
+pass's newly routed nets still miss (run 14 lost up to 0.24 ns of setup and
+gained 8 slew misses at fast on the nets that the first pass had buffered on
+placement estimates). Each transmit register drives its pad through a delay cell
 (sg13g2_dlygate4sd1_1), because the transmit pins miss hold at the slow corner
 by about 0.1 ns without it, where the forwarded clock's delay line is longest.
 

@@ -84,9 +84,9 @@ check-utilization-faults: $(ODB)
 	$(call expect_faults,utilization,core_area:core.height crowded:over.the.limit,$(CHECK_UTILIZATION))
 
 check-clock-tree-faults: $(ODB) $(SRAM_LIBS)
-	$(call expect_faults,clock_tree_slow,late_sink:rx_clk.register.skew sram_unclocked:SRAM.clock.pins,\
+	$(call expect_faults,clock_tree_slow,late_sink:rx_clk.register.skew sram_on_root:ahead.of.the.earliest.register sram_unclocked:SRAM.clock.pins,\
 	  TIMING_CORNERS=slow $(CHECK_CLOCK_TREE))
-	$(call expect_faults,clock_tree_fast,late_sink:rx_clk.register.skew sram_unclocked:SRAM.clock.pins,\
+	$(call expect_faults,clock_tree_fast,late_sink:rx_clk.register.skew sram_on_root:ahead.of.the.earliest.register sram_unclocked:SRAM.clock.pins,\
 	  TIMING_CORNERS=fast $(CHECK_CLOCK_TREE))
 
 check-analog-rail-faults: $(ODB)

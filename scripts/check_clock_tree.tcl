@@ -5,7 +5,7 @@
 # Run with openroad on a routed database, once per corner: INPUT_ODB,
 # TIMING_CORNERS (one corner), STAGE_SDC, KIT_LIB_DIR, PLATFORM_DIR and
 # OFFSET_LIST set. FAULT plants one defect in memory first (late_sink,
-# sram_unclocked), so the check can be seen to fail.
+# sram_on_root, sram_unclocked), so the check can be seen to fail.
 
 read_db $::env(INPUT_ODB)
 source flow/scripts/timing_setup.tcl
@@ -28,10 +28,14 @@ set corner [lindex $corners 0]
 # after the clock edge at its pad, and the receive port registers' distance
 # from the receive register mean and their latest arrival. A clock gate's
 # own pin leads its registers by the gated branch, so the gates are listed
-# and not counted in the spread; their registers are.
+# and not counted in the spread; their registers are. An SRAM whose read is
+# short gets its clock earlier on purpose (clock_balance.tcl,
+# lead_sram_clocks): an SRAM pin ahead of the earliest register is listed
+# with its lead, held to sram_lead_budget and not counted in the spread.
 set skew_budget      {core_clk 0.40 rx_clk 0.50 tx_ref_clk 0.50}
 set insertion_budget {core_clk 5.0  rx_clk 5.0  tx_ref_clk 5.0}
 set port_budget      0.5
+set sram_lead_budget 0.8
 set port_insertion   {slow "" fast 1.1}
 set domains          {core_clk rx_clk tx_ref_clk}
 set sram_cell        RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -79,6 +83,18 @@ switch $fault {
         -load_pins $pin -buffer_name planted_delay_$stage
     }
     puts "planted two delay cells in front of [get_full_name $pin]"
+  }
+  sram_on_root {
+    # One SRAM clocked from the pad's net, ahead of the whole tree
+    set root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_cell} {
+        set term [$inst findITerm A_CLK]
+        $term disconnect
+        $term connect $root
+        break
+      }
+    }
   }
   sram_unclocked {
     foreach inst [$block getInsts] {
@@ -238,9 +254,28 @@ foreach domain $domains {
     puts [format "%-10s latches    %s" "" [figures $latches]]
   }
 
-  # Tree: registers, gated ones included, and SRAMs together
-  set tree [concat $register_values $srams]
+  # Tree: registers, gated ones included, and SRAMs together, except the
+  # SRAMs that lead the earliest register
   set register_mean [mean $register_values]
+  set register_earliest [tcl::mathfunc::min {*}$register_values]
+  set tree $register_values
+  set leads {}
+  foreach value $srams {
+    if {$value < $register_earliest} {
+      lappend leads [expr {$register_earliest - $value}]
+    } else {
+      lappend tree $value
+    }
+  }
+  if {[llength $leads]} {
+    set most_lead [tcl::mathfunc::max {*}$leads]
+    puts [format "%-10s SRAM lead  %5d pins ahead of the earliest register, by at most %6.3f ns (budget %.1f)" \
+      "" [llength $leads] $most_lead $sram_lead_budget]
+    if {$most_lead > $sram_lead_budget} {
+      lappend errors [format "%s SRAM clock %.3f ns ahead of the earliest register, over %.1f ns" \
+        $domain $most_lead $sram_lead_budget]
+    }
+  }
   set earliest [tcl::mathfunc::min {*}$tree]
   set latest   [tcl::mathfunc::max {*}$tree]
   set spread   [expr {$latest - $earliest}]

@@ -416,3 +416,155 @@ proc upsize_detoured_clock_drivers {root_net {long_wire 300} {cell sg13g2_buf_16
   }
   return $resized
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clocks ahead of their read paths
+# ----------------------------------------------------------------------------
+
+# An SRAM's read leaves the least of any path in the cycle: 6.8 ns of
+# clock-to-output at slow, and the capture register behind it. Its inputs
+# have 2.7 ns or more to spare (run 14, sign-off parasitics), so an SRAM
+# whose read misses the target slack is clocked earlier, by at most
+# max_lead and never by more than leaves its inputs the same target. The
+# branch that clocks only the SRAM (its own padding chain, if any) is taken
+# off its tree net and put on the buffer-driven tree net whose arrival,
+# with 0.3 ps a micrometre of wire, comes nearest the earlier time, within
+# reach of the branch's input and on its side of every SRAM row. No cell is
+# added or removed, so the router's incremental state keeps every net.
+# Returns the list of nets whose loads changed.
+
+proc clock_balance::worst_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$path eq "" || $path eq "NULL"} continue
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Tree nets below a root through buffers, clock gates left out
+proc clock_balance::buffer_tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_balance::input_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+# Input pin at the top of the branch that clocks only this pin: up through
+# buffers that drive nothing else
+proc clock_balance::private_branch_top {term} {
+  while 1 {
+    set net [$term getNet]
+    if {[llength [input_loads $net]] != 1} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set term [$inst findITerm A]
+  }
+  return $term
+}
+
+proc lead_sram_clocks {root_net target {max_lead 0.8} {reach 300}} {
+  set block [ord::get_db_block]
+  set wire_delay 0.0003
+  sta::find_timing
+
+  set candidates {}
+  foreach net [clock_balance::buffer_tree_nets $root_net] {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} continue
+    set driven_at [clock_balance::arrival $driver]
+    if {$driven_at eq ""} continue
+    lappend candidates [list $net $driven_at [clock_balance::term_centre $driver]]
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_balance::sram_master} continue
+    set name [$inst getName]
+    set read [clock_balance::worst_slack [sta::find_timing_paths -from [get_pins $name/A_DOUT*] \
+      -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+    if {$read eq "" || $read >= $target} continue
+    set inputs [get_pins -quiet [list $name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN $name/A_BM*]]
+    set written [clock_balance::worst_slack [sta::find_timing_paths -to $inputs \
+      -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+    if {$written eq ""} continue
+    set lead [expr {min($target - $read, $written - $target, $max_lead)}]
+    if {$lead < 0.05} {
+      puts [format "SRAM lead %s: read %.3f ns, inputs %.3f ns, no room" $name $read $written]
+      continue
+    }
+    set top [clock_balance::private_branch_top [$inst findITerm A_CLK]]
+    set top_at [clock_balance::arrival $top]
+    if {$top_at eq ""} continue
+    lassign [clock_balance::term_centre $top] pin_x pin_y
+    set want [expr {$top_at - $lead}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net driven_at place
+      if {$net eq [$top getNet] || [llength [clock_balance::input_loads $net]] >= 8} continue
+      lassign $place x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$distance > $reach || [clock_balance::crosses_macro $x $y $pin_x $pin_y]} continue
+      set reached [expr {$driven_at + $wire_delay * $distance}]
+      # Never later than now, nor earlier than asked
+      if {$reached > $top_at - 0.05 || $reached < $want - 0.05} continue
+      set error [expr {abs($reached - $want)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_at $reached
+      }
+    }
+    if {$best eq ""} {
+      puts [format "SRAM lead %s: read %.3f ns, inputs %.3f ns, no tree net within reach" $name $read $written]
+      continue
+    }
+    set old [$top getNet]
+    $top disconnect
+    $top connect $best
+    lappend touched [$old getName] [$best getName]
+    puts [format "SRAM lead %s: read %.3f ns, inputs %.3f ns; %s/%s moved from %s to %s, %.3f ns earlier (asked %.3f)" \
+      $name $read $written [[$top getInst] getName] [[$top getMTerm] getName] [$old getName] [$best getName] \
+      [expr {$top_at - $best_at}] $lead]
+  }
+  return $touched
+}

@@ -10,6 +10,9 @@
 #   route    antennas, detailed routing and fill
 #   report   figures of one mode at one corner (ECO_CORNER)
 set phase $::env(ECO_PHASE)
+# The first pass balances the trees and repairs on the detailed route; the
+# second repairs what the first pass's new wires left (ECO_PASS)
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set start_time [clock seconds]
 set reports $::env(REPORTS)
 
@@ -125,11 +128,16 @@ proc electrical_violator_nets {} {
   while {[gets $report line] >= 0} {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
     if {[string match u_pad_*/pad $pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [$::block findNet [get_full_name $net]]
+    # The report names pins as the timer does, without the escapes of the
+    # database's bus-bit brackets, and get_pins or findNet on such a name
+    # finds nothing (run 14 left every net with a bracket in its name).
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "electrical repair: report pin $pin_name not found"
+    }
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "" || $term eq "NULL"} continue
+    set db_net [$term getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
     if {[llength [$db_net getBTerms]]} continue
     dict set nets [$db_net getName] $db_net
@@ -144,16 +152,31 @@ proc repair_extracted_electrical {} {
     set driver [driver_of_net $net]
     if {$driver eq ""} continue
     set inst [$driver getInst]
-    if {[[$inst getMaster] isPad] || [string match eslew_* [$inst getName]]} continue
+    if {[[$inst getMaster] isPad]} continue
     set loads {}
+    set load_x 0
+    set load_y 0
     foreach term [$net getITerms] {
       if {[$term isInputSignal]} {
-        lappend loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        lappend loads [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+        lassign [clock_balance::term_centre $term] term_x term_y
+        set load_x [expr {$load_x + $term_x}]
+        set load_y [expr {$load_y + $term_y}]
       }
     }
     if {![llength $loads]} continue
-    lassign [$inst getLocation] x y
-    set name eslew_[expr {$count + 1}]
+    # A buf_8 beside the driver takes the route; where the driver is already
+    # such a buffer (the first pass's), the new one stands at the loads'
+    # centre and splits the route
+    if {[string match eslew* [$inst getName]]} {
+      set x [expr {$load_x / [llength $loads]}]
+      set y [expr {$load_y / [llength $loads]}]
+    } else {
+      # The driver's pin, not the cell's origin: an SRAM's origin lies
+      # hundreds of micrometres from its pin (run 14 trial: A_DOUT at 160 fF)
+      lassign [clock_balance::term_centre $driver] x y
+    }
+    set name eslew${::pass}_[expr {$count + 1}]
     if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
                   -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                   -buffer_name $name -net_name ${name}_net} message]} {
@@ -399,9 +422,20 @@ if {$phase eq "func"} {
     lappend clock_pads [[[$block findInst $pad] findITerm p2c] getNet]
   }
   lassign $clock_pads core_root rx_root
-  balance_clock_tree $core_root 0.05 10 ecocore refresh_balanced_nets
-  balance_clock_tree $rx_root 0.05 10 ecorx refresh_balanced_nets {u_core.u_rx_link.u_ready_pin}
-  puts "Clock balance: [elapsed]"
+  if {$pass == 1} {
+    balance_clock_tree $core_root 0.05 10 ecocore refresh_balanced_nets
+    balance_clock_tree $rx_root 0.05 10 ecorx refresh_balanced_nets {u_core.u_rx_link.u_ready_pin}
+    puts "Clock balance: [elapsed]"
+
+    # SRAM reads short of 0.4 ns get their clock earlier, once the trees
+    # are balanced and before any repair (clock_balance.tcl): run 14's
+    # weight SRAM read came out at -0.31 ns, 0.24 ns behind this session's
+    # own figure, once the nets that repair had buffered were routed.
+    foreach name [lead_sram_clocks $core_root 0.4] {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+    puts "SRAM clock lead: [elapsed]"
+  }
 
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   puts "Slew and capacitance repair: [elapsed]"
