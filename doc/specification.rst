@@ -482,11 +482,19 @@ included, is taken off its tree net and hung on the buffer-driven tree net
 within 300 um, on its side of every SRAM row, whose arrival comes nearest
 the earlier time. The lead is the read path's shortfall, at most 0.8 ns, and
 never so much that the SRAM's inputs keep less than the same 0.4 ns. No cell
-is added or removed. The repair after routing runs twice: the second pass
-repairs, on the routed and extracted result of the first, what the first
+is added or removed. The repair after routing runs three passes: each
+repairs, on the routed and extracted result of the one before, what that
 pass's newly routed nets still miss (run 14 lost up to 0.24 ns of setup and
 gained 8 slew misses at fast on the nets that the first pass had buffered on
-placement estimates). Each transmit register drives its pad through a delay cell
+placement estimates; run 16's second pass left two setup misses and two
+capacitance pins, which a third pass took out in trial run 17). In the shift
+mode, the scan inputs need over 2 ns of delay cells for hold at slow, because
+the tester drives them 6 ns after the shift edge and the core_clk tree
+reaches the chains' first registers about 8.3 ns after it; those cells drive
+the route from the pad, whose delay came out up to 0.31 ns under the
+repair's estimate. Each pass therefore gives a scan input path under 0.4 ns
+of hold slack a further delay cell beside its register (sg13g2_dlygate4sd3_1);
+their shift setup has over 9 ns to spare. Each transmit register drives its pad through a delay cell
 (sg13g2_dlygate4sd1_1), because the transmit pins miss hold at the slow corner
 by about 0.1 ns without it, where the forwarded clock's delay line is longest.
 

@@ -50,13 +50,17 @@ endef
 
 # The first pass's repairs are estimated from placement until they are
 # routed, and run 14 lost up to 0.24 ns of setup and gained slew misses on
-# those nets once routed. A second pass repairs what the routed and
-# extracted result still misses.
+# those nets once routed. Each further pass repairs what the routed and
+# extracted result of the one before still misses, on fewer nets: run 16's
+# first pass routed 1,559 nets again and left 121 hold misses at fast, its
+# second routed 682 and left two setup misses in the tap array, one shift
+# hold miss and two capacitance pins.
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
 	$(call eco_pass,$<,14_eco,1)
 	$(call eco_pass,$(CHIP_DIR)/14_eco_route.odb,15_eco,2)
-	cp $(CHIP_DIR)/15_eco_route.odb $@
+	$(call eco_pass,$(CHIP_DIR)/15_eco_route.odb,16_eco,3)
+	cp $(CHIP_DIR)/16_eco_route.odb $@
 
 .PHONY: chip-eco
 chip-eco: $(CHIP_DIR)/final.odb

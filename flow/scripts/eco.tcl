@@ -457,6 +457,44 @@ if {$phase eq "func"} {
 repair_timing -hold -hold_margin 0.1 -verbose
 puts "Hold repair: [elapsed]"
 
+# Scan inputs in shift: the tester drives scan_in 6 ns after the edge and
+# the core_clk tree reaches the chains' first registers about 8.3 ns after
+# it at slow, so each path needs over 2 ns of delay cells, which drive the
+# route from the pad. That route's delay comes out up to 0.31 ns under this
+# session's estimate (trial run 17: +0.100 ns estimated, -0.214 ns routed,
+# scan_in[3]). A path under 0.4 ns of hold slack gets a further delay cell
+# beside the register; shift setup on these paths has over 9 ns to spare.
+proc repair_scan_input_hold {margin} {
+  set inserted 0
+  foreach port [get_ports scan_in*] {
+    for {set round 0} {$round < 3} {incr round} {
+      sta::find_timing
+      set paths [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} break
+      set path [lindex $paths 0]
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$slack >= $margin} break
+      set pin [get_property $path endpoint]
+      set term [sta::sta_to_db_pin $pin]
+      set box [$term getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set name scanhold_[incr inserted]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$term getNet] getName] -load_pins $pin \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      foreach net [get_nets -of_objects [get_pins -of_objects [get_cells ${name}*]]] {
+        est::estimate_parasitic_net $net
+      }
+      puts [format "Scan input hold: %s to %s at %.3f ns, delay cell %s added" \
+        [get_full_name $port] [get_full_name $pin] $slack $name]
+    }
+  }
+  return $inserted
+}
+if {$phase eq "shift"} {
+  puts "Scan input hold: [repair_scan_input_hold 0.4] delay cells"
+}
+
 report_figures after_$phase
 
 # ----------------------------------------------------------------------------
