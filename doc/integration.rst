@@ -17,11 +17,13 @@ ceramic flat pack. Its 77 pads are 55 signal pads, the monitor's analog supply
 pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
-The port timing and hand-off figures in sections 2 and 3 come from run 7 (the
-scripts of commit d0abcac) and its whole sign-off run, the supply figures
-from run 8 (runs/routed_repair.rst), and the results of section 8 from run
-14 (runs/closing_run14.rst), unless a figure is marked as an estimate or as
-to be measured. None of these runs is signed off. The open items are listed in section 8.
+The port slacks of section 3.1 come from the sign-off run of run 16
+(runs/closing_run16.rst), the hand-off read-back of section 2 from run 14's
+views (runs/closing_run14.rst, section 4), the forwarded clock's figures of
+section 3.2 from run 7's views, the supply figures from run 8
+(runs/routed_repair.rst), and the results of section 8 from run 14, unless a
+figure is marked as an estimate or as to be measured. None of these runs is
+signed off. The open items are listed in section 8.
 
 2. Hand-off views
 =================
@@ -52,11 +54,12 @@ outline, and each of its 77 pin shapes is drawn and labelled.
 The Liberty models must be used with three limits. They carry no OCV derate,
 because the model writer leaves the constraints' derates out, and no driving
 cell, which is left out so that the board's own driver is not counted twice.
-At the receive pins they are therefore up to 0.54 ns optimistic against
-sign-off. They model the functional mode only, in which scan_out has no arc.
+At the receive pins they are therefore up to 0.39 ns optimistic against
+sign-off in run 14's views (0.54 ns in run 7's). They model the functional mode only, in which scan_out has no arc.
 They also give the forwarded clock tx_clk no delay from tx_ref_clk, so the
 transmit pins must be timed from the figures of section 3.2. The differences
-are tabled in the run record "Hand-off views of run 7", section 4.
+are tabled in the run records "Hand-off views of run 7", section 4, and
+"Run 14: the closing run of commit d903b0b", section 4.
 
 3. Ports and timing
 ===================
@@ -75,28 +78,30 @@ given in the following table.
 Ports                       Reference   Budget (ns)                Load   Setup slack       Hold slack
                                                                    (pF)   slow / fast (ns)  slow / fast (ns)
 ==========================  ==========  =========================  =====  ================  ================
-rx_data, rx_valid, rx_sol   rx_clk      input delay 1.0 to 4.5     --     3.79 / 4.64       0.33 / 0.70
-rx_ready                    rx_clk      output delay -1.0 to 5.0   4      -0.38 / 2.54      3.33 / 0.58
-tx_data, tx_valid, tx_sol   tx_clk      output delay -1.0 to 4.0   10     0.69 / 0.64       1.33 / 2.74
-tx_ready                    tx_clk      input delay 0.0 to 5.0     --     0.19 / 2.85       2.89 / 1.16
-status[1:0]                 --          max delay 8.5              10     2.88 / 6.11       --
-rst_n                       --          max delay 8.5              --     6.89 / 7.80       --
-scan_in[3:0], shift         core_clk    input delay 6.0 to 10.0    --     9.35 / 9.12       0.74 / 3.57
-scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     16.47 / 23.49     9.81 / 4.06
+rx_data, rx_valid, rx_sol   rx_clk      input delay 1.0 to 4.5     --     4.28 / 4.85       0.28 / 0.67
+rx_ready                    rx_clk      output delay -1.0 to 5.0   4      -0.07 / 2.61      3.05 / 0.49
+tx_data, tx_valid, tx_sol   tx_clk      output delay -1.0 to 4.0   10     1.28 / 0.76       1.22 / 2.72
+tx_ready                    tx_clk      input delay 0.0 to 5.0     --     0.15 / 2.85       2.93 / 1.17
+status[1:0]                 --          max delay 8.5              10     2.57 / 6.02       --
+rst_n                       --          max delay 8.5              --     6.81 / 7.81       --
+scan_in[3:0], shift         core_clk    input delay 6.0 to 10.0    --     9.54 / 9.26       -0.16 / 3.13
+scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     14.05 / 22.30     11.88 / 4.78
 ==========================  ==========  =========================  =====  ================  ================
 
 Rows without "shift" are of the functional mode. The references are the
-clock edges at the chip's pins. rx_ready misses its
-budget by 0.38 ns at slow, so a receiver that needs the full 5.0 ns of output
-delay cannot be met yet. In the shift mode the period is 40 ns. The link pins
+clock edges at the chip's pins. Each group's slack is its worst path in
+sign-off's timing reports of run 16. rx_ready misses its budget by 0.07 ns at
+slow, so a receiver that needs the full 5.0 ns of output delay cannot be met
+yet. scan_in[3] misses hold at slow by 0.16 ns in run 16 (met in trial run
+18, which has not been through a closing run). In the shift mode the period is 40 ns. The link pins
 are not timed there, because every register they meet takes its scan input and
 the tester masks the link outputs.
 
 3.2 Forwarded clock
 -------------------
 
-tx_clk is tx_ref_clk through a delay line and an output pad. Timed from the
-hand-off netlist, SPEF and constraints into 10 pF, it leaves its pin 8.64 to
+tx_clk is tx_ref_clk through a delay line and an output pad. Timed from run
+7's hand-off netlist, SPEF and constraints into 10 pF, it leaves its pin 8.64 to
 9.66 ns after the edge of tx_ref_clk at slow and 3.65 to 4.08 ns after it at
 fast, the first figure early and the second late. The transmit pins are
 launched on the falling edge of tx_ref_clk and are met against tx_clk with the
@@ -228,6 +233,14 @@ table.
 ===============================  ===============================================
 Run                              Result
 ===============================  ===============================================
+Sign-off, run 16, every check    failed on shift hold at slow (-0.157 ns,
+                                 scan_in[3]) only; open: setup -0.117 ns at
+                                 slow (2 endpoints), rx_ready -0.071 ns, 2
+                                 capacitance pins at slow; DRC and LVS pass;
+                                 hand-off views not built from run 16
+Clock trees, run 16              core_clk registers 1.07 ns apart at slow,
+                                 insertion 8.46 ns at slow
+IR drop, workload, run 16        0.77 % on VDD and 0.79 % on VSS at 62.8 mW
 Sign-off, run 14, every check    failed on three stale pending rows only;
                                  open: setup -0.308 ns at slow (16
                                  endpoints), rx_ready -0.071 ns, 14 slew and

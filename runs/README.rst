@@ -32,7 +32,7 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 7    d0abcac     sign-off        -3.73 (tap array),   -93.8     -0.17    0          0         --     2,446,913     first_layout
                                  -0.38 (rx_ready)
 8    85e681a     sign-off        -1.04 (receive       -7.1      -0.079   0          0         41568  2,409,869     placement,
-                                 FIFO read),                                                                 routed_repair
+                                 FIFO read),                                                                       routed_repair
                                  -0.37 (rx_ready)
 9    48fec38     sign-off        -8.06 (receive       -119.4    -0.157   0          0         43726  --            clock_tree
                                  FIFO read behind
@@ -46,11 +46,21 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 14   d903b0b     sign-off        -0.308 (weight       -2.25     +0.044   0          0         42558  2,419,549     closing_run14
                                  SRAM read),
                                  -0.071 (rx_ready)
+15   5f89c8f-    repair (trial)  +0.062 (core_clk),   0         +0.096   0          0         --     --            closing_run16
+                                 -0.071 (rx_ready)
+16   5f89c8f     sign-off        -0.117 (tap array),  -0.143    -0.157   0          0         43174  2,427,669     closing_run16
+                                 -0.071 (rx_ready)                (shift)
+17   5f89c8f+    repair (trial)  +0.104 (core_clk),   0         -0.214   0          0         --     --            closing_run16
+                                 -0.071 (rx_ready)                (shift)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
 Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
 run 9's clock stage and repair, run 12 from run 9's placement, run 13 from
 run 12's routed database with an uncommitted balance target), timed by
-``signoff run --only`` or by the repair's own reports. Run 14 is ``make
-signoff`` in one piece from a clean checkout. Runs 1, 2 and 6 used uncommitted edits on top of their commit, which are described in the record. Cells are the placed standard cells, including 9,798 buffers and inverters and
+``signoff run --only`` or by the repair's own reports. Runs 14 and 16 are ``make
+signoff`` in one piece from a clean checkout. Runs 15 and 17 are trials of
+the repair after routing on the routed databases of runs 14 and 16 (run 15
+with 5f89c8f's repair before its electrical lookup was corrected, run 17
+with a third pass), timed by ``signoff run --only``. The hold figures of runs 16 and 17
+are of the shift mode's scan input; the functional mode met hold. Runs 1, 2 and 6 used uncommitted edits on top of their commit, which are described in the record. Cells are the placed standard cells, including 9,798 buffers and inverters and
 5,572 tie cells in run 3. Area is cells and macros, 54.5 % of the core.

@@ -12,43 +12,44 @@ and supply monitor.
 
 ![Routed chip](doc/figures/gfr_chip_routed.png)
 
-The picture is the routed chip of run 14 (4,504 x 1,858 um): bond pads around
+The picture is the routed chip of run 16 (4,504 x 1,858 um): bond pads around
 the edge, three SRAM rows, the monitor in the north-east corner of the core
 with its halo, and the signal wiring on Metal1 to Metal5.
 
 ## Targets and results
 
-The chip is **not signed off**. Run 14 is `make signoff` at commit d903b0b,
+The chip is **not signed off**. Run 16 is `make signoff` at commit 5f89c8f,
 run in one piece from a clean checkout (HOME empty, thread counts as the
 Makefile pins them: 4 for the stages, 8 for detailed routing and the repair's
 routing, `signoff -j 4`; the sign-off run with `--record`, which wrote
 runs/signoff.csv), from synthesis to GDS and through the whole sign-off run
-and the project's own checks, 09:36 to 11:48 UTC. It ended SIGNOFF FAIL:
-besides the rows of signoff/pending (setup at slow, rx_ready, electrical and
-the three `tool:` rows), it failed only on three pending rows under which
-nothing failed any longer (hold in func, hold in shift, antenna nets). Those
-rows are removed since (commit e93dd9a); sign-off run again on run 14's database with that list gave SIGNOFF OPEN, every open item on the list (runs/closing_run14.rst, section 6). Of the own checks, all pass but the
-clock tree. The figures below are run 14's unless the source says otherwise
-(runs/README.rst, runs/closing_run14.rst).
+and the project's own checks, 16:29 to 19:49 UTC. It ended SIGNOFF FAIL on
+one item that was not on the pending list, hold in the shift mode at slow
+(-0.157 ns, scan_in[3] into chain 3's first register); every other failed
+item was on the list: setup at slow (-0.117 ns, 2 endpoints), rx_ready, two
+capacitance pins and the four `tool:` rows. DRC and LVS passed among 22
+checks. Of the own checks, all pass but the clock tree. The figures below
+are run 16's unless the source says otherwise (runs/README.rst,
+runs/closing_run16.rst). The pending list now holds run 16's figures.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
-| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | -0.308 ns worst setup slack at slow (16 endpoints, TNS -2.25 ns): weight SRAM output into the weight registers and weight registers into the tap array products; +0.94 ns at typical, +0.56 ns at fast (run 9: -8.06 ns) | signoff slack, func |
-| Hold | 50 ps uncertainty, every corner | met in both modes at every corner, worst +0.044 ns at fast (run 9: -0.157 ns; shift -0.656 ns) | signoff slack |
+| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | -0.117 ns worst setup slack at slow (2 endpoints, TNS -0.143 ns): weight register into two tap array products; +0.95 ns at typical, +0.57 ns at fast (run 14: -0.308 ns). One more repair pass on run 16's database met it at +0.104 ns (trial run 17) | signoff slack, func |
+| Hold | 50 ps uncertainty, every corner | func met at every corner, worst +0.046 ns at fast; shift -0.157 ns at slow on scan_in[3] (met at typical and fast) | signoff slack |
 | Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met | signoff slack, output setup and hold |
 | rx_ready | 5.0 ns output delay, 4 pF | -0.071 ns (run 8: -0.371 ns) | signoff slack, output setup |
-| Receive pins | input delay 1.0 to 4.5 ns | met; port registers -0.13 to -0.01 ns from the tree mean at slow, latest 1.15 ns at fast (budget 1.1) | signoff slack and clocks, scripts/check_clock_tree.tcl |
-| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 0.47 ns apart at slow (budget 0.40), 0.35 ns at fast, insertion 7.70 ns at slow (budget 5.0); monitor 0.46 ns after the register mean at fast; rx_clk 0.26 ns, tx_ref_clk 0.30 ns (run 9: 1.02 ns, 10.04 ns) | scripts/check_clock_tree.tcl, extracted as sign-off |
+| Receive pins | input delay 1.0 to 4.5 ns | met; port registers -0.13 to 0.00 ns from the tree mean at slow, latest 1.15 ns at fast (budget 1.1) | signoff slack and clocks, scripts/check_clock_tree.tcl |
+| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 1.07 ns apart at slow (budget 0.40), 0.65 ns at fast, insertion 8.46 ns at slow (budget 5.0); weight SRAM 1 led 0.49 ns ahead of the earliest register on purpose (budget 0.8); monitor +0.35 ns from the register mean at fast; rx_clk 0.27 ns, tx_ref_clk 0.29 ns (run 14: 0.47 ns, 7.70 ns) | scripts/check_clock_tree.tcl, extracted as sign-off |
 | Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
 | Control outputs after reset | never unknown | known from the reset release in the final netlist | scripts/reset_x_sim.sh |
-| Slew and capacitance | Liberty and SDC limits | 14 pins over slew and 18 over capacitance at slow; line slice 2's SRAM A_DIN at 0.73 ns typical and 0.61 ns fast (run 9: 14 and 8 pins) | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | 42,558 placed standard cells, within the ceiling | signoff size |
-| Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.3 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
+| Slew and capacitance | Liberty and SDC limits | no pin over slew at any corner; 2 pins over capacitance at slow, 320 and 313 fF against 300 (run 14: 14 slew and 18 capacitance pins); none after a third repair pass (trial run 17) | signoff electrical |
+| Cells | about 31,000 planned, 62,000 ceiling | 43,174 placed standard cells, within the ceiling | signoff size |
+| Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.5 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
 | Antennas | no violation | none (run 9: 2 nets) | signoff antenna |
 | Analog rail | under 6 mV at 3 mA, DC current limits | 1.04 mV (supply and return), 3 % of the density limit | scripts/check_analog_rail.tcl |
-| Static IR drop | 3 % per core rail | 0.77 % on VDD (9.24 mV), 0.79 % on VSS (9.42 mV) at 62.5 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
+| Static IR drop | 3 % per core rail | 0.77 % on VDD (9.29 mV), 0.79 % on VSS (9.46 mV) at 62.8 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
 | Coverage | 90 % of lines and branches | passes | signoff coverage |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes, 25 of 25 items | signoff lvs |
@@ -56,27 +57,23 @@ clock tree. The figures below are run 14's unless the source says otherwise
 | Sensor views | the customer's figures | 320 x 260 um, 1.5 / 0.4 / 3.0 / 0.8 ns in every view | scripts/check_monitor_views.py |
 
 What is open, with its figure, is listed in signoff/pending. What changed
-from run 9 to run 14:
+from run 14 to run 16, all in the repair after routing:
 
-- The shift constraints no longer hold the receive FIFO's storage to the
-  core_clk word registers' functional input with a hold check (commit
-  b35dc5c), which had put about 6.5 ns of delay cells on the read mux.
-- An SRAM obstructs Metal1 to Metal4, so clock wires between the two sides
-  of an SRAM row are routed round its end; the clock stage now makes every
-  tree buffer on such a net, or on one over 300 um, a buf_16 (33 of them),
-  which took the core_clk register arrivals before the repair's balancing
-  from 6.95 to 9.51 ns (run 10) to 6.83 to 8.12 ns (trial run 12), and the
-  insertion at slow from 10.04 ns to 7.70 ns.
-- The repair after routing routes only the nets whose pins it changed or
-  moved (about 1,300 of 43,000), instead of every signal net.
+- An SRAM whose read is short gets an earlier clock: its own branch is hung
+  on an earlier tree net (the weight SRAM 1's, 0.81 ns earlier in run 16),
+  which took run 14's 16 setup misses on its read.
+- The repair runs in passes, each on the routed and extracted result of the
+  one before, and its electrical repair now finds every violating pin (it
+  missed every name with a bracket): slew misses went from 14 to none.
 
-In trial run 11 the setup miss was the 5 % OCV of the limits over the
-core_clk tree below its root, most of it padding that lifts each branch to
-the latest sink: timed without derates, it read -0.16 ns instead of
--1.28 ns (runs/clock_tree.rst, section 6). Run 14 was not timed without
-derates; its tree is 2.3 ns shorter and its miss 0.97 ns smaller. A
-shorter tree, with the clock gates nearer their registers and no branch
-across an SRAM row, is the next step.
+After run 16, a third pass and a 0.4 ns hold margin on the scan inputs'
+paths in shift (commit 33dc8aa) were tried on run 16's database: sign-off's
+slack and electrical checks then failed on rx_ready alone, with setup
++0.104 ns at slow and shift hold +0.315 ns (trial runs 17 and 18,
+runs/closing_run16.rst, section 4). That flow has not been run from a clean
+checkout. The own clock tree check fails on insertion (8.46 ns against 5.0)
+and on run 16's core_clk spread of 1.07 ns at slow, which is new against
+run 14's 0.47 ns and not yet analysed; a shorter tree is the next step.
 
 The command's gatesim, power and ir checks stop because its flattened
 netlist turns the kit's analog pad model into a wire that drives itself (the
