@@ -49,9 +49,9 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 15   5f89c8f-    repair (trial)  +0.062 (core_clk),   0         +0.096   0          0         --     --            closing_run16
                                  -0.071 (rx_ready)
 16   5f89c8f     sign-off        -0.117 (tap array),  -0.143    -0.157   0          0         43174  2,427,669     closing_run16
-                                 -0.071 (rx_ready)                (shift)
+                                 -0.071 (rx_ready)              (shift)
 17   5f89c8f+    repair (trial)  +0.104 (core_clk),   0         -0.214   0          0         --     --            closing_run16
-                                 -0.071 (rx_ready)                (shift)
+                                 -0.071 (rx_ready)              (shift)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
 Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
