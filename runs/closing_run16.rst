@@ -110,6 +110,11 @@ Bonding list                       pass
 Monitor views                      pass
 =================================  ==============================================
 
+The clock tree check's new planted fault, sram_on_root (one SRAM clocked
+from the pad's net), was run once by hand on run 14's database at slow and
+caught: "core_clk SRAM clock 6.777 ns ahead of the earliest register, over
+0.8 ns". ``make check-clock-tree-faults`` with it was not run.
+
 The repair's own figures, per pass:
 
 ==========================  =============  ==============  ==============
