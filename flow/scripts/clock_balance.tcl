@@ -13,8 +13,9 @@
 # that errors of the delay estimate are taken out lower in the tree.
 #
 # Sinks are flip-flop clock pins, SRAM clock pins and the monitor's clock
-# pin, which counts its internal insertion. Lockup latches and the given
-# deliberate offsets are left out: they take whatever arrives.
+# pin, which counts its internal insertion and a lead for the fast corner.
+# Lockup latches and the given deliberate offsets are left out: they take
+# whatever arrives.
 #
 # The caller has read the timing setup, set propagated clocks and loaded
 # parasitics. REFRESH is a script that brings the parasitics up to date
@@ -23,7 +24,16 @@
 namespace eval clock_balance {
   variable sram_master    RM_IHPSG13_1P_512x64_c2_bm_bist
   variable monitor_master ts_monitor
-  variable monitor_insertion 0.8
+  # The monitor's internal insertion is 0.8 ns at every corner, as its one
+  # provisional view gives, while the tree's own delay at fast is about
+  # 0.43 of that at slow (run 23: register means 7.86 and 3.41 ns). Balanced
+  # at slow with 0.8 ns, the monitor came out 0.10 ns after the register
+  # mean at slow and 0.42 ns after it at fast, against 0.40 at either
+  # corner (specification, section 5.4). An arrival 0.37 ns earlier at slow
+  # moves it about 0.16 ns earlier at fast, so the trees are balanced with
+  # the monitor counted at 0.8 + 0.37 ns, which leaves it about 0.27 ns
+  # before the mean at slow and 0.27 ns after it at fast.
+  variable monitor_insertion 1.17
   variable chain_cell     sg13g2_buf_2
   # Delay of one chain buffer at the slow corner, refined after each round
   variable stage_delay    0.12
@@ -170,7 +180,12 @@ proc clock_balance::plan {net target tolerance exclude} {
         set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
         if {$out eq "NULL" || $latest([$out getId]) eq ""} continue
         set early [expr {$target - $latest([$out getId])}]
-        if {$early > $tolerance} {
+        # A branch early by less than about half a stage gets no chain, so
+        # its early children are looked at instead. Without this, a trial
+        # repair on run 23's routed database left the weight store's gated
+        # registers 0.39 ns early below a branch 0.06 ns early, which was
+        # neither padded nor entered.
+        if {$early > $tolerance && $early >= 0.6 * $::clock_balance::stage_delay} {
           lappend pads [list $term $early]
         } else {
           lappend pads {*}[plan $out $target $tolerance $exclude]
@@ -303,6 +318,184 @@ proc balance_clock_tree {root_net tolerance rounds tag refresh {exclude {}} {max
   puts [format "Clock balance %s after: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns, %d buffers (earliest %s, latest %s)" \
     $tag $count $low $high $mean [expr {$high - $low}] $total $earliest $latest_name]
   return $total
+}
+
+# ----------------------------------------------------------------------------
+# Padding taken off again
+# ----------------------------------------------------------------------------
+
+# The clock stage pads the tree on placement estimates, and the routed
+# tree's arrivals differ from them branch by branch: in run 23 the padded
+# registers spread 6.22 to 6.45 ns at the clock stage and 6.84 to 8.13 ns
+# once routed (slow, with the 5 % OCV). Padding only adds delay, so the
+# repair after routing raised every branch to the latest routed one, the
+# clock stage's chains included: without its chains no sink arrived after
+# 6.87 ns, and the padded tree's latest register took 8.44 ns. Before the
+# routed tree is padded again, the chain stages that keep a branch later
+# than the latest unpadded arrival are taken off.
+#
+# The target is the latest sink arrival less the chain delay on its path,
+# over all sinks. From the root down, each chain whose branch's latest sink,
+# less what was taken off above it, lies later than the target loses as
+# many of its first stages as that excess holds. The stages taken off stay
+# in place, their first input unconnected and the chain's load moved to the
+# chain's input net, so that the incremental router, which has crashed on a
+# deleted net, and the parasitic estimator, which stops on a net without
+# pins, see only changed pins. A later session without either deletes them
+# (remove_unconnected_padding). The chain's input net keeps its extracted
+# parasitics until it is routed again, a few micrometres short of the moved
+# load: the resizer stops (EST-0104) on a net that was extracted and then
+# estimated.
+
+proc clock_balance::padding_stage {term} {
+  set inst [$term getInst]
+  if {![string match clkpad_* [$inst getName]]} {
+    return 0
+  }
+  set out [[$inst findITerm X] getNet]
+  expr {$out ne "NULL" && [llength [input_loads $out]] == 1}
+}
+
+proc clock_balance::stage_delay_of {inst} {
+  set in  [arrival [$inst findITerm A]]
+  set out [arrival [$inst findITerm X]]
+  if {$in eq "" || $out eq ""} {
+    return 0.0
+  }
+  expr {$out - $in}
+}
+
+# Latest sink arrival less the chain delay above it, below a net
+proc clock_balance::unpadded_latest {net padding exclude} {
+  set result ""
+  foreach term [input_loads $net] {
+    switch [kind $term] {
+      node {
+        set inst [$term getInst]
+        set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+        if {$out eq "NULL"} continue
+        set below $padding
+        if {[string match clkpad_* [$inst getName]]} {
+          set below [expr {$padding + [stage_delay_of $inst]}]
+        }
+        set value [unpadded_latest $out $below $exclude]
+      }
+      sink {
+        if {[excluded [$term getInst] $exclude]} continue
+        set value [sink_arrival $term]
+        if {$value eq ""} continue
+        set value [expr {$value - $padding}]
+      }
+      default {
+        continue
+      }
+    }
+    if {$value ne "" && ($result eq "" || $value > $result)} {
+      set result $value
+    }
+  }
+  return $result
+}
+
+# Stages to take off below a net: a list of chains, each the list of its
+# first stages to go
+proc clock_balance::trim_plan {net target removed exclude} {
+  upvar #0 ::clock_balance::latest latest
+  set plan {}
+  foreach term [input_loads $net] {
+    if {[kind $term] ne "node"} continue
+    set inst [$term getInst]
+    set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+    if {$out eq "NULL"} continue
+    if {![padding_stage $term]} {
+      if {$latest([$out getId]) ne ""} {
+        lappend plan {*}[trim_plan $out $target $removed $exclude]
+      }
+      continue
+    }
+    # The chain: stages that each drive only the next
+    set run [list $inst]
+    while 1 {
+      set next [lindex [input_loads $out] 0]
+      if {[kind $next] ne "node" || ![padding_stage $next]} break
+      set inst [$next getInst]
+      lappend run $inst
+      set out [[$inst findITerm X] getNet]
+    }
+    if {$latest([$out getId]) eq ""} continue
+    set excess [expr {$latest([$out getId]) - $removed - $target}]
+    set taken {}
+    set taken_delay 0.0
+    foreach stage $run {
+      set delay [stage_delay_of $stage]
+      if {$taken_delay + $delay > $excess + 0.02} break
+      lappend taken $stage
+      set taken_delay [expr {$taken_delay + $delay}]
+    }
+    if {[llength $taken]} {
+      lappend plan $taken
+    }
+    lappend plan {*}[trim_plan $out $target [expr {$removed + $taken_delay}] $exclude]
+  }
+  return $plan
+}
+
+# Takes the padding that the routed tree no longer needs off the tree below
+# root_net. Returns the number of stages taken off.
+proc trim_clock_padding {root_net {exclude {}}} {
+  sta::find_timing
+  array unset ::clock_balance::latest
+  clock_balance::latest_below $root_net $exclude
+  set target [clock_balance::unpadded_latest $root_net 0.0 $exclude]
+  lassign [clock_balance::figures $root_net $exclude] count low high mean
+  set plan [clock_balance::trim_plan $root_net $target 0.0 $exclude]
+  set stages 0
+  foreach taken $plan {
+    set first [lindex $taken 0]
+    set last  [lindex $taken end]
+    set input [[$first findITerm A] getNet]
+    set load  [lindex [clock_balance::input_loads [[$last findITerm X] getNet]] 0]
+    [$first findITerm A] disconnect
+    $load disconnect
+    $load connect $input
+    incr stages [llength $taken]
+  }
+  puts [format "Clock padding trim %s: %d sinks, %.3f to %.3f ns, latest unpadded %.3f ns; %d stages taken off %d chains" \
+    [$root_net getName] $count $low $high $target $stages [llength $plan]]
+  return $stages
+}
+
+# Deletes the stages that trim_clock_padding took off, which hang from an
+# unconnected input, and their nets. Returns the number of cells deleted.
+proc remove_unconnected_padding {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkpad_* [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        set driven 0
+        foreach term [$input getITerms] {
+          if {[$term isOutputSignal]} {
+            set driven 1
+          }
+        }
+        if {$driven || [llength [$input getBTerms]]} continue
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clkpad_* [$net getName]] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
 }
 
 # Cells of a tree below its root net: buffers, inverters and clock gates

@@ -313,17 +313,79 @@ foreach net $tree_nets {
   lappend tree_net_names [$net getName]
 }
 
+# A buffer every 100 um (up to run 23) gave the long branches of the
+# core_clk tree six sg13g2_buf_16 in series over 740 um, 0.13 ns a stage at
+# slow; every 200 um the same placement's registers arrived 0.4 ns earlier
+# before padding (trial on run 23's placement, 3.24 to 4.46 ns against 3.88
+# to 4.84 ns). 300 um saved 0.1 ns more but spread the tree further, and
+# took twice the padding.
 clock_tree_synthesis -clk_nets [join $tree_net_names " "] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -balance_levels \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Some tree buffers stand far from their sinks, across an SRAM row, and such
 # a clock wire breaks the slew limit and collects antenna diodes once routed.
 # The offset branches are still off the pads here, so they stay as built.
+# Repeaters every 200 um (up to run 23) put about 250 cells into the trees,
+# twelve of them between the core_clk pad and the tree's root, each stage a
+# buffer delay for about 150 um of wire; with 450 um the same placement
+# (run 23's) gave the core_clk registers 3.88 to 4.84 ns before padding
+# and 4.81 to 4.96 ns after it, where 200 um gave 4.62 to 6.42 and 6.44 to
+# 6.64 ns (slow, placement estimate, 5 % OCV). Longer nets get buf_16
+# drivers below.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 200
+repair_clock_nets -max_wire_length 450
+
+# ----------------------------------------------------------------------------
+# Monitor branch
+# ----------------------------------------------------------------------------
+
+# The monitor stands in the northeast corner, 1.7 mm from the end of the
+# core_clk trunk, and needs its clock 0.8 ns before the registers' for its
+# internal insertion, more for the fast corner (clock_balance.tcl). As a leaf
+# of the builder's tree it came out the latest sink, 4.46 ns with the 1.17 ns
+# counted, and so set the padding target of every other branch (trial on run
+# 23's placement, slow, placement estimate). It takes a branch of its own
+# instead: sg13g2_buf_16 every 300 um on the straight line from the trunk's
+# end, the first net below the pad that feeds more than one load. In the
+# same trial the latest sink was then a register at 4.31 ns.
+set trunk_end [pad_net u_pad_core_clk]
+while 1 {
+  set loads {}
+  foreach term [$trunk_end getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+  set trunk_end [net_of [[lindex $loads 0] getInst] X]
+}
+set monitor_clock [[$block findInst u_monitor] findITerm CLK]
+set start_box [[driver_of $trunk_end] getBBox]
+set end_box   [$monitor_clock getBBox]
+set start_x [expr {([$start_box xMin] + [$start_box xMax]) / 2}]
+set start_y [expr {([$start_box yMin] + [$start_box yMax]) / 2}]
+set end_x   [expr {([$end_box xMin] + [$end_box xMax]) / 2}]
+set end_y   [expr {([$end_box yMin] + [$end_box yMax]) / 2}]
+set span [ord::dbu_to_microns [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]]
+set stages [expr {max(1, int(ceil($span / 300.0)))}]
+$monitor_clock disconnect
+$monitor_clock connect $trunk_end
+# Each buffer goes in front of the one inserted before it, from the monitor
+# back to the trunk; a name may come back with a number appended
+set load $monitor_clock
+for {set stage $stages} {$stage >= 1} {incr stage -1} {
+  set fraction [expr {($stage - 0.5) / $stages}]
+  set x [ord::dbu_to_microns [expr {round($start_x + $fraction * ($end_x - $start_x))}]]
+  set y [ord::dbu_to_microns [expr {round($start_y + $fraction * ($end_y - $start_y))}]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[$load getNet] getName] \
+    -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+    -location [list $x $y] -buffer_name monitor_clock_$stage -net_name monitor_clock_${stage}_net
+  set load [[[driver_of [$load getNet]] getInst] findITerm A]
+}
+puts [format "Monitor clock: %d buffers over %.0f um from %s" $stages $span [$trunk_end getName]]
 
 # ----------------------------------------------------------------------------
 # Offset branches on their pads

@@ -342,6 +342,11 @@ if {$phase eq "route"} {
   source flow/scripts/routing_layers.tcl
   set_thread_count $::env(ECO_THREADS)
 
+  # Padding stages that the first pass took off the clock trees are deleted
+  # here, outside the incremental router's session
+  source flow/scripts/clock_balance.tcl
+  puts "Padding stages deleted: [remove_unconnected_padding]"
+
   # The timing sessions took the wires off every net whose pins changed or
   # moved (legalize_changes), so the router connects those and leaves the
   # rest, the clock trees included, as they were routed and extracted. Run
@@ -433,6 +438,13 @@ if {$phase eq "func"} {
   }
   lassign $clock_pads core_root rx_root
   if {$pass == 1} {
+    # Padding that the routed tree no longer needs comes off first
+    # (clock_balance.tcl, trim_clock_padding)
+    trim_clock_padding $core_root
+    trim_clock_padding $rx_root {u_core.u_rx_link.u_ready_pin}
+    # The moved pins leave the resizer's parasitics in a state on which its
+    # next buffer insertion stops (EST-0104), so they are loaded afresh
+    load_parasitics $::env(ECO_SPEF)
     balance_clock_tree $core_root 0.05 10 ecocore refresh_balanced_nets
     balance_clock_tree $rx_root 0.05 10 ecorx refresh_balanced_nets {u_core.u_rx_link.u_ready_pin}
     puts "Clock balance: [elapsed]"
