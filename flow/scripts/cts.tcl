@@ -388,6 +388,27 @@ for {set stage $stages} {$stage >= 1} {incr stage -1} {
 puts [format "Monitor clock: %d buffers over %.0f um from %s" $stages $span [$trunk_end getName]]
 
 # ----------------------------------------------------------------------------
+# rx_clk tree behind a buffer at its pad
+# ----------------------------------------------------------------------------
+
+# The rx_ready register takes its clock from the rx_clk pad net itself. With
+# repeaters every 450 um the tree's first repeater stands further from the
+# pad, and the longer pad net slows the pad's edge: rx_ready's output setup
+# went from -0.071 ns (run 23) to -0.13 ns after the first repair pass of run
+# 24. A sg13g2_buf_16 beside the pad drives the tree, so that the pad net
+# holds only that buffer and the rx_ready register.
+set rx_loads {}
+foreach term [$rx_net getITerms] {
+  if {[$term isInputSignal]} {
+    lappend rx_loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  }
+}
+lassign [pad_pin u_pad_rx_clk p2c] x y
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$rx_net getName] -load_pins $rx_loads \
+  -location [list [expr {$x + 12.0}] [expr {$core_bottom + $row_height}]] \
+  -buffer_name rx_clock_root -net_name rx_clock_root_net
+
+# ----------------------------------------------------------------------------
 # Offset branches on their pads
 # ----------------------------------------------------------------------------
 
