@@ -55,12 +55,32 @@ endef
 # first pass routed 1,559 nets again and left 121 hold misses at fast, its
 # second routed 682 and left two setup misses in the tap array, one shift
 # hold miss and two capacitance pins.
+#
+# A pass can leave a few new misses of its own, on nets that it buffered or
+# loaded on their estimates (run 24: the third pass's sizing and hold
+# buffers left two capacitance pins at slow, 0.31 and 0.07 pF against 0.30
+# and 0.064). When the third pass's reports show a hold endpoint or a slew
+# or capacitance pin off the output pads, a fourth pass repairs them.
+ECO_MISSES = $(CHIP_DIR)/reports/eco_misses.txt
+
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
 	$(call eco_pass,$<,14_eco,1)
 	$(call eco_pass,$(CHIP_DIR)/14_eco_route.odb,15_eco,2)
 	$(call eco_pass,$(CHIP_DIR)/15_eco_route.odb,16_eco,3)
-	cp $(CHIP_DIR)/16_eco_route.odb $@
+	grep -h '^FIGURE' $(CHIP_LOGS)/16_eco_report_*.log \
+	  | awk '/ hold / && $$NF > 0 || / slew / && ($$6 > 0 || $$11 > 0)' > $(ECO_MISSES)
+	if [ -s $(ECO_MISSES) ]; then \
+	  cat $(ECO_MISSES); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-fourth-pass && \
+	  cp $(CHIP_DIR)/17_eco_route.odb $@; \
+	else \
+	  cp $(CHIP_DIR)/16_eco_route.odb $@; \
+	fi
+
+.PHONY: eco-fourth-pass
+eco-fourth-pass:
+	$(call eco_pass,$(CHIP_DIR)/16_eco_route.odb,17_eco,4)
 
 .PHONY: chip-eco
 chip-eco: $(CHIP_DIR)/final.odb

@@ -186,7 +186,7 @@ proc clock_balance::plan {net target tolerance exclude} {
         # registers 0.39 ns early below a branch 0.06 ns early, which was
         # neither padded nor entered.
         if {$early > $tolerance && $early >= 0.6 * $::clock_balance::stage_delay} {
-          lappend pads [list $term $early]
+          lappend pads [list [padding_point $term] $early]
         } else {
           lappend pads {*}[plan $out $target $tolerance $exclude]
         }
@@ -337,9 +337,10 @@ proc balance_clock_tree {root_net tolerance rounds tag refresh {exclude {}} {max
 # The target is the latest sink arrival less the chain delay on its path,
 # over all sinks. From the root down, each chain whose branch's latest sink,
 # less what was taken off above it, lies later than the target loses as
-# many of its first stages as that excess holds. The stages taken off stay
-# in place, their first input unconnected and the chain's load moved to the
-# chain's input net, so that the incremental router, which has crashed on a
+# many of its stages as that excess holds, from its end. The stages taken
+# off stay in place, their first input unconnected and the chain's load
+# moved to the net in front of them, so that the incremental router, which
+# has crashed on a
 # deleted net, and the parasitic estimator, which stops on a net without
 # pins, see only changed pins. A later session without either deletes them
 # (remove_unconnected_padding). The chain's input net keeps its extracted
@@ -363,6 +364,26 @@ proc clock_balance::stage_delay_of {inst} {
     return 0.0
   }
   expr {$out - $in}
+}
+
+# Half perimeter of a net's pins, in micrometres
+proc clock_balance::net_span {net} {
+  set box [$net getTermBBox]
+  ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]
+}
+
+# Where a branch's chain goes in. A chain stage on a net longer than
+# long_net is padded behind itself, so that the long net keeps its pins and
+# the wire it was routed and extracted with: in run 24 the first repair pass
+# put a chain in front of such a stage, the long net lost its wire, and
+# routed again across an SRAM row it came out 0.5 ns slower than the
+# extraction that the balance had used, which left 1.0 ns of skew.
+proc clock_balance::padding_point {term {long_net 100}} {
+  if {[kind $term] eq "node" && [padding_stage $term] && [net_span [$term getNet]] > $long_net} {
+    set out [[[$term getInst] findITerm X] getNet]
+    return [lindex [input_loads $out] 0]
+  }
+  return $term
 }
 
 # Latest sink arrival less the chain delay above it, below a net
@@ -424,13 +445,24 @@ proc clock_balance::trim_plan {net target removed exclude} {
     }
     if {$latest([$out getId]) eq ""} continue
     set excess [expr {$latest([$out getId]) - $removed - $target}]
-    set taken {}
+    # Stages go from the chain's end, and the first stays when its input
+    # net is long, so that a long net keeps its pins and its wire
+    # (padding_point)
+    set count 0
     set taken_delay 0.0
     foreach stage $run {
       set delay [stage_delay_of $stage]
       if {$taken_delay + $delay > $excess + 0.02} break
-      lappend taken $stage
+      incr count
       set taken_delay [expr {$taken_delay + $delay}]
+    }
+    if {$count == [llength $run] && [net_span [$term getNet]] > 100} {
+      incr count -1
+      set taken_delay [expr {$taken_delay - [stage_delay_of [lindex $run 0]]}]
+    }
+    set taken [lrange $run end-[expr {$count - 1}] end]
+    if {!$count} {
+      set taken {}
     }
     if {[llength $taken]} {
       lappend plan $taken

@@ -437,17 +437,26 @@ if {$phase eq "func"} {
     lappend clock_pads [[[$block findInst $pad] findITerm p2c] getNet]
   }
   lassign $clock_pads core_root rx_root
-  if {$pass == 1} {
+  # The first two passes balance. Every net whose pins a balance changes is
+  # routed again, and a clock net routed again can come out far from its
+  # extraction (run 24: one net 0.5 ns slower, 1.0 ns of skew after the
+  # third pass), so the second pass balances the routed result of the first.
+  # It leaves the SRAM clocks as the first pass led them.
+  if {$pass <= 2} {
+    set kept [expr {$pass == 1 ? {} : {*.u_macro}}]
     # Padding that the routed tree no longer needs comes off first
     # (clock_balance.tcl, trim_clock_padding)
-    trim_clock_padding $core_root
-    trim_clock_padding $rx_root {u_core.u_rx_link.u_ready_pin}
+    trim_clock_padding $core_root $kept
+    trim_clock_padding $rx_root [list u_core.u_rx_link.u_ready_pin {*}$kept]
     # The moved pins leave the resizer's parasitics in a state on which its
     # next buffer insertion stops (EST-0104), so they are loaded afresh
     load_parasitics $::env(ECO_SPEF)
-    balance_clock_tree $core_root 0.05 10 ecocore refresh_balanced_nets
-    balance_clock_tree $rx_root 0.05 10 ecorx refresh_balanced_nets {u_core.u_rx_link.u_ready_pin}
+    balance_clock_tree $core_root 0.05 10 eco${pass}core refresh_balanced_nets $kept
+    balance_clock_tree $rx_root 0.05 10 eco${pass}rx refresh_balanced_nets \
+      [list u_core.u_rx_link.u_ready_pin {*}$kept]
     puts "Clock balance: [elapsed]"
+  }
+  if {$pass == 1} {
 
     # SRAM reads short of 0.4 ns get their clock earlier, once the trees
     # are balanced and before any repair (clock_balance.tcl): run 14's
