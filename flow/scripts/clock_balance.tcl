@@ -642,6 +642,48 @@ proc upsize_detoured_clock_drivers {root_net {long_wire 300} {cell sg13g2_buf_16
   return $resized
 }
 
+# A buf_16 does not make up for the detour itself: in run 24, with
+# repeaters every 450 um, a repeater south of an SRAM row drove four
+# registers north of it over 0.24 pF of routed wire, and 40 register clock
+# pins came out at up to 231 ps of slew at typical against sign-off's
+# 150 ps. Where registers, SRAMs or the monitor lie across an SRAM row from
+# their driver, the loads across the row get a sg13g2_buf_16 of their own at
+# their centre, so that only one wire crosses and the sinks' edges are made
+# on their side. Returns the number of buffers inserted.
+proc repeat_across_macros {root_net} {
+  set inserted 0
+  foreach inst [clock_tree_cells $root_net] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL"} continue
+    lassign [clock_balance::term_centre [$inst findITerm X]] x0 y0
+    set across {}
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach term [clock_balance::input_loads $out] {
+      lassign [clock_balance::term_centre $term] x y
+      if {[clock_balance::crosses_macro $x0 $y0 $x $y]} {
+        lappend across [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {[clock_balance::kind $term] eq "sink"} {
+          incr sinks
+        }
+      }
+    }
+    # Sign-off judges the slew at the sinks; a tree buffer across the row
+    # makes a fresh edge itself
+    if {!$sinks} continue
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $across]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $across]}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$out getName] -load_pins $across \
+      -location [list $x $y] -buffer_name clkrep_[incr inserted] -net_name clkrep_${inserted}_net
+  }
+  return $inserted
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clocks ahead of their read paths
 # ----------------------------------------------------------------------------

@@ -646,6 +646,13 @@ foreach root [list [pad_net u_pad_core_clk] $rx_net] {
   incr resized [upsize_detoured_clock_drivers $root]
 }
 puts "Clock buffers on detoured or long nets made buf_16: $resized"
+# The resizer stops (EST-0104) on estimates older than the legalization
+estimate_parasitics -placement
+set repeaters 0
+foreach root [list [pad_net u_pad_core_clk] $rx_net] {
+  incr repeaters [repeat_across_macros $root]
+}
+puts "Clock repeaters beside loads across an SRAM row: $repeaters"
 detailed_placement
 foreach pass {a b} rounds {6 4} {
   estimate_parasitics -placement
