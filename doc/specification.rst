@@ -428,15 +428,18 @@ estimates from the drawn rails.
 Each clock has one balanced tree that starts at its pad. The tree builder uses
 sg13g2_buf_2 to sg13g2_buf_16, clusters at most eight sinks on a leaf, because
 the kit's fanout limit of 8 binds clock nets too, and places a buffer at least
-every 100 um. The deliberate offset branches are kept out of the trees and are
-listed in the following table.
+every 200 um. Up to run 23 it placed one every 100 um, and the long branches
+of the core_clk tree then held six sg13g2_buf_16 in series over 740 um, about
+0.13 ns a stage at slow. The deliberate offset branches are kept out of the
+trees and are listed in the following table.
 
 =====================  ==================================================  ==========================
 Branch                 Built as                                            Purpose
 =====================  ==================================================  ==========================
-rx_ready register      sg13g2_buf_16 beside the rx_clk pad, two            rx_ready within 4.7 ns of
-                       sg13g2_buf_8 repeaters at the thirds of the         rx_clk at its pin
-                       1.7 mm to the register beside the rx_ready pad
+rx_ready register      the register beside the rx_clk pad, on the pad      rx_ready within 4.7 ns of
+                       net, which drives only it and a sg13g2_buf_16 in    rx_clk at its pin
+                       front of the rx_clk tree; a sg13g2_buf_16 beside
+                       the register drives the 1.7 mm to the rx_ready pad
 tx_clk forwarding      sg13g2_buf_16 trunk from the tx_ref_clk pad to the  transmit data timed
                        transmit pads, then the delay line and the tx_clk   against tx_clk at its pin
                        pad
@@ -451,11 +454,14 @@ builds the gated tree below it, so gated registers would arrive up to 0.9 ns
 apart from the others. After the trees are built, the clock pin of each
 core_clk gate and each SRAM is moved to the register tree net whose arrival
 brings its registers nearest the mean of the ungated registers, within 300 um.
-The monitor sits at a leaf, and its 0.8 ns internal insertion is counted by
-the tree builder.
+The monitor, in the northeast corner, takes a branch of its own: sg13g2_buf_16
+every 300 um on the straight line from the end of the core_clk trunk (the first
+net below the pad that feeds more than one load) to its clock pin. As a leaf
+of the builder's tree it was the latest sink, its internal insertion counted,
+and set the padding of every other branch.
 
 The builder balances its own delay estimate, and what the flow adds to the
-tree afterwards is not balanced: repeaters on clock wires over 200 um, the
+tree afterwards is not balanced: repeaters on clock wires over 450 um, the
 moved gate and SRAM pins, and the two trees it builds below the core_clk
 root, one for the registers and one for the monitor and the gates. In run 8
 that left the core_clk registers 1.04 ns apart at slow on an extraction
@@ -463,19 +469,60 @@ with a tenth of the kit's via resistance, and about 3 ns apart (4.7 to 7.9 ns
 with the 5 % OCV) on the extraction that sign-off makes, the east end and the
 gated line slices latest. The clock stage therefore pads
 the tree (flow/scripts/clock_balance.tcl): it finds the latest register,
-SRAM or monitor arrival (the monitor with its internal insertion) and puts a
-chain of sg13g2_buf_2 in front of the highest branch whose sinks all arrive
-earlier than that by more than 0.08 ns, and repeats on fresh arrivals. An SRAM obstructs Metal1 to Metal4 and Metal5 crosses it only in its own
+SRAM or monitor arrival and puts a chain of sg13g2_buf_2 in front of the
+highest branch whose sinks all arrive earlier than that by more than 0.08 ns
+and by half a stage or more, enters a branch early by less, and repeats on
+fresh arrivals. The monitor counts with its 0.8 ns of internal insertion and
+a lead of 0.37 ns: its internal insertion is the same at every corner while
+the tree's delay at fast is about 0.43 of that at slow, so balanced with
+0.8 ns alone it came out 0.10 ns after the register mean at slow and 0.42 ns
+after it at fast (run 23), and 0.37 ns earlier at slow is about 0.16 ns
+earlier at fast, which leaves it about 0.27 ns from the mean at either
+corner. Up to run 23, repeaters every 200 um put about 250 cells into the
+trees, twelve of them between the core_clk pad and the tree's root; on run
+23's placement, repeaters every 450 um, buffers every 200 um and the monitor
+branch took the padded core_clk registers from 6.44 to 6.64 ns down to 4.31
+to 4.47 ns at slow (placement estimate, 5 % OCV). An SRAM obstructs Metal1 to
+Metal4 and Metal5 crosses it only in its own
 direction, so a clock wire between the two sides of an SRAM row is routed
 round the row's end, which the placement estimate does not see (run 10: a
 340 um connection routed as 1.3 mm behind a sg13g2_buf_2, 0.93 ns of slew).
 After the tree is legalized, every tree buffer that drives a net across an
 SRAM row, or one of more than 300 um half perimeter, is made sg13g2_buf_16,
-and a gate or SRAM pin is not moved to a net across an SRAM row. The
-repair after routing balances again on extracted parasitics, to 0.05 ns,
-before any timing repair, and routes only the nets whose pins it changed
-or moved, so that the balanced clock wires stay as they were extracted. Both the core_clk and the rx_clk tree are padded;
-the rx_ready register, a deliberate offset, is left out. After that balance,
+and a gate or SRAM pin is not moved to a net across an SRAM row. A buf_16
+does not make up for the detour itself (run 24: a repeater south of an SRAM
+row drove four registers north of it over 0.24 pF of routed wire, and 40
+register clock pins came out at up to 231 ps of slew at typical against
+sign-off's 150 ps), so where registers, SRAMs or the monitor lie across an
+SRAM row from their tree buffer, the loads across the row get a
+sg13g2_buf_16 of their own at their centre (13 such buffers on run 24's
+placement). The rx_clk tree starts behind a sg13g2_buf_16 beside its pad, so
+that the pad net, which also clocks the rx_ready register, stays short: with
+the tree's first repeater further off, rx_ready's output setup fell from
+-0.071 ns (run 23) to -0.135 ns (run 24). The routed
+tree's arrivals differ from the placement estimate branch by branch (run 23:
+6.22 to 6.45 ns padded at the clock stage, 6.84 to 8.13 ns once routed), and
+padding only adds delay, so the repair after routing first takes off the
+padding that the routed tree no longer needs: the target is the latest sink
+arrival less the padding on its path, and from the root down each chain
+whose branch is later than that loses as many stages as the excess holds,
+from the chain's end (28 stages on run 23's routed database, whose unpadded
+sinks reached 7.08 ns where the padded ones reached 8.13 ns). The stages stay
+in place, unconnected, until the routing session deletes them. The repair
+then balances again on extracted parasitics, to 0.05 ns, before any timing
+repair, and routes only the nets whose pins it changed or moved, so that the
+balanced clock wires stay as they were extracted. A net whose pins change
+loses its wire and is routed again, and a long clock net routed again can
+come out far from the extraction that the balance used: in run 24 a chain
+put in front of a padding stage at the end of an 828 um net left that net
+0.5 ns slower once routed again round an SRAM row, and the registers 1.0 ns
+apart. A chain is therefore put in behind a padding stage that ends a net
+over 100 um, the trim keeps such a stage, and the first two passes balance,
+the second on the routed result of the first, with the SRAM clocks left as
+the first pass led them (trial on run 24's databases: the second pass's
+balance and route left the registers 0.368 ns apart at slow, from 1.006 ns).
+Both the core_clk and the rx_clk tree are padded; the rx_ready register, a
+deliberate offset, is left out. After that balance,
 an SRAM whose read path has less than 0.4 ns of setup slack gets an earlier
 clock (section 5.4): the branch that clocks only that SRAM, its padding chain
 included, is taken off its tree net and hung on the buffer-driven tree net
@@ -497,7 +544,11 @@ that loads the slow and the fast corner together does not hold each pin to
 its own corner's limit (run 19: the later passes' estimate-based repair put
 sg13g2_buf_1 on 0.25 pF routes and lost 0.34 ns of setup; trial run 20: four
 SRAM data pins over the fast limit that only the one-corner reports saw).
-In the shift
+A pass can still leave a few misses of its own on nets that it loaded or
+buffered on their estimates (run 21: one hold buffer at 316 fF; run 24: two
+capacitance pins at slow, 0.31 and 0.065 pF against 0.30 and 0.064), so when
+the third pass's reports show a hold endpoint or a slew or capacitance pin
+off the output pads, a fourth pass repairs them (flow/eco.mk). In the shift
 mode, the scan inputs need over 2 ns of delay cells for hold at slow, because
 the tester drives them 6 ns after the shift edge and the core_clk tree
 reaches the chains' first registers about 8.3 ns after it; those cells drive

@@ -65,13 +65,17 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.071 (rx_ready)
 23   60530f6     sign-off        +0.138 (core_clk),   0         +0.090   0          0         42847  2,423,998     closing_run23
                                  -0.071 (rx_ready)
+24   88df2c4     sign-off        +0.061 (core_clk),   0         +0.080   0          0         41939  2,405,096     closing_run27
+                                 -0.135 (rx_ready)
+27   7095a68     sign-off        +0.071 (core_clk),   0         +0.090   0          0         42035  2,407,102     closing_run27
+                                 -0.075 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
 Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
 run 9's clock stage and repair, run 12 from run 9's placement, run 13 from
 run 12's routed database with an uncommitted balance target), timed by
-``signoff run --only`` or by the repair's own reports. Runs 14, 16, 19, 21 and 23 are ``make
-signoff`` in one piece from a clean checkout; run 23 is release 1.0. Runs 15, 17, 18, 20 and 22 are trials of
+``signoff run --only`` or by the repair's own reports. Runs 14, 16, 19, 21, 23, 24 and 27 are ``make
+signoff`` in one piece from a clean checkout; run 23 is release 1.0. Runs 25 and 26 were stopped before their repair had ended (runs/closing_run27.rst). Runs 15, 17, 18, 20 and 22 are trials of
 the repair after routing on the routed databases of runs 14, 16 and 19 (run 15
 with 5f89c8f's repair before its electrical lookup was corrected, run 17
 with a third pass, run 18 the shift session on run 17's database, runs 20 and
