@@ -530,6 +530,235 @@ proc remove_unconnected_padding {} {
   return $removed
 }
 
+# ----------------------------------------------------------------------------
+# Touch-up of the routed tree
+# ----------------------------------------------------------------------------
+
+# The second repair pass balances the routed tree of the first, and its own
+# chains and trimmed stages are routed again afterwards. In run 27 the core
+# registers spread 0.17 ns in that balance and 0.44 ns at slow once routed
+# and extracted as sign-off extracts, against 0.40 (specification, section
+# 5.4): seven groups of registers behind padding stages came out late, and
+# two gated branches (a corner-turn slice's capture clock, the weight
+# store's write clock) early. The third pass narrows the spread on the
+# routed tree, with edits on short nets only, whose new wires move arrivals
+# by picoseconds where a long clock net routed again moved them by up to
+# 0.5 ns (run 24):
+#   - the window of width goal that holds the most sinks is found, and
+#     moved down to end at the ceiling (the insertion budget) if it ends
+#     after it; a trim that leaves a branch late is made too, and the
+#     chains below it take the rest;
+#   - padding stages come off the branches whose latest sink lies after the
+#     window, from the chain's end, as long as no sink below falls before
+#     it and the first stage taken has an input net shorter than short;
+#   - chains go in front of the branches whose latest sink lies before the
+#     window, where the padded pin's net is shorter than short; a branch on
+#     a longer net is entered instead.
+
+# Earliest counted sink below a net; fills the array earliest(netId)
+proc clock_balance::earliest_below {net exclude} {
+  upvar #0 ::clock_balance::earliest earliest
+  set result ""
+  foreach term [input_loads $net] {
+    switch [kind $term] {
+      node {
+        set inst [$term getInst]
+        set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+        if {$out eq "NULL"} continue
+        set value [earliest_below $out $exclude]
+      }
+      sink {
+        if {[excluded [$term getInst] $exclude]} continue
+        set value [sink_arrival $term]
+      }
+      default {
+        continue
+      }
+    }
+    if {$value ne "" && ($result eq "" || $value < $result)} {
+      set result $value
+    }
+  }
+  set earliest([$net getId]) $result
+  return $result
+}
+
+# Start of the window of width goal over the sorted values that holds the
+# most of them
+proc clock_balance::densest_window {values goal} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set best_start [lindex $values 0]
+  set best 0
+  set last 0
+  for {set first 0} {$first < $count} {incr first} {
+    set start [lindex $values $first]
+    while {$last < $count && [lindex $values $last] <= $start + $goal} {
+      incr last
+    }
+    if {$last - $first > $best} {
+      set best [expr {$last - $first}]
+      set best_start $start
+    }
+  }
+  list $best_start $best
+}
+
+# Stages to take off the late branches below a net: a list of chains, each
+# the list of its stages to go
+proc clock_balance::touch_trim_plan {net low high removed exclude short} {
+  upvar #0 ::clock_balance::latest latest
+  upvar #0 ::clock_balance::earliest earliest
+  set plan {}
+  foreach term [input_loads $net] {
+    if {[kind $term] ne "node"} continue
+    set inst [$term getInst]
+    set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+    if {$out eq "NULL" || $latest([$out getId]) eq ""} continue
+    if {![padding_stage $term]} {
+      lappend plan {*}[touch_trim_plan $out $low $high $removed $exclude $short]
+      continue
+    }
+    set run [list $inst]
+    while 1 {
+      set next [lindex [input_loads $out] 0]
+      if {[kind $next] ne "node" || ![padding_stage $next]} break
+      set inst [$next getInst]
+      lappend run $inst
+      set out [[$inst findITerm X] getNet]
+    }
+    if {$latest([$out getId]) eq ""} continue
+    set late [expr {$latest([$out getId]) - $removed}]
+    set room [expr {$earliest([$out getId]) - $removed - $low}]
+    # From the chain's end, as many stages as bring the latest sink into
+    # the window without taking the earliest out of it
+    set count 0
+    set taken_delay 0.0
+    foreach stage [lreverse $run] {
+      if {$late - $taken_delay <= $high} break
+      set delay [stage_delay_of $stage]
+      if {$taken_delay + $delay > $room} break
+      incr count
+      set taken_delay [expr {$taken_delay + $delay}]
+    }
+    # The first stage taken keeps a long input net's pins
+    while {$count > 0} {
+      set first [lindex $run end-[expr {$count - 1}]]
+      if {[net_span [[$first findITerm A] getNet]] <= $short} break
+      set taken_delay [expr {$taken_delay - [stage_delay_of $first]}]
+      incr count -1
+    }
+    # A trim that leaves the branch late still helps: the chains below
+    # take the rest
+    if {$count} {
+      lappend plan [lrange $run end-[expr {$count - 1}] end]
+    }
+    lappend plan {*}[touch_trim_plan $out $low $high [expr {$removed + $taken_delay}] $exclude $short]
+  }
+  return $plan
+}
+
+# Chains for the early branches below a net: pairs of load term and delay
+proc clock_balance::touch_pad_plan {net low middle exclude short} {
+  upvar #0 ::clock_balance::latest latest
+  set pads {}
+  foreach term [input_loads $net] {
+    switch [kind $term] {
+      node {
+        set inst [$term getInst]
+        set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+        if {$out eq "NULL" || $latest([$out getId]) eq ""} continue
+        set point [padding_point $term]
+        if {$latest([$out getId]) < $low && [net_span [$point getNet]] <= $short} {
+          lappend pads [list $point [expr {$middle - $latest([$out getId])}]]
+        } else {
+          lappend pads {*}[touch_pad_plan $out $low $middle $exclude $short]
+        }
+      }
+      sink {
+        if {[excluded [$term getInst] $exclude]} continue
+        set value [sink_arrival $term]
+        if {$value ne "" && $value < $low && [net_span [$term getNet]] <= $short} {
+          lappend pads [list $term [expr {$middle - $value}]]
+        }
+      }
+    }
+  }
+  return $pads
+}
+
+# Takes the late branches' padding off the routed tree below root_net.
+# Returns the window found, as a list of its start and end. The caller
+# reloads the parasitics before touch_up_pad.
+proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""}} {
+  sta::find_timing
+  array unset ::clock_balance::latest
+  array unset ::clock_balance::earliest
+  clock_balance::latest_below $root_net $exclude
+  clock_balance::earliest_below $root_net $exclude
+  set values [lmap pair [clock_balance::sinks_below $root_net $exclude] {lindex $pair 0}]
+  lassign [clock_balance::figures $root_net $exclude] count low high mean
+  lassign [clock_balance::densest_window $values $goal] start inside
+  set end [expr {$start + $goal}]
+  # A window that ends after the ceiling is moved down to it
+  if {$ceiling ne "" && $end > $ceiling} {
+    set end $ceiling
+    set start [expr {$end - $goal}]
+    set inside 0
+    foreach value $values {
+      if {$value >= $start && $value <= $end} {
+        incr inside
+      }
+    }
+  }
+  set plan [clock_balance::touch_trim_plan $root_net $start $end 0.0 $exclude $short]
+  set stages 0
+  foreach taken $plan {
+    set first [lindex $taken 0]
+    set last  [lindex $taken end]
+    set input [[$first findITerm A] getNet]
+    set load  [lindex [clock_balance::input_loads [[$last findITerm X] getNet]] 0]
+    [$first findITerm A] disconnect
+    $load disconnect
+    $load connect $input
+    incr stages [llength $taken]
+  }
+  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches" \
+    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan]]
+  list $start $end
+}
+
+# Pads the early branches of the routed tree below root_net into the window
+# that touch_up_trim found. Returns the number of buffers inserted.
+proc touch_up_pad {root_net window tag refresh exclude {short 150}} {
+  lassign $window start end
+  sta::find_timing
+  array unset ::clock_balance::latest
+  clock_balance::latest_below $root_net $exclude
+  set middle [expr {($start + $end) / 2.0}]
+  set pads [clock_balance::touch_pad_plan $root_net $start $middle $exclude $short]
+  set unit $::clock_balance::stage_delay
+  set cells 0
+  foreach entry $pads {
+    lassign $entry term early
+    # At least one stage, and no more than keep the branch before the end
+    set stages [expr {max(1, int(floor($early / $unit + 0.4)))}]
+    set latest [expr {$middle - $early}]
+    while {$stages > 1 && $latest + $stages * $unit > $end} {
+      incr stages -1
+    }
+    clock_balance::pad $term $stages $tag
+    incr cells $stages
+  }
+  uplevel #0 $refresh
+  sta::find_timing
+  array unset ::clock_balance::latest
+  lassign [clock_balance::figures $root_net $exclude] count low high mean earliest latest_name
+  puts [format "Clock touch-up %s after: %d branches padded with %d buffers (%.3f ns a stage); %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns (earliest %s, latest %s)" \
+    [$root_net getName] [llength $pads] $cells $unit $count $low $high $mean [expr {$high - $low}] $earliest $latest_name]
+  return $cells
+}
+
 # Cells of a tree below its root net: buffers, inverters and clock gates
 proc clock_tree_cells {root_net} {
   set cells {}

@@ -456,6 +456,19 @@ if {$phase eq "func"} {
       [list u_core.u_rx_link.u_ready_pin {*}$kept]
     puts "Clock balance: [elapsed]"
   }
+  # The later passes narrow the routed core_clk tree's spread with edits on
+  # short nets only (clock_balance.tcl, touch_up_trim). The SRAM clocks keep
+  # their lead, and the monitor its own branch.
+  if {$pass >= 3} {
+    set kept {*.u_macro u_monitor}
+    # The window ends by the specification's 5.0 ns insertion at slow
+    # (section 5.4), which sign-off measures without the constraints' late
+    # derate of 1.05 that this session's arrivals carry, less 0.05 ns
+    set window [touch_up_trim $core_root 0.28 $kept 150 [expr {5.0 * 1.05 - 0.05}]]
+    load_parasitics $::env(ECO_SPEF)
+    touch_up_pad $core_root $window eco${pass}touch refresh_balanced_nets $kept
+    puts "Clock touch-up: [elapsed]"
+  }
   if {$pass == 1} {
 
     # SRAM reads short of 0.4 ns get their clock earlier, once the trees
