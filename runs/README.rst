@@ -69,6 +69,8 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.135 (rx_ready)
 27   7095a68     sign-off        +0.071 (core_clk),   0         +0.090   0          0         42035  2,407,102     closing_run27
                                  -0.075 (rx_ready)
+28   c4ea278     sign-off        +0.061 (core_clk),   0         +0.056   0          2 shorts  41818  2,403,772     closing_run28
+                                 -0.075 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
 Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from

@@ -16,10 +16,28 @@ The picture is the routed chip of run 27 (4,504 x 1,858 um): bond pads
 around the edge, three SRAM rows, the monitor in the north-east corner of the
 core with its halo, and the signal wiring on Metal1 to Metal5.
 
-## State of main: closing run 27
+## State of main: closing run 28
 
-**The chip is not signed off.** Release 1.0 is commit 60530f6 (run 23, below);
-main has since rebuilt its clock trees for a shorter insertion.
+**The chip is not signed off.** Release 1.0 is commit 60530f6 (run 23, below).
+The last closing run, run 28 at commit c4ea278 (10:27 to 12:31 UTC on
+24 December, `make signoff` in one piece from a clean checkout with the
+Makefile's thread counts), ended **SIGNOFF FAIL**: 22 checks passed, and
+routing and LVS failed on two Metal4 shorts to VSS above the weight store's
+SRAM row (data nets, not clock nets; cause not yet found). Open besides:
+rx_ready -0.075 ns and the four `tool:` rows. Its own clock tree check met
+the skew at both corners (0.262 ns at slow, 0.206 ns at fast) and missed at
+slow on insertion (5.002 ns against 5.0) and on weight SRAM 1's lead
+(0.814 ns against 0.8) (runs/closing_run28.rst).
+
+c4ea278 adds a touch-up of the routed core_clk tree to the third repair
+pass (edits on nets under 150 um only). On run 27's second-pass database it
+brought the skew at slow from 0.440 to 0.262 ns and the insertion from
+5.244 to 4.975 ns, both within budget (trial, runs/closing_run28.rst).
+
+The targets table below is still run 27's, the last run that ended
+SIGNOFF OPEN.
+
+## Run 27
 
 Run 27 is `make signoff` at commit 7095a68, run in one piece from a clean
 checkout (empty build folder and HOME, thread counts as the Makefile pins
