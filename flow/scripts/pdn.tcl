@@ -166,6 +166,63 @@ foreach {net_name pad_name} {AVDD u_pad_avdd AVSS u_pad_avss} {
 # ----------------------------------------------------------------------------
 
 # check_power_grid stops on a net in pieces, so every net is tried first
+# ----------------------------------------------------------------------------
+# Metal5 bands along the SRAMs' north and south edges
+# ----------------------------------------------------------------------------
+
+# The SRAM covers Metal3 and Metal4 from edge to edge, so a signal wire on
+# Metal5 over it can leave only sideways. A global routing cell that straddles
+# a north or south edge still has Metal4 room beyond the edge, and its guide
+# let the detailed router take a Metal5 track inside the SRAM there and drop a
+# via onto a VSS! column: runs 24 and 28 ended their detailed routing with two
+# such shorts each (weight SRAM 0 A_DIN[26] and weight SRAM 1 A_DOUT[53]
+# above the weight store row). Metal5 is therefore blocked for one routing
+# cell (7.2 um) inside each north and south edge, between the SRAM grid's
+# stripes, so that both routers see no track there.
+set band_depth [ord::microns_to_dbu 7.2]
+set metal5 [$tech findLayer Metal5]
+set bands 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  # Metal5 stripes of the SRAM grid that run over this SRAM
+  set stripes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $metal5} continue
+        if {[$wire xMax] <= $x1 || [$wire xMin] >= $x2} continue
+        lappend stripes [list [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set stripes [lsort -integer -index 0 $stripes]
+  foreach {low high} [list [$box yMin] [expr {[$box yMin] + $band_depth}] \
+                           [expr {[$box yMax] - $band_depth}] [$box yMax]] {
+    # The band minus the stripes, one obstruction for each gap
+    set y $low
+    foreach stripe $stripes {
+      lassign $stripe s1 s2
+      if {$s2 <= $y || $s1 >= $high} continue
+      if {$s1 > $y} {
+        odb::dbObstruction_create $block $metal5 $x1 $y $x2 $s1
+        incr bands
+      }
+      set y [expr {max($y, $s2)}]
+    }
+    if {$y < $high} {
+      odb::dbObstruction_create $block $metal5 $x1 $y $x2 $high
+      incr bands
+    }
+  }
+}
+if {$bands == 0} {
+  error "no Metal5 band was laid along an SRAM edge"
+}
+puts "Metal5 bands along SRAM edges: $bands obstructions"
+
 set broken {}
 foreach net_name {VDD VSS IOVDD IOVSS AVDD AVSS} {
   if {[catch {check_power_grid -net $net_name -dont_require_terminals}]} {
