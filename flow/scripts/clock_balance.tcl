@@ -583,6 +583,95 @@ proc clock_balance::earliest_below {net exclude} {
   return $result
 }
 
+# Earliest sink below a net among the instances that match guard (the SRAM
+# clocks); fills the array guarded(netId)
+proc clock_balance::guarded_below {net guard} {
+  upvar #0 ::clock_balance::guarded guarded
+  set result ""
+  foreach term [input_loads $net] {
+    switch [kind $term] {
+      node {
+        set inst [$term getInst]
+        set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+        if {$out eq "NULL"} continue
+        set value [guarded_below $out $guard]
+      }
+      sink {
+        set value ""
+        foreach pattern $guard {
+          if {[string match $pattern [[$term getInst] getName]]} {
+            set value [sink_arrival $term]
+            break
+          }
+        }
+      }
+      default {
+        continue
+      }
+    }
+    if {$value ne "" && ($result eq "" || $value < $result)} {
+      set result $value
+    }
+  }
+  set guarded([$net getId]) $result
+  return $result
+}
+
+# Earliest counted and earliest guarded sink below root_net once the chains
+# of plan are taken off, from the arrivals that the plan was made from
+proc clock_balance::planned_earliest {root_net plan exclude guard} {
+  set chains [dict create]
+  foreach taken $plan {
+    set delay 0.0
+    foreach stage $taken {
+      set delay [expr {$delay + [stage_delay_of $stage]}]
+    }
+    dict set chains [[lindex $taken 0] getName] [list $delay [lindex $taken end]]
+  }
+  set counted ""
+  set guarded ""
+  set pending [list [list $root_net 0.0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net removed
+    foreach term [input_loads $net] {
+      switch [kind $term] {
+        node {
+          set inst [$term getInst]
+          set extra 0.0
+          if {[dict exists $chains [$inst getName]]} {
+            lassign [dict get $chains [$inst getName]] extra inst
+          }
+          set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
+          if {$out ne "NULL"} {
+            lappend pending [list $out [expr {$removed + $extra}]]
+          }
+        }
+        sink {
+          set value [sink_arrival $term]
+          if {$value eq ""} continue
+          set value [expr {$value - $removed}]
+          set name [[$term getInst] getName]
+          if {![excluded [$term getInst] $exclude]} {
+            if {$counted eq "" || $value < $counted} {
+              set counted $value
+            }
+          }
+          foreach pattern $guard {
+            if {[string match $pattern $name]} {
+              if {$guarded eq "" || $value < $guarded} {
+                set guarded $value
+              }
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  list $counted $guarded
+}
+
 # Start of the window of width goal over the sorted values that holds the
 # most of them
 proc clock_balance::densest_window {values goal} {
@@ -606,9 +695,10 @@ proc clock_balance::densest_window {values goal} {
 
 # Stages to take off the late branches below a net: a list of chains, each
 # the list of its stages to go
-proc clock_balance::touch_trim_plan {net low high removed exclude short} {
+proc clock_balance::touch_trim_plan {net low high removed exclude short floor} {
   upvar #0 ::clock_balance::latest latest
   upvar #0 ::clock_balance::earliest earliest
+  upvar #0 ::clock_balance::guarded guarded
   set plan {}
   foreach term [input_loads $net] {
     if {[kind $term] ne "node"} continue
@@ -616,7 +706,7 @@ proc clock_balance::touch_trim_plan {net low high removed exclude short} {
     set out [[$inst findITerm [node_output [[$inst getMaster] getName]]] getNet]
     if {$out eq "NULL" || $latest([$out getId]) eq ""} continue
     if {![padding_stage $term]} {
-      lappend plan {*}[touch_trim_plan $out $low $high $removed $exclude $short]
+      lappend plan {*}[touch_trim_plan $out $low $high $removed $exclude $short $floor]
       continue
     }
     set run [list $inst]
@@ -630,6 +720,10 @@ proc clock_balance::touch_trim_plan {net low high removed exclude short} {
     if {$latest([$out getId]) eq ""} continue
     set late [expr {$latest([$out getId]) - $removed}]
     set room [expr {$earliest([$out getId]) - $removed - $low}]
+    # A guarded sink below (an SRAM clock) stays at or after the floor
+    if {$floor ne "" && $guarded([$out getId]) ne ""} {
+      set room [expr {min($room, $guarded([$out getId]) - $removed - $floor)}]
+    }
     # From the chain's end, as many stages as bring the latest sink into
     # the window without taking the earliest out of it
     set count 0
@@ -653,7 +747,7 @@ proc clock_balance::touch_trim_plan {net low high removed exclude short} {
     if {$count} {
       lappend plan [lrange $run end-[expr {$count - 1}] end]
     }
-    lappend plan {*}[touch_trim_plan $out $low $high [expr {$removed + $taken_delay}] $exclude $short]
+    lappend plan {*}[touch_trim_plan $out $low $high [expr {$removed + $taken_delay}] $exclude $short $floor]
   }
   return $plan
 }
@@ -689,13 +783,17 @@ proc clock_balance::touch_pad_plan {net low middle exclude short} {
 
 # Takes the late branches' padding off the routed tree below root_net.
 # Returns the window found, as a list of its start and end. The caller
-# reloads the parasitics before touch_up_pad.
-proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""}} {
+# reloads the parasitics before touch_up_pad. The sinks that match guard
+# (the SRAM clocks) are kept no more than max_lead before the earliest
+# counted sink, as the plan predicts them.
+proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {max_lead ""}} {
   sta::find_timing
   array unset ::clock_balance::latest
   array unset ::clock_balance::earliest
+  array unset ::clock_balance::guarded
   clock_balance::latest_below $root_net $exclude
   clock_balance::earliest_below $root_net $exclude
+  clock_balance::guarded_below $root_net $guard
   set values [lmap pair [clock_balance::sinks_below $root_net $exclude] {lindex $pair 0}]
   lassign [clock_balance::figures $root_net $exclude] count low high mean
   lassign [clock_balance::densest_window $values $goal] start inside
@@ -711,7 +809,22 @@ proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""}} {
       }
     }
   }
-  set plan [clock_balance::touch_trim_plan $root_net $start $end 0.0 $exclude $short]
+  # The floor starts at the window's start less max_lead, and rises to the
+  # planned earliest counted sink less max_lead until the plan keeps every
+  # guarded sink within its lead
+  set floor ""
+  if {$max_lead ne "" && [llength $guard]} {
+    set floor [expr {$start - $max_lead}]
+  }
+  for {set round 1} {1} {incr round} {
+    set plan [clock_balance::touch_trim_plan $root_net $start $end 0.0 $exclude $short $floor]
+    if {$floor eq ""} break
+    lassign [clock_balance::planned_earliest $root_net $plan $exclude $guard] counted guarded_after
+    puts [format "Clock touch-up plan %d: floor %.3f ns, %d chains; planned earliest counted sink %.3f ns, guarded sink %.3f ns" \
+      $round $floor [llength $plan] $counted $guarded_after]
+    if {$guarded_after eq "" || $counted - $guarded_after <= $max_lead + 1e-4 || $round == 6} break
+    set floor [expr {max($floor + 0.005, $counted - $max_lead)}]
+  }
   set stages 0
   foreach taken $plan {
     set first [lindex $taken 0]
@@ -723,8 +836,10 @@ proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""}} {
     $load connect $input
     incr stages [llength $taken]
   }
-  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches" \
-    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan]]
+  set guarded_low $::clock_balance::guarded([$root_net getId])
+  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches; earliest guarded sink %s ns, floor %s ns" \
+    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan] \
+    [expr {$guarded_low eq "" ? "none" : [format %.3f $guarded_low]}] [expr {$floor eq "" ? "none" : [format %.3f $floor]}]]
   list $start $end
 }
 

@@ -463,8 +463,16 @@ if {$phase eq "func"} {
     set kept {*.u_macro u_monitor}
     # The window ends by the specification's 5.0 ns insertion at slow
     # (section 5.4), which sign-off measures without the constraints' late
-    # derate of 1.05 that this session's arrivals carry, less 0.05 ns
-    set window [touch_up_trim $core_root 0.28 $kept 150 [expr {5.0 * 1.05 - 0.05}]]
+    # derate of 1.05 that this session's arrivals carry, less 0.10 ns: run
+    # 28's touch-up ended its window 0.05 ns short of it, and the routed
+    # tree came out at 5.002 ns. The window is 0.32 ns wide, under the
+    # 0.40 ns skew budget (run 28's 0.28 ns window gave 0.262 ns at
+    # sign-off), so that more late branches can be trimmed into it. The
+    # SRAM clocks stay within their 0.8 ns lead (derated, less 0.05 ns):
+    # run 28's trims took stages above weight SRAM 1 and left it 0.814 ns
+    # ahead.
+    set window [touch_up_trim $core_root 0.32 $kept 150 [expr {5.0 * 1.05 - 0.10}] \
+      {*.u_macro} [expr {0.8 * 1.05 - 0.05}]]
     load_parasitics $::env(ECO_SPEF)
     touch_up_pad $core_root $window eco${pass}touch refresh_balanced_nets $kept
     puts "Clock touch-up: [elapsed]"
