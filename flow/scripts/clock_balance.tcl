@@ -544,13 +544,16 @@ proc remove_unconnected_padding {} {
 # routed tree, with edits on short nets only, whose new wires move arrivals
 # by picoseconds where a long clock net routed again moved them by up to
 # 0.5 ns (run 24):
-#   - the window of width goal that holds the most sinks is found, and
-#     moved down to end at the ceiling (the insertion budget) if it ends
-#     after it; a trim that leaves a branch late is made too, and the
-#     chains below it take the rest;
+#   - the window of width goal that holds the most sinks is found; if it
+#     ends after the ceiling (the insertion budget), windows from the
+#     ceiling upwards are planned in turn, and the first whose plan keeps
+#     the predicted spread within the goal is taken; a trim that leaves a
+#     branch late is made too, and the chains below it take the rest;
 #   - padding stages come off the branches whose latest sink lies after the
 #     window, from the chain's end, as long as no sink below falls before
-#     it and the first stage taken has an input net shorter than short;
+#     it, no guarded sink (an SRAM clock) below comes more than max_lead
+#     before the earliest counted sink, and the first stage taken has an
+#     input net shorter than short;
 #   - chains go in front of the branches whose latest sink lies before the
 #     window, where the padded pin's net is shorter than short; a branch on
 #     a longer net is entered instead.
@@ -617,9 +620,31 @@ proc clock_balance::guarded_below {net guard} {
   return $result
 }
 
-# Earliest counted and earliest guarded sink below root_net once the chains
-# of plan are taken off, from the arrivals that the plan was made from
-proc clock_balance::planned_earliest {root_net plan exclude guard} {
+# Trim plan for the window from start to end whose guarded sinks stay no
+# more than max_lead before the earliest counted sink: the floor starts at
+# the window's start less max_lead and rises to the planned earliest counted
+# sink less max_lead until the plan meets it. Returns the plan, the floor,
+# the planned earliest and latest counted sink and the earliest guarded one.
+proc clock_balance::guarded_plan {root_net start end exclude short guard max_lead} {
+  set floor ""
+  if {$max_lead ne "" && [llength $guard]} {
+    set floor [expr {$start - $max_lead}]
+  }
+  for {set round 1} {1} {incr round} {
+    set plan [touch_trim_plan $root_net $start $end 0.0 $exclude $short $floor]
+    lassign [planned_range $root_net $plan $exclude $guard] low high guarded
+    if {$floor eq "" || $guarded eq "" || $low - $guarded <= $max_lead + 1e-4 || $round == 6} {
+      break
+    }
+    set floor [expr {max($floor + 0.005, $low - $max_lead)}]
+  }
+  list $plan $floor $low $high $guarded
+}
+
+# Earliest and latest counted sink and earliest guarded sink below root_net
+# once the chains of plan are taken off, from the arrivals that the plan was
+# made from
+proc clock_balance::planned_range {root_net plan exclude guard} {
   set chains [dict create]
   foreach taken $plan {
     set delay 0.0
@@ -629,6 +654,7 @@ proc clock_balance::planned_earliest {root_net plan exclude guard} {
     dict set chains [[lindex $taken 0] getName] [list $delay [lindex $taken end]]
   }
   set counted ""
+  set latest ""
   set guarded ""
   set pending [list [list $root_net 0.0]]
   while {[llength $pending]} {
@@ -656,6 +682,9 @@ proc clock_balance::planned_earliest {root_net plan exclude guard} {
             if {$counted eq "" || $value < $counted} {
               set counted $value
             }
+            if {$latest eq "" || $value > $latest} {
+              set latest $value
+            }
           }
           foreach pattern $guard {
             if {[string match $pattern $name]} {
@@ -669,7 +698,7 @@ proc clock_balance::planned_earliest {root_net plan exclude guard} {
       }
     }
   }
-  list $counted $guarded
+  list $counted $latest $guarded
 }
 
 # Start of the window of width goal over the sorted values that holds the
@@ -786,7 +815,7 @@ proc clock_balance::touch_pad_plan {net low middle exclude short} {
 # reloads the parasitics before touch_up_pad. The sinks that match guard
 # (the SRAM clocks) are kept no more than max_lead before the earliest
 # counted sink, as the plan predicts them.
-proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {max_lead ""}} {
+proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {max_lead ""} {step 0.02} {tolerance 0.03}} {
   sta::find_timing
   array unset ::clock_balance::latest
   array unset ::clock_balance::earliest
@@ -797,33 +826,43 @@ proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {m
   set values [lmap pair [clock_balance::sinks_below $root_net $exclude] {lindex $pair 0}]
   lassign [clock_balance::figures $root_net $exclude] count low high mean
   lassign [clock_balance::densest_window $values $goal] start inside
-  set end [expr {$start + $goal}]
-  # A window that ends after the ceiling is moved down to it
-  if {$ceiling ne "" && $end > $ceiling} {
-    set end $ceiling
+  set natural [expr {$start + $goal}]
+  # A window that ends after the ceiling is tried from the ceiling upwards,
+  # in steps, up to where it lies by itself; the first whose plan keeps the
+  # predicted spread within goal and tolerance is taken, else the one with
+  # the least predicted spread. Run 29's tree came out of the second pass at
+  # 5.522 to 5.889 ns, and a window forced down to the ceiling left it at
+  # 4.973 to 5.586 ns, since the branches on long nets kept their padding.
+  set ends [list $natural]
+  if {$ceiling ne "" && $natural > $ceiling} {
+    set ends {}
+    for {set end $ceiling} {$end < $natural - 1e-6} {set end [expr {$end + $step}]} {
+      lappend ends $end
+    }
+    lappend ends $natural
+  }
+  set best ""
+  foreach end $ends {
     set start [expr {$end - $goal}]
-    set inside 0
-    foreach value $values {
-      if {$value >= $start && $value <= $end} {
-        incr inside
-      }
+    lassign [clock_balance::guarded_plan $root_net $start $end $exclude $short $guard $max_lead] \
+      plan floor planned_low planned_high planned_guarded
+    set spread [expr {$planned_high - $planned_low}]
+    puts [format "Clock touch-up plan for %.3f to %.3f ns: %d chains, predicted %.3f to %.3f ns (spread %.3f), earliest guarded sink %s ns" \
+      $start $end [llength $plan] $planned_low $planned_high $spread \
+      [expr {$planned_guarded eq "" ? "none" : [format %.3f $planned_guarded]}]]
+    if {$best eq "" || $spread < [lindex $best 0] - 1e-6} {
+      set best [list $spread $start $end $plan $floor]
+    }
+    if {$spread <= $goal + $tolerance} {
+      break
     }
   }
-  # The floor starts at the window's start less max_lead, and rises to the
-  # planned earliest counted sink less max_lead until the plan keeps every
-  # guarded sink within its lead
-  set floor ""
-  if {$max_lead ne "" && [llength $guard]} {
-    set floor [expr {$start - $max_lead}]
-  }
-  for {set round 1} {1} {incr round} {
-    set plan [clock_balance::touch_trim_plan $root_net $start $end 0.0 $exclude $short $floor]
-    if {$floor eq ""} break
-    lassign [clock_balance::planned_earliest $root_net $plan $exclude $guard] counted guarded_after
-    puts [format "Clock touch-up plan %d: floor %.3f ns, %d chains; planned earliest counted sink %.3f ns, guarded sink %.3f ns" \
-      $round $floor [llength $plan] $counted $guarded_after]
-    if {$guarded_after eq "" || $counted - $guarded_after <= $max_lead + 1e-4 || $round == 6} break
-    set floor [expr {max($floor + 0.005, $counted - $max_lead)}]
+  lassign $best spread start end plan floor
+  set inside 0
+  foreach value $values {
+    if {$value >= $start && $value <= $end} {
+      incr inside
+    }
   }
   set stages 0
   foreach taken $plan {
@@ -837,8 +876,8 @@ proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {m
     incr stages [llength $taken]
   }
   set guarded_low $::clock_balance::guarded([$root_net getId])
-  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches; earliest guarded sink %s ns, floor %s ns" \
-    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan] \
+  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches, predicted spread %.3f ns; earliest guarded sink %s ns, floor %s ns" \
+    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan] $spread \
     [expr {$guarded_low eq "" ? "none" : [format %.3f $guarded_low]}] [expr {$floor eq "" ? "none" : [format %.3f $floor]}]]
   list $start $end
 }
