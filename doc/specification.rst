@@ -558,23 +558,25 @@ buffered on their estimates (run 21: one hold buffer at 316 fF; run 24: two
 capacitance pins at slow, 0.31 and 0.065 pF against 0.30 and 0.064), so when
 the third pass's reports show a hold endpoint or a slew or capacitance pin
 off the output pads, a fourth pass repairs them (flow/eco.mk). The third
-and later passes first touch up the routed core_clk tree, with edits on nets
-under 150 um only, whose new wires move arrivals by picoseconds. Windows
+and later passes first touch up the routed core_clk tree, with edits on
+short nets, whose new wires move arrivals little. Windows
 of 0.32 ns are planned from 0.10 ns under the insertion budget (with the
 session's late derate of 1.05) upwards in steps of 0.02 ns, and the first
 whose plan keeps the predicted spread of the registers within 0.35 ns is
 taken. For a window, padding stages come off the branches whose latest
 register lies after it, from the chain's end, as long as no register below
-falls before it, the first stage taken has an input net under 150 um, and
+falls before it, the first stage taken has an input net under 600 um, and
 no SRAM clock below comes more than 0.79 ns (derated) ahead of the earliest
 register that the plan predicts; chains go in front of the branches before
-the window. Run 27, before the touch-up, had a skew of 0.440 ns and an
+the window where the padded pin's net is under 150 um. Run 27, before the
+touch-up, had a skew of 0.440 ns and an
 insertion of 5.24 ns at slow; run 28, with a window forced down to the
 budget and no SRAM guard, 0.262 and 5.002 ns, with weight SRAM 1 0.814 ns
 ahead; run 29, with the window forced down and the guard, came out of the
 second pass 0.3 ns later than run 28 and ended at 0.567 and 5.319 ns,
-because the branches whose padding follows a long net kept it
-(runs/closing_run29.rst). In the shift
+because the branches whose padding follows a net over 150 um, then the
+limit, kept it; on that database the window search and a limit of 600 um
+gave 0.340 and 5.023 ns in a trial (runs/closing_run29.rst). In the shift
 mode, the scan inputs need over 2 ns of delay cells for hold at slow, because
 the tester drives them 6 ns after the shift edge and the core_clk tree
 reaches the chains' first registers about 8.3 ns after it; those cells drive
