@@ -565,18 +565,22 @@ session's late derate of 1.05) upwards in steps of 0.02 ns, and the first
 whose plan keeps the predicted spread of the registers within 0.35 ns is
 taken. For a window, padding stages come off the branches whose latest
 register lies after it, from the chain's end, as long as no register below
-falls before it, the first stage taken has an input net under 600 um, and
+falls before it, the first stage taken has an input net under 150 um, and
 no SRAM clock below comes more than 0.79 ns (derated) ahead of the earliest
 register that the plan predicts; chains go in front of the branches before
-the window where the padded pin's net is under 150 um. Run 27, before the
-touch-up, had a skew of 0.440 ns and an
+the window where the padded pin's net is under 150 um. Only where no
+window at the budget then keeps the spread are the windows planned again
+with trims on input nets up to 600 um, and that window is taken if it ends
+lower. Run 27, before the touch-up, had a skew of 0.440 ns and an
 insertion of 5.24 ns at slow; run 28, with a window forced down to the
 budget and no SRAM guard, 0.262 and 5.002 ns, with weight SRAM 1 0.814 ns
 ahead; run 29, with the window forced down and the guard, came out of the
 second pass 0.3 ns later than run 28 and ended at 0.567 and 5.319 ns,
 because the branches whose padding follows a net over 150 um, then the
-limit, kept it; on that database the window search and a limit of 600 um
-gave 0.340 and 5.023 ns in a trial (runs/closing_run29.rst). In the shift
+limit, kept it; on that database trims at nets up to 600 um gave 0.340 and
+5.023 ns in a trial. Run 30, with the window search, came out of the second
+pass early and ended at 0.299 and 4.902 ns, with every budget of section
+5.4 met (runs/closing_run29.rst). In the shift
 mode, the scan inputs need over 2 ns of delay cells for hold at slow, because
 the tester drives them 6 ns after the shift edge and the core_clk tree
 reaches the chains' first registers about 8.3 ns after it; those cells drive

@@ -815,7 +815,7 @@ proc clock_balance::touch_pad_plan {net low middle exclude short} {
 # reloads the parasitics before touch_up_pad. The sinks that match guard
 # (the SRAM clocks) are kept no more than max_lead before the earliest
 # counted sink, as the plan predicts them.
-proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {max_lead ""} {step 0.02} {tolerance 0.03}} {
+proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {max_lead ""} {step 0.02} {tolerance 0.03} {long_short ""}} {
   sta::find_timing
   array unset ::clock_balance::latest
   array unset ::clock_balance::earliest
@@ -841,23 +841,39 @@ proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {m
     }
     lappend ends $natural
   }
-  set best ""
-  foreach end $ends {
-    set start [expr {$end - $goal}]
-    lassign [clock_balance::guarded_plan $root_net $start $end $exclude $short $guard $max_lead] \
-      plan floor planned_low planned_high planned_guarded
-    set spread [expr {$planned_high - $planned_low}]
-    puts [format "Clock touch-up plan for %.3f to %.3f ns: %d chains, predicted %.3f to %.3f ns (spread %.3f), earliest guarded sink %s ns" \
-      $start $end [llength $plan] $planned_low $planned_high $spread \
-      [expr {$planned_guarded eq "" ? "none" : [format %.3f $planned_guarded]}]]
-    if {$best eq "" || $spread < [lindex $best 0] - 1e-6} {
-      set best [list $spread $start $end $plan $floor]
+  # Trims end at nets under short first; if no window at the ceiling then
+  # keeps the spread, the search runs again with trims on nets under
+  # long_short, and its window is taken if it ends lower
+  set limits [list $short]
+  if {$long_short ne ""} {
+    lappend limits $long_short
+  }
+  set chosen ""
+  foreach limit $limits {
+    set best ""
+    foreach end $ends {
+      set start [expr {$end - $goal}]
+      lassign [clock_balance::guarded_plan $root_net $start $end $exclude $limit $guard $max_lead] \
+        plan floor planned_low planned_high planned_guarded
+      set spread [expr {$planned_high - $planned_low}]
+      puts [format "Clock touch-up plan for %.3f to %.3f ns, nets under %g um: %d chains, predicted %.3f to %.3f ns (spread %.3f), earliest guarded sink %s ns" \
+        $start $end $limit [llength $plan] $planned_low $planned_high $spread \
+        [expr {$planned_guarded eq "" ? "none" : [format %.3f $planned_guarded]}]]
+      if {$best eq "" || $spread < [lindex $best 0] - 1e-6} {
+        set best [list $spread $start $end $plan $floor $limit]
+      }
+      if {$spread <= $goal + $tolerance} {
+        break
+      }
     }
-    if {$spread <= $goal + $tolerance} {
+    if {$chosen eq "" || [lindex $best 2] < [lindex $chosen 2] - 1e-6} {
+      set chosen $best
+    }
+    if {[lindex $chosen 2] <= [lindex $ends 0] + 1e-6 && [lindex $chosen 0] <= $goal + $tolerance} {
       break
     }
   }
-  lassign $best spread start end plan floor
+  lassign $chosen spread start end plan floor limit
   set inside 0
   foreach value $values {
     if {$value >= $start && $value <= $end} {
@@ -876,8 +892,8 @@ proc touch_up_trim {root_net goal exclude {short 150} {ceiling ""} {guard {}} {m
     incr stages [llength $taken]
   }
   set guarded_low $::clock_balance::guarded([$root_net getId])
-  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches, predicted spread %.3f ns; earliest guarded sink %s ns, floor %s ns" \
-    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan] $spread \
+  puts [format "Clock touch-up %s: %d sinks, %.3f to %.3f ns, mean %.3f, spread %.3f ns; window %.3f to %.3f ns holds %d; %d stages taken off %d late branches, nets under %g um, predicted spread %.3f ns; earliest guarded sink %s ns, floor %s ns" \
+    [$root_net getName] $count $low $high $mean [expr {$high - $low}] $start $end $inside $stages [llength $plan] $limit $spread \
     [expr {$guarded_low eq "" ? "none" : [format %.3f $guarded_low]}] [expr {$floor eq "" ? "none" : [format %.3f $floor]}]]
   list $start $end
 }

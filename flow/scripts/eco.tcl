@@ -470,13 +470,15 @@ if {$phase eq "func"} {
     # sign-off), so that more late branches can be trimmed into it. The
     # SRAM clocks stay within their 0.8 ns lead (derated, less 0.05 ns):
     # run 28's trims took stages above weight SRAM 1 and left it 0.814 ns
-    # ahead. A trim may take a stage at the end of a net up to 600 um,
-    # which the router then joins to the next stage: on run 29's second-pass
-    # database the late branches' padding followed nets of 264 to 540 um,
-    # and with 150 um the routed insertion stayed at 5.319 ns, with 600 um
-    # it came to 5.023 ns, the skew 0.340 ns (runs/closing_run29.rst).
-    set window [touch_up_trim $core_root 0.32 $kept 600 [expr {5.0 * 1.05 - 0.10}] \
-      {*.u_macro} [expr {0.8 * 1.05 - 0.05}]]
+    # ahead. Trims end at nets under 150 um. Only where no window at the
+    # ceiling then keeps the spread may a trim take a stage at the end of a
+    # net up to 600 um, which the router joins to the next stage: on run
+    # 29's second-pass database the late branches' padding followed nets of
+    # 264 to 540 um, and with 150 um the routed insertion stayed at
+    # 5.319 ns, with 600 um it came to 5.023 ns and the skew to 0.340 ns; on
+    # run 30's, 150 um served (4.902 and 0.299 ns; runs/closing_run29.rst).
+    set window [touch_up_trim $core_root 0.32 $kept 150 [expr {5.0 * 1.05 - 0.10}] \
+      {*.u_macro} [expr {0.8 * 1.05 - 0.05}] 0.02 0.03 600]
     load_parasitics $::env(ECO_SPEF)
     touch_up_pad $core_root $window eco${pass}touch refresh_balanced_nets $kept
     puts "Clock touch-up: [elapsed]"
