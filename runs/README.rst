@@ -71,13 +71,19 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.075 (rx_ready)
 28   c4ea278     sign-off        +0.061 (core_clk),   0         +0.056   0          2 shorts  41818  2,403,772     closing_run28
                                  -0.075 (rx_ready)
+29   6f01c13     sign-off        +0.061 (core_clk),   0         +0.082   0          0         41986  2,406,795     closing_run29
+                                 -0.075 (rx_ready)
+30   9657e1a     sign-off        +0.070 (core_clk),   0         +0.089   0          0         42131  2,407,788     closing_run29
+                                 -0.075 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
 Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
 run 9's clock stage and repair, run 12 from run 9's placement, run 13 from
 run 12's routed database with an uncommitted balance target), timed by
-``signoff run --only`` or by the repair's own reports. Runs 14, 16, 19, 21, 23, 24 and 27 are ``make
-signoff`` in one piece from a clean checkout; run 23 is release 1.0. Runs 25 and 26 were stopped before their repair had ended (runs/closing_run27.rst). Runs 15, 17, 18, 20 and 22 are trials of
+``signoff run --only`` or by the repair's own reports. Runs 14, 16, 19, 21, 23, 24, 27 to 30 are ``make
+signoff`` in one piece from a clean checkout; run 23 is release 1.0. Run 28's DRC
+figure is sign-off's routing check: the router's own count had also ended at 4
+markers (runs/closing_run29.rst, section 1). Runs 25 and 26 were stopped before their repair had ended (runs/closing_run27.rst). Runs 15, 17, 18, 20 and 22 are trials of
 the repair after routing on the routed databases of runs 14, 16 and 19 (run 15
 with 5f89c8f's repair before its electrical lookup was corrected, run 17
 with a third pass, run 18 the shift session on run 17's database, runs 20 and

@@ -12,57 +12,52 @@ and supply monitor.
 
 ![Routed chip](doc/figures/gfr_chip_routed.png)
 
-The picture is the routed chip of run 27 (4,504 x 1,858 um): bond pads
+The picture is the routed chip of run 30 (4,504 x 1,858 um): bond pads
 around the edge, three SRAM rows, the monitor in the north-east corner of the
 core with its halo, and the signal wiring on Metal1 to Metal5.
 
-## State of main: closing run 28
+## State of main: closing run 30
 
 **The chip is not signed off.** Release 1.0 is commit 60530f6 (run 23, below).
-The last closing run, run 28 at commit c4ea278 (10:27 to 12:31 UTC on
+The last closing run, run 30 at commit 9657e1a (17:30 to 19:15 UTC on
 24 December, `make signoff` in one piece from a clean checkout with the
-Makefile's thread counts), ended **SIGNOFF FAIL**: 22 checks passed, and
-routing and LVS failed on two Metal4 shorts to VSS above the weight store's
-SRAM row (data nets, not clock nets; cause not yet found). Open besides:
-rx_ready -0.075 ns and the four `tool:` rows. Its own clock tree check met
-the skew at both corners (0.262 ns at slow, 0.206 ns at fast) and missed at
-slow on insertion (5.002 ns against 5.0) and on weight SRAM 1's lead
-(0.814 ns against 0.8) (runs/closing_run28.rst).
+Makefile's thread counts, the sign-off run with `--record`, which wrote
+runs/signoff.csv), ended **SIGNOFF OPEN**: 23 checks passed, DRC, LVS,
+routing, electrical and clocks among them, and the only failed items are on
+the pending list: rx_ready's output setup (-0.075 ns at slow, three attempts
+recorded in runs/rx_ready.rst, budget and load locked) and the four `tool:`
+rows (routing top_layer, gatesim, power and ir), for which own checks stand
+in (below). Every one of the project's own checks passed, the clock tree
+check included: core_clk register skew 0.299 ns at slow and 0.238 ns at
+fast (budget 0.40), insertion 4.902 ns at slow (5.0), weight SRAM lead
+0.755 ns (0.8). `make signoff` exits non-zero because the verdict is not
+PASS. The hand-off views of doc/integration.rst were written from run 30's
+database and read back (runs/closing_run29.rst, section 8).
 
-c4ea278 adds a touch-up of the routed core_clk tree to the third repair
-pass (edits on nets under 150 um only). On run 27's second-pass database it
-brought the skew at slow from 0.440 to 0.262 ns and the insertion from
-5.244 to 4.975 ns, both within budget (trial, runs/closing_run28.rst).
+Since run 27 (runs/closing_run28.rst, runs/closing_run29.rst):
 
-The targets table below is still run 27's, the last run that ended
-SIGNOFF OPEN.
+- A touch-up of the routed core_clk tree in the third repair pass
+  (c4ea278), which keeps the SRAM clocks within their lead (6f01c13) and
+  plans its window from the insertion budget upwards until the predicted
+  spread holds (9657e1a).
+- Metal5 is blocked for 7.2 um inside the north and south edge of every
+  SRAM (2e88928). Runs 24 and 28 had ended their detailed routing with two
+  shorts to an SRAM's VSS! column, where the router had taken a Metal5 track
+  just inside a weight SRAM's edge; run 28 failed routing and LVS on them.
+- Run 29 (6f01c13) ended SIGNOFF OPEN with the same 23 checks, but its own
+  clock tree check failed: its tree left the second pass 0.3 ns later than
+  run 30's, and the touch-up's window, forced down to the budget, left
+  0.567 ns of skew and 5.319 ns of insertion at slow.
 
-## Run 27
+Main is one commit past run 30's: after the window search fails at the
+budget with trims on nets under 150 um, the touch-up plans again with trims
+on nets up to 600 um. On run 29's database that gave 0.340 ns of skew and
+5.023 ns of insertion in a trial (budget 5.0, missed by 23 ps); on run 30's
+the first search succeeds, so the fallback does not run. No closing run has
+used it yet.
 
-Run 27 is `make signoff` at commit 7095a68, run in one piece from a clean
-checkout (empty build folder and HOME, thread counts as the Makefile pins
-them: 4 for the stages, 8 for detailed routing and the repair's routing,
-`signoff -j 4`; the sign-off run with `--record`, which wrote
-runs/signoff.csv), from synthesis to GDS and through the whole sign-off run
-and the project's own checks, 05:46 to 07:35 UTC on 24 December. Its verdict is
-**SIGNOFF OPEN**: 23 checks passed, DRC, LVS, electrical and clocks among them, and every failed item is on the pending list. `make signoff` itself exits non-zero, because the verdict
-is not PASS and the own clock tree check fails.
-
-Open in run 27 (signoff/pending):
-
-- rx_ready misses its output budget by 0.075 ns at slow; three attempts are
-  recorded in runs/rx_ready.rst, and the budget and load are locked.
-- Four `tool:` rows: routing top_layer (bond-pad ports), gatesim, power and
-  ir (the flattened analog pad model). Own checks stand in (below).
-- The own clock tree check at slow: core_clk insertion 5.24 ns against 5.0
-  (run 23: 8.04 ns) and register skew 0.440 ns against 0.40 (run 23:
-  0.395 ns). At fast every budget is met, the monitor and the receive port
-  registers included.
-
-Every figure below is run 27's unless its source says otherwise
-(runs/README.rst, runs/closing_run27.rst). The hand-off views of
-doc/integration.rst, section 2, were built from run 23's database and have
-not been written again from run 27's.
+Every figure below is run 30's unless its source says otherwise
+(runs/README.rst, runs/closing_run29.rst).
 
 ## Release 1.0
 
@@ -81,21 +76,21 @@ record check passing against runs/signoff.csv as run 23 wrote it
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
-| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.071 ns worst core_clk setup slack at slow (tap array sum; run 23: +0.138 ns); at typical and fast the worst paths end at a scan lockup latch, +0.149 ns and 0 ns (time borrowing) | signoff slack, func |
-| Hold | 50 ps uncertainty, every corner | func +0.098 / +0.148 / +0.090 ns at slow / typical / fast; shift +0.148 / +0.148 / +0.090 ns | signoff slack |
-| Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.34 ns at slow, hold +1.22 ns | signoff slack, output setup and hold |
-| rx_ready | 5.0 ns output delay, 4 pF | -0.075 ns (run 23: -0.071 ns, run 8: -0.371 ns), open | signoff slack, output setup |
-| Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.24 ns and hold +0.43 ns at slow; port registers -0.07 to +0.02 ns from the tree mean at slow, latest 0.880 ns after rx_clk at fast (budget 1.1; run 23: 1.151 ns) | signoff slack and clocks, scripts/check_clock_tree.tcl |
-| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 0.440 ns apart at slow (budget 0.40, missed; run 23: 0.395 ns) and 0.238 ns at fast, insertion 5.24 ns at slow (budget 5.0, missed; run 23: 8.04 ns); weight SRAM 1 0.39 ns ahead of the earliest register on purpose (budget 0.8); monitor -0.36 ns from the register mean at slow and +0.25 ns at fast (0.40); rx_clk 0.13 ns, tx_ref_clk 0.15 ns; sign-off's clock slew and port skew met | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
+| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.070 ns worst core_clk setup slack at slow (tap array product; run 23: +0.138 ns); at typical and fast the worst paths end at a scan lockup latch, +0.094 ns and 0 ns (time borrowing) | signoff slack, func |
+| Hold | 50 ps uncertainty, every corner | func +0.223 / +0.172 / +0.089 ns at slow / typical / fast; shift the same | signoff slack |
+| Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.33 ns at slow, hold +1.23 ns | signoff slack, output setup and hold |
+| rx_ready | 5.0 ns output delay, 4 pF | -0.075 ns (runs 27 to 30; run 23: -0.071 ns, run 8: -0.371 ns), open | signoff slack, output setup |
+| Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.24 ns and hold +0.42 ns at slow; port registers -0.08 to +0.02 ns from the tree mean at slow, latest 0.880 ns after rx_clk at fast (budget 1.1; run 23: 1.151 ns) | signoff slack and clocks, scripts/check_clock_tree.tcl |
+| Clock trees | budgets of doc/specification.rst 5.4 | met at both corners: core_clk registers 0.299 ns apart at slow and 0.238 ns at fast (budget 0.40; run 27: 0.440 ns), insertion 4.902 ns at slow (budget 5.0; run 27: 5.24 ns, run 23: 8.04 ns); SRAMs at most 0.755 ns ahead of the earliest register (budget 0.8); monitor -0.24 ns from the register mean at slow and +0.28 ns at fast (0.40); rx_clk 0.14 ns, tx_ref_clk 0.16 ns; sign-off's clock slew and port skew met. Run 29 missed skew and insertion (0.567 and 5.319 ns) | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
 | Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
 | Control outputs after reset | never unknown | known from the reset release in the final netlist | scripts/reset_x_sim.sh |
 | Slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode (run 16: 2 capacitance pins) | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | 42,035 placed standard cells, within the ceiling | signoff size |
+| Cells | about 31,000 planned, 62,000 ceiling | 42,131 placed standard cells, within the ceiling | signoff size |
 | Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.1 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
 | Antennas | no violation | none | signoff antenna |
 | Analog rail | under 6 mV at 3 mA, DC current limits | 1.04 mV (supply and return), 3 % of the density limit | scripts/check_analog_rail.tcl |
-| Static IR drop | 3 % per core rail | 0.75 % on VDD (8.96 mV), 0.74 % on VSS (8.90 mV) at 59.6 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
+| Static IR drop | 3 % per core rail | 0.74 % on VDD (8.91 mV), 0.78 % on VSS (9.39 mV) at 59.5 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
 | Coverage | 90 % of lines and branches | 100 % of lines and branches | signoff coverage |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes, 25 of 25 items | signoff lvs |
@@ -127,8 +122,11 @@ previous pass's one-corner reports list (runs/closing_run23.rst).
 
 The placement and routing before the repair are not repeatable from run to
 run at the same commit and thread counts (runs 19 and 21 routed different
-databases), so a closing run is one draw of the flow; runs 19, 21 and 23
-are all recorded, as are runs 24 and 27.
+databases; runs 29 and 30 left the second repair pass 0.3 ns apart), so a
+closing run is one draw of the flow; runs 19, 21 and 23 are all recorded,
+as are runs 24 and 27 to 30. The flow goes on when its detailed routing
+leaves markers (it prints their count); only sign-off's routing check stops
+such a run, as in run 28.
 
 The command's gatesim, power and ir checks stop because its flattened
 netlist turns the kit's analog pad model into a wire that drives itself (the
@@ -136,7 +134,7 @@ project leaves padres unconnected); the four-state reset simulation, the scan
 shift simulation and the workload power and IR-drop check run the final
 netlist in Icarus instead. The routing check counts the bond pads, the chip's
 only ports, against the Metal5 limit, and scripts/check_signal_layers.tcl
-stands in. The kit's extra DRC rules were not run, neither in runs 23 and 27
+stands in. The kit's extra DRC rules were not run, neither in runs 23 to 30
 nor in the release run, which leaves them out in a design of over 10,000 cells: on
 run 8 the extra decks 1, 2, 3 and 5 were clean and extra0 and extra4 had not
 ended after two hours.
@@ -183,8 +181,8 @@ after routing, runs the whole sign-off and the project's own checks on the
 final database: scan shift and reset simulations, utilization, clock tree,
 analog rail, workload power and IR drop, signal layers, fill keep-out, bonding
 list and monitor views; the sign-off run and the own checks run side by
-side. Run 27 is one such run from a clean checkout of commit 7095a68: 1 h 48 min
-on this machine, partly beside another closing run. `make handoff` writes the hand-off views (GDS, LEF, Liberty at slow
+side. Run 30 is one such run from a clean checkout of commit 9657e1a: 1 h 45 min
+on this machine, partly beside trials of the repair. `make handoff` writes the hand-off views (GDS, LEF, Liberty at slow
 and fast, netlist, SPEF at slow and fast, SDC of both modes) into
 build/handoff, and `make handoff-check` reads them back in OpenROAD, OpenSTA
 and KLayout. Other targets are listed in the Makefile. build/ is a work
