@@ -49,9 +49,9 @@ Since run 27 (runs/closing_run28.rst, runs/closing_run29.rst):
   run 30's, and the touch-up's window, forced down to the budget, left
   0.567 ns of skew and 5.319 ns of insertion at slow.
 
-Main is one commit past run 30's: after the window search fails at the
-budget with trims on nets under 150 um, the touch-up plans again with trims
-on nets up to 600 um. On run 29's database that gave 0.340 ns of skew and
+Main's flow differs from run 30's in one change (191d377): after the window
+search fails at the budget with trims on nets under 150 um, the touch-up
+plans again with trims on nets up to 600 um. On run 29's database that gave 0.340 ns of skew and
 5.023 ns of insertion in a trial (budget 5.0, missed by 23 ps); on run 30's
 the first search succeeds, so the fallback does not run. No closing run has
 used it yet.
