@@ -45,9 +45,10 @@ DR-6   moderate  The pad table added up to 75 pads.          An I/O supply pair 
 DR-7   moderate  The analog pad's core pin is on Metal2 and  AVDD and AVSS run on Metal2 and     analog-rail drop and current
                  Metal3 only. A via stack to TopMetal costs  Metal3 together, at least 24 um     density script (scripts/)
                  about 9 ohm a net, 53 mV at 3 mA.           wide, straight to the monitor.
-DR-8   moderate  Reading every SRAM at every bin costs       Line SRAMs are read once a word,    power and ir checks of sign-off
-                 about 77 mW at typical.                     weight SRAMs at window start and
-                                                             on a set change.
+DR-8   moderate  Reading every SRAM at every bin costs       Line SRAMs are read once a word,    workload power and IR-drop
+                 about 77 mW at typical.                     weight SRAMs at window start and    script (scripts/check_ir_drop.tcl);
+                                                             on a set change.                    sign-off's power and ir checks
+                                                                                                 are ``tool:`` rows (signoff/pending)
 DR-9   moderate  A 15 ns reset in mid-line let the four      The input stage writes only after   bench run ``reset_pulses``
                  words after rx_ready fell into the FIFO     rx_ready has been high once, the
                  before rx_ready rose again, so the parser   parser discards words until a

@@ -18,6 +18,23 @@ core with its halo, and the signal wiring on Metal1 to Metal5.
 
 ## State of main: closing run 30
 
+**A clean checkout of main does not reproduce run 30.** A third build from a
+clean checkout of b805707, at the Makefile's thread counts, drew another
+database: its first repair pass found the core_clk sinks at 4.350 to
+5.862 ns and took 76 stages off 53 chains (run 29: 4.418 to 6.014 ns and 72
+stages; run 30: 4.371 to 5.799 ns and 70), and its routed database read
+-2.364 ns of setup at slow before any repair. Its `make signoff` (19:59 to
+00:12 UTC, 24 to 25 December) ended **SIGNOFF FAIL**: the own clock tree
+check failed (core_clk register skew 0.457 ns at slow and 0.421 ns at fast
+against 0.40 ns, insertion 5.093 ns against 5.0 ns, with the touch-up's
+fallback of 191d377 in use), sign-off's record check failed on
+excepted_endpoints (1,112 against 1,132 in runs/signoff.csv, which is run
+30's), and its lock check failed because signoff/gfr_chip_eco1.limits.toml
+was not yet in signoff/. rx_ready (-0.075 ns) and the four `tool:` rows
+stood open as below, and every other check passed, DRC and LVS among them.
+The figures below are run 30's, one draw of a flow that is not yet
+repeatable; the work to make it repeatable is under way.
+
 **The chip is not signed off.** Release 1.0 is commit 60530f6 (run 23, below).
 The last closing run, run 30 at commit 9657e1a (17:30 to 19:15 UTC on
 24 December, `make signoff` in one piece from a clean checkout with the
