@@ -32,7 +32,7 @@ define eco_pass
 	  ECO_SPEF=$(CHIP_DIR)/reports/$(2)_shift.spef STAGE_SDC=$(SHIFT_SDC) $(ECO_ENV) \
 	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
 	  > $(CHIP_LOGS)/$(2)_shift.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/$(2)_shift.log; exit 1; }
-	ECO_PHASE=route INPUT_ODB=$(CHIP_DIR)/$(2)_shift.odb OUTPUT_ODB=$(CHIP_DIR)/$(2)_route.odb $(ECO_ENV) \
+	ECO_PHASE=route ECO_PASS=$(3) INPUT_ODB=$(CHIP_DIR)/$(2)_shift.odb OUTPUT_ODB=$(CHIP_DIR)/$(2)_route.odb $(ECO_ENV) \
 	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
 	  > $(CHIP_LOGS)/$(2)_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/$(2)_route.log; exit 1; }
 	pids=""; for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \

@@ -137,14 +137,19 @@ foreach {inst pad pin} $port_registers {
       if {[string match sg13g2_tie* $master]} {
         move_to $cell [expr {$x - 4.0}] [expr {$y + $row_height}]
       } elseif {[string match sg13g2_buf_* $master] && [$term isOutputSignal] && [$other isInputSignal]} {
-        lappend stale_buffers $cell
+        lappend stale_buffers [$cell getName]
       }
     }
   }
 }
 # Done in odb, because remove_buffers strips every buffer of the design
-# when its argument matches nothing
-foreach buffer [lsort -unique $stale_buffers] {
+# when its argument matches nothing. The buffers are taken in the order of
+# their names: a list of odb handles sorts by address, which differs from
+# run to run, and the order of deletion decides which ids the cells made
+# later take, and so the order in which the routers see them.
+set stale_buffers [lsort -unique $stale_buffers]
+foreach name $stale_buffers {
+  set buffer [$block findInst $name]
   set input  [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
   if {[llength [$output getBTerms]]} {
@@ -158,7 +163,7 @@ foreach buffer [lsort -unique $stale_buffers] {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
-puts "Link registers placed beside their pads, [llength [lsort -unique $stale_buffers]] buffers behind them removed"
+puts "Link registers placed beside their pads, [llength $stale_buffers] buffers behind them removed"
 
 # The tx_ready delay line stands beside its register, and the tx_clk delay
 # line beside the tx_clk pad

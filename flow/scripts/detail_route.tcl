@@ -20,12 +20,16 @@ check_placement -verbose
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The stage fails when the router leaves a violation (route_stop.tcl)
+source flow/scripts/route_stop.tcl
+route_report_clear $::env(REPORTS)/13_route_drc.rpt
 set_thread_count 8
 detailed_route \
   -droute_end_iter      64 \
   -or_seed              1 \
   -output_drc           $::env(REPORTS)/13_route_drc.rpt \
   -verbose 1
+route_markers $::env(REPORTS)/13_route_drc.rpt detail_route
 
 check_antennas -report_file $::env(REPORTS)/13_antennas.rpt
 

@@ -316,23 +316,21 @@ if {$phase eq "report"} {
 # Antennas, routing and fill
 # ----------------------------------------------------------------------------
 
-# The router writes an empty report when it leaves no violation
-proc count_markers {file} {
-  set report [open $file]
-  set markers [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-  return $markers
-}
+# Each routing round fails the pass when the router leaves a violation
+# (route_stop.tcl); the report is named by pass and round
+source flow/scripts/route_stop.tcl
 
 proc route_and_check {round} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  set report $::reports/eco_route_drc_${::pass}_$round.rpt
+  route_report_clear $report
   detailed_route \
     -droute_end_iter 64 \
     -or_seed         1 \
-    -output_drc      $::reports/eco_route_drc_$round.rpt \
+    -output_drc      $report \
     -verbose         1
-  set drc [count_markers $::reports/eco_route_drc_$round.rpt]
+  set drc [route_markers $report "eco pass $::pass route round $round"]
   set violations [check_antennas -report_file $::reports/eco_antennas_$round.rpt]
   puts "FIGURE route round $round: $drc routing violations, $violations antenna nets, [elapsed]"
   return $violations
