@@ -60,9 +60,19 @@ if {[remove_buffer_chains]} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
 }
-repair_timing -hold -hold_margin 0.05 -verbose
-
+# The router's incremental maze stopped hold repair on global-route
+# parasitics (GRT-0183, heap underflow, on a scan net across an SRAM row).
+# Hold is repaired on the same parasitics read back from a file, with new
+# nets estimated from placement, inside an incremental routing session, so
+# that the new cells are routed once legal.
+set hold_spef $::env(REPORTS)/12_hold_func.spef
+estimate_parasitics -global_routing -spef_file $hold_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $hold_spef]_$corner.spef
+}
 global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/12_congestion_repair.rpt
 

@@ -21,9 +21,16 @@ unset_dont_touch [get_cells *.u_stage1]
 
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05 -verbose
 
+# Global-route parasitics from a file, as in global_route.tcl (GRT-0183)
+set hold_spef $::env(REPORTS)/12_hold_shift.spef
+estimate_parasitics -global_routing -spef_file $hold_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $hold_spef]_$corner.spef
+}
 global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/12_congestion_shift.rpt
 global_connect
