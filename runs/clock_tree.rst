@@ -273,3 +273,68 @@ so the change is not in the flow.
 
 Run 14, the closing run of the same flow as run 12 from a clean checkout,
 is recorded in runs/closing_run14.rst.
+
+8. Late clock gates and the trunk's first repeater
+==================================================
+
+The flow became repeatable at a02b38c (runs/repeatability.rst), so the
+clock budgets are now met or missed by the commit and not by the draw. At
+the clock stage of a clean build of a02b38c the core_clk tree before
+balancing spread from 3.241 to 4.311 ns (mean 3.749 ns, slow, placement
+estimate), and the balancing padded every branch up to its latest sinks,
+4.283 to 4.458 ns. Runs 29 and 30 read 4.90 and 5.32 ns of insertion
+after routing from trees of the same shape.
+
+The latest sinks were five groups of 64 capture registers of the
+corner-turn slices, each behind its clock gate at an end of an SRAM row:
+
+==========  ================  ==================  ====================
+Gate        Pin (um)          Gate pin (ns)       Registers (ns)
+==========  ================  ==================  ====================
+slice_4     768, 1128         3.505               4.301 to 4.311
+slice_0     768, 1287         3.500               4.285 to 4.296
+slice_8     3764, 682         3.429               4.222 to 4.237
+slice_1     1581, 1291        3.337               4.113 to 4.126
+slice_6     771, 682          3.293               4.082 to 4.093
+==========  ================  ==================  ====================
+
+The tree builder clocks the 59 clock gates and the monitor on a tree of
+their own, rooted east of the middle at (2659, 894) um. From there the
+clock ran back west through about 3.3 mm of wire and ten sg13g2_buf_16
+stages to these gates, which stand about 250 um from the first trunk
+repeater (clocked at 0.82 ns). The gate moves of section 7.6 of the
+specification take a net within 300 um that does not cross an SRAM row,
+and found none for them. Every stage was a buf_16 apart from one buf_8,
+and the register tree's root already stands near the middle of the
+register load, so neither drive strength nor the root's place was the
+cause. The only other slow stage was the first: the pad drove 567 um of
+wire to the first trunk repeater, whose stage took 0.224 ns against about
+0.13 ns for the others.
+
+Two changes were tried on the same placement (9_placed.odb of the clean
+build, clock stage only):
+
+- A gate whose registers come more than 0.3 ns after the register mean gets
+  a branch of its own, sg13g2_buf_16 every 300 um on the straight line from
+  the latest tree net that still clocks it in time (0.15 ns a stage
+  planned) and lies on its side of every SRAM row. A tree net takes one such
+  branch at most, and a branch's buffers serve as taps for later gates.
+- The first trunk repeater moves to the pad, to the second row below the
+  SRAM under the pad pin. A sg13g2_buf_16 added there instead cost as much
+  as it saved (6 ps later on every sink).
+
+=====================================  ==================  ==========  ==================  ==============
+Clock stage                            Before balancing    Mean        After balancing     Padding cells
+=====================================  ==================  ==========  ==================  ==============
+a02b38c                                3.241 to 4.311      3.749       4.283 to 4.458      429
+buf_16 added at the pad                3.247 to 4.317      3.755       4.289 to 4.464      429
+first repeater at the pad              3.186 to 4.256      3.695       4.228 to 4.403      429
+late gates on own branches             3.262 to 4.086      3.701       4.056 to 4.239      452
+both (flow from this change on)        3.208 to 4.031      3.646       4.001 to 4.185      453
+=====================================  ==================  ==========  ==================  ==============
+
+Both changes together took 0.27 ns off the tree at the clock stage for 24
+more padding cells. Every sink stays on the tree, the SRAM clocks and the
+monitor branch are handled as before, and the monitor stays within 0.04 ns
+of the register mean at this stage. The figures after routing are those of
+the closing runs (runs/repeatability.rst and the release record).

@@ -414,6 +414,38 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [$rx_net getName] -load_pins $rx_l
   -buffer_name rx_clock_root -net_name rx_clock_root_net
 
 # ----------------------------------------------------------------------------
+# core_clk trunk's first repeater at its pad
+# ----------------------------------------------------------------------------
+
+# The pad drove 567 um of wire to the first trunk repeater, and its slow
+# edge (0.29 ns) made that stage 0.22 ns against 0.13 ns for the others. A
+# buf_16 added beside the pad cost as much as it saved, so the first
+# repeater moves to the pad instead, to the second row below the SRAM under
+# it (runs/clock_tree.rst, section 8).
+set core_pad_net [pad_net u_pad_core_clk]
+set first_repeater ""
+foreach term [$core_pad_net getITerms] {
+  if {[$term isInputSignal]} {
+    set first_repeater [$term getInst]
+  }
+}
+lassign [pad_pin u_pad_core_clk p2c] x y
+# SRAM under the pad
+set under $y
+set top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  set box [$inst getBBox]
+  if {[ord::dbu_to_microns [$box xMin]] <= $x && [ord::dbu_to_microns [$box xMax]] >= $x &&
+      ($top eq "" || [$box yMax] > $top)} {
+    set top [$box yMax]
+    set under [ord::dbu_to_microns [$box yMin]]
+  }
+}
+move_to $first_repeater [expr {$x + 12.0}] [expr {$under - 2 * $row_height}]
+puts [format "core_clk first trunk repeater %s moved to %.1f %.1f" [$first_repeater getName] {*}[location $first_repeater]]
+
+# ----------------------------------------------------------------------------
 # Offset branches on their pads
 # ----------------------------------------------------------------------------
 
@@ -603,6 +635,144 @@ foreach move $moves {
   puts [format "%s/%s moved to %s, %+.2f ns from the register mean before" \
     [[$clock getInst] getName] [[$clock getMTerm] getName] [$best getName] $late]
 }
+
+# ----------------------------------------------------------------------------
+# Branches of their own for late clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder clocks the clock gates on a tree of their own, rooted
+# east of the middle. Five capture gates of the corner-turn slices at the
+# ends of the SRAM rows found no register tree net within 300 um above, and
+# their registers came 0.35 to 0.55 ns after the mean of all sinks, so they
+# set the padding target of the whole tree (runs/clock_tree.rst, section 8).
+# Such a gate takes a branch of its own, sg13g2_buf_16 every 300 um on the
+# straight line from the latest tree net that still clocks it in time and
+# lies on its side of every SRAM row. The monitor's branch is not tapped.
+set branch_stage_delay 0.15
+set branch_late 0.3
+estimate_parasitics -placement
+sta::find_timing
+lassign [tree_below [pad_net u_pad_core_clk]] core_nets core_flop_pins
+set register_mean [mean_arrival $core_flop_pins]
+set candidates {}
+foreach net $core_nets {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  if {[string match monitor_clock_* [[$driver getInst] getName]]} continue
+  lappend candidates [list $net [arrival $driver] [centre [$driver getBBox]]]
+}
+set core_net_ids {}
+foreach net $core_nets {
+  dict set core_net_ids [$net getId] 1
+}
+# The gates and their taps are chosen first, the buffers inserted next and
+# the pins moved last, because the resizer stops (EST-0104) on estimates of
+# nets whose pins changed since. A tree net takes one branch at most, since
+# three branches on the trunk's end delayed every sink below it by 0.05 ns.
+# The buffers of a branch are taps for the gates after it.
+set plans {}
+set tapped {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set clock [$inst findITerm CLK]
+  if {![dict exists $core_net_ids [[$clock getNet] getId]]} continue
+  lassign [tree_below [net_of $inst GCLK]] gated_nets gated_pins
+  if {![llength $gated_pins]} continue
+  set late [expr {[mean_arrival $gated_pins] - $register_mean}]
+  if {$late < $branch_late} continue
+  set clock_at [arrival $clock]
+  set want [expr {$clock_at - $late}]
+  lassign [centre [$clock getBBox]] pin_x pin_y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net driven_at place
+    if {$net eq [$clock getNet] || [dict exists $tapped $net]} continue
+    lassign $place x y
+    if {[clock_balance::crosses_macro $x $y $pin_x $pin_y]} continue
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set stages [expr {max(1, int(ceil($distance / 300.0)))}]
+    set reached [expr {$driven_at + $stages * $branch_stage_delay}]
+    if {$reached > $want} continue
+    if {$best eq "" || $reached > $best_reached} {
+      set best $net
+      set best_reached $reached
+      set best_stages $stages
+      set best_place $place
+      set best_distance $distance
+      set best_driven_at $driven_at
+    }
+  }
+  if {$best eq ""} {
+    puts [format "%s/CLK: %+.2f ns from the register mean, no tree net in time" [$inst getName] $late]
+    continue
+  }
+  lappend plans [list $clock $best $best_stages $best_place]
+  set branch [llength $plans]
+  if {[string match "branch *" $best]} {
+    set tap_name "the branch [lindex $best 1] buffer [lindex $best 2]"
+  } else {
+    dict set tapped $best 1
+    set tap_name [$best getName]
+  }
+  lassign $best_place start_x start_y
+  for {set stage 1} {$stage <= $best_stages} {incr stage} {
+    set fraction [expr {($stage - 0.5) / $best_stages}]
+    lappend candidates [list [list branch $branch $stage] [expr {$best_driven_at + $stage * $branch_stage_delay}] \
+      [list [expr {round($start_x + $fraction * ($pin_x - $start_x))}] [expr {round($start_y + $fraction * ($pin_y - $start_y))}]]]
+  }
+  puts [format "%s/CLK: %+.2f ns from the register mean, to %s through %d buffers over %.0f um, %.2f ns earlier planned" \
+    [$inst getName] $late $tap_name $best_stages $best_distance [expr {$clock_at - $best_reached}]]
+}
+
+# Buffers from the gate back towards the tap
+set branches 0
+set firsts {}
+foreach plan $plans {
+  lassign $plan clock tap stages place
+  lassign $place start_x start_y
+  lassign [centre [$clock getBBox]] pin_x pin_y
+  incr branches
+  set load $clock
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {($stage - 0.5) / $stages}]
+    set x [ord::dbu_to_microns [expr {round($start_x + $fraction * ($pin_x - $start_x))}]]
+    set y [ord::dbu_to_microns [expr {round($start_y + $fraction * ($pin_y - $start_y))}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [[$load getNet] getName] \
+      -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+      -location [list $x $y] -buffer_name gate_clock_${branches}_$stage -net_name gate_clock_${branches}_${stage}_net
+    set stage_buffer($branches,$stage) [[driver_of [$load getNet]] getInst]
+    set load [$stage_buffer($branches,$stage) findITerm A]
+  }
+  if {[string match "branch *" $tap]} {
+    set tap [net_of $stage_buffer([lindex $tap 1],[lindex $tap 2]) X]
+  }
+  lappend firsts [list $load $tap]
+}
+
+# Branches onto their taps, old branch buffers removed
+set old_nets {}
+foreach entry $firsts {
+  lassign $entry input tap
+  lappend old_nets [[$input getNet] getName]
+  $input disconnect
+  $input connect $tap
+}
+set removed 0
+foreach name [lsort -unique $old_nets] {
+  set old [$block findNet $name]
+  if {$old eq "NULL"} continue
+  while {![llength [clock_balance::input_loads $old]]} {
+    set driver [driver_of $old]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set input [net_of $buffer A]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $input
+    incr removed
+  }
+}
+puts "Late clock gates on branches of their own: $branches, old branch buffers removed: $removed"
 
 # Tree buffers left without loads
 set removed 1
