@@ -27,10 +27,10 @@ DR-1   serious   At a window boundary the last samples of    Each window starts 
                  while window k+1 starts. The FIFO has one   header words into them eight        header and sample checked)
                  write port and the credit count held        cycles later, and the credit count
                  samples only, so the header had no slot.    includes header words.
-DR-2   serious   A table packet took effect one line        Packets between echo lines j and     bench runs ``midstream`` and
+DR-2   serious   A table packet took effect one line         Packets between echo lines j and    bench runs ``midstream`` and
                  earlier or later depending on earlier       j+1 take effect from window j+1.    ``midstream_bp``, same expected
-                 back-pressure, and a group of packets       The parser applies them once window output
-                 could be split.                             j has issued its last read.
+                 back-pressure, and a group of packets       The parser applies them once        output
+                 could be split.                             window j has issued its last read.
 DR-3   serious   Transmit data launched on the falling       tx_clk is forwarded from a branch   sign-off timing of the transmit
                  edge changed 6.65 ns after tx_clk at the    delayed by a fixed delay line,      pins in func at slow and fast
                  slow corner against 5.70 ns allowed.        listed as a timing offset.

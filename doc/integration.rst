@@ -17,15 +17,17 @@ ceramic flat pack. Its 77 pads are 55 signal pads, the monitor's analog supply
 pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
-The figures come from run 30 (commit 9657e1a, runs/closing_run29.rst): the
+The figures come from run 32, release 1.1 (commit 65d2fb7, runs/release_1_1.rst): the
 port slacks of section 3.1 from its sign-off run, the hand-off read-back of
 section 2 from its views, the forwarded clock's figures of section 3.2 from
 the project's clock tree check on its final database, the supply figures of
 section 4 from its workload power check, and the results of section 8,
-unless a figure is marked as an estimate or as to be measured. Run 30 is
+unless a figure is marked as an estimate or as to be measured. Run 32 is
 not signed off: its verdict is SIGNOFF OPEN. The open items are listed in
-section 8. Release 1.0 (commit 60530f6) is run 23; its views are not the
-ones described here.
+section 8. Run 33, a second build of the same commit from another clean
+checkout, gave the same final database and the same sign-off figures.
+Release 1.0 (commit 60530f6) is run 23; its views are not the ones
+described here.
 
 2. Hand-off views
 =================
@@ -57,13 +59,12 @@ The Liberty models must be used with three limits. They carry no OCV derate,
 because the model writer leaves the constraints' derates out, and no driving
 cell, which is left out so that the board's own driver is not counted twice.
 At the receive pins they are therefore up to 0.33 ns optimistic against
-sign-off in run 30's views, and rx_ready's latest output time is 0.53 ns
+sign-off in run 32's views, and rx_ready's latest output time is 0.52 ns
 earlier at slow than sign-off's. They model the functional mode only, in which scan_out has no arc.
 They also give the forwarded clock tx_clk no delay from tx_ref_clk, so the
 transmit pins must be timed from the figures of section 3.2. The differences
 are tabled in the run records "Hand-off views of run 7", section 4, and
-"Runs 29 and 30: Metal5 bands along the SRAM edges and a guarded
-touch-up", section 8.
+"Release 1.1: runs 32 and 33", section 7.
 
 3. Ports and timing
 ===================
@@ -82,19 +83,19 @@ given in the following table.
 Ports                       Reference   Budget (ns)                Load   Setup slack       Hold slack
                                                                    (pF)   slow / fast (ns)  slow / fast (ns)
 ==========================  ==========  =========================  =====  ================  ================
-rx_data, rx_valid, rx_sol   rx_clk      input delay 1.0 to 4.5     --     4.24 / 4.83       0.42 / 0.73
-rx_ready                    rx_clk      output delay -1.0 to 5.0   4      -0.07 / 2.61      3.06 / 0.50
-tx_data, tx_valid, tx_sol   tx_clk      output delay -1.0 to 4.0   10     1.33 / 0.80       1.23 / 2.72
+rx_data, rx_valid, rx_sol   rx_clk      input delay 1.0 to 4.5     --     4.24 / 4.84       0.48 / 0.75
+rx_ready                    rx_clk      output delay -1.0 to 5.0   4      -0.07 / 2.61      3.05 / 0.50
+tx_data, tx_valid, tx_sol   tx_clk      output delay -1.0 to 4.0   10     1.33 / 0.80       1.24 / 2.72
 tx_ready                    tx_clk      input delay 0.0 to 5.0     --     0.17 / 2.85       2.91 / 1.16
 status[1:0]                 --          max delay 8.5              10     2.51 / 6.01       --
-rst_n                       --          max delay 8.5              --     6.79 / 7.80       --
-scan_in[3:0], shift         core_clk    input delay 6.0 to 10.0    --     9.42 / 9.20       1.80 / 4.03
-scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     17.53 / 23.93     9.12 / 3.66
+rst_n                       --          max delay 8.5              --     6.80 / 7.80       --
+scan_in[3:0], shift         core_clk    input delay 6.0 to 10.0    --     9.42 / 9.20       1.79 / 4.00
+scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     17.21 / 23.75     9.30 / 3.72
 ==========================  ==========  =========================  =====  ================  ================
 
 Rows without "shift" are of the functional mode. The references are the
 clock edges at the chip's pins. Each group's slack is its worst path in
-sign-off's timing reports of run 30. rx_ready misses its budget by 0.07 ns at
+sign-off's timing reports of run 32. rx_ready misses its budget by 0.07 ns at
 slow, so a receiver that needs the full 5.0 ns of output delay cannot be met
 yet. In the shift mode the period is 40 ns. The link pins
 are not timed there, because every register they meet takes its scan input and
@@ -103,7 +104,7 @@ the tester masks the link outputs.
 3.2 Forwarded clock
 -------------------
 
-tx_clk is tx_ref_clk through a delay line and an output pad. On run 30's final
+tx_clk is tx_ref_clk through a delay line and an output pad. On run 32's final
 database, extracted as sign-off and without derates, into 10 pF, the
 project's clock tree check has it leave its pin 9.28 ns after the edge of
 tx_ref_clk at its pin at slow and 3.91 ns after it at fast, with 3.33 ns and
@@ -114,7 +115,7 @@ slacks of section 3.1.
 4. Supplies
 ===========
 
-Core power is the project's workload power of run 30: the testbench's sustained
+Core power is the project's workload power of run 32: the testbench's sustained
 workload run on the final netlist in Icarus, one steady output line of
 20.5 us, read into OpenSTA at the typical corner (1.20 V, 25 C) with extracted
 parasitics. It is an estimate, because the SRAM, the monitor and the analog
@@ -125,14 +126,14 @@ the following table.
 =============  ====================  ========  ==================================
 Supply         Pads                  Volts     Current
 =============  ====================  ========  ==================================
-VDD, VSS       4 pairs: north 2,     1.20      50 mA in all (59.5 mW), estimate
+VDD, VSS       4 pairs: north 2,     1.20      50 mA in all (60.0 mW), estimate
                east 1, west 1
 IOVDD, IOVSS   6 pairs: south 4,     3.3       to be measured
                north 1, west 1
 AVDD, AVSS     1 pair, north-east    1.2       at most 3 mA, estimate
 =============  ====================  ========  ==================================
 
-Of the 59.5 mW, clock trees take 18.1 mW, registers 16.0 mW, logic 10.3 mW and
+Of the 60.0 mW, clock trees take 18.5 mW, registers 16.1 mW, logic 10.3 mW and
 the SRAMs 15.0 mW. The pad cells take a further 75.4 mW in the same workload.
 How that divides between the core and the I/O supply was not worked out, so
 the I/O current is left to be measured. The AVDD figure is the customer's
@@ -192,13 +193,13 @@ TopMetal2, except for a window on Metal2 and Metal3 in front of the digital
 pins and the columns of the two supply rails. The fill step marks the halo as
 a no-fill area. In the GDS of run 7 these marks cover the halo on Activ,
 GatPoly and all seven metal layers, and no fill shape lies within 1 um of it;
-in run 30's GDS the project's fill keep-out check finds no fill in the halo
+in run 32's GDS the project's fill keep-out check finds no fill in the halo
 or on the SRAMs and pads. No core strap crosses the monitor or its halo.
 
 AVDD and AVSS each run on Metal2 and Metal3 together, straight from the analog
 pad's core-side pin to the monitor's pin, 24.77 um wide and about 90 um long,
 with Via2 arrays of 52 x 8 cuts at both ends. The project's analog-rail check
-reads 1.04 mV of drop for supply and return together at 3 mA on run 30.
+reads 1.04 mV of drop for supply and return together at 3 mA on run 32.
 
 6.3 Replacing the placeholder
 -----------------------------
@@ -213,7 +214,7 @@ check-monitor-views`` is run on the new layout. The LEF changes only if
 pins move, in which case the floorplan, the rails and the halo's routing
 window must follow.
 
-In run 30 the monitor has no transistors drawn, so sign-off's LVS takes it as a
+In run 32 the monitor has no transistors drawn, so sign-off's LVS takes it as a
 black box, as it takes the kit's SRAMs, I/O cells and bond pads. Its pins are
 compared, and spacing and shorts to its metal are checked. Once the analog
 layout is in, LVS needs the monitor's SPICE netlist, or an earlier run in which
@@ -238,33 +239,37 @@ table.
 ===============================  ===============================================
 Run                              Result
 ===============================  ===============================================
-Sign-off, run 30, every check    SIGNOFF OPEN: 23 checks pass; open: rx_ready
-                                 -0.075 ns at slow and the four ``tool:`` rows;
-                                 setup +0.070 ns and hold +0.089 ns at worst;
-                                 no slew, capacitance or antenna miss
-Release run, run 23              ``--release`` after run 23 (release 1.0):
-                                 SIGNOFF FAIL on the items of the pending
-                                 list, which a release does not let stand;
-                                 24 checks pass; not run after run 30
-LVS, run 30                      passes, 25 of 25 items, with the monitor as a
+Sign-off, run 32, every check    SIGNOFF OPEN: 23 checks pass; open: rx_ready
+                                 -0.072 ns at slow and the four ``tool:`` rows;
+                                 setup +0.142 ns on core_clk and hold
+                                 +0.083 ns at worst; no slew, capacitance or
+                                 antenna miss
+Second build, run 33             same final database and same sign-off
+                                 figures as run 32 (runs/repeatability.rst)
+Release run, run 32              ``--release`` after run 32 (release 1.1):
+                                 SIGNOFF FAIL on the five items of the
+                                 pending list, which a release does not let
+                                 stand; 24 checks pass, the record check
+                                 among them
+LVS, run 32                      passes, 25 of 25 items, with the monitor as a
                                  black box
-DRC, run 30                      front, back, wells and density decks: nothing
+DRC, run 32                      front, back, wells and density decks: nothing
                                  counted; the back deck's 1,020 Pad.fR markers
                                  inside the kit's black boxes are not counted;
                                  extra rules not run
-Hand-off views, run 30           written and read back in OpenROAD, OpenSTA and
+Hand-off views, run 32           written and read back in OpenROAD, OpenSTA and
                                  KLayout with no mismatch; planted faults of
                                  the read-back caught; Liberty port timing
-                                 against sign-off in runs/closing_run29.rst
-Monitor views, run 30            pass, and their planted faults caught
-IR drop, workload, run 30        0.74 % on VDD and 0.78 % on VSS at 59.5 mW
-Analog rail, run 30              1.04 mV at 3 mA
-Clock trees, run 30              every budget met: core_clk registers
-                                 0.299 ns apart at slow and 0.238 ns at fast
-                                 (budget 0.40), insertion 4.90 ns at slow
-                                 (5.0), SRAM lead 0.755 ns (0.8), monitor
-                                 +0.28 ns from the register mean and the
-                                 receive port registers 0.880 ns after rx_clk
+                                 against sign-off in runs/release_1_1.rst
+Monitor views, run 32            pass, and their planted faults caught
+IR drop, workload, run 32        0.76 % on VDD and 0.79 % on VSS at 60.0 mW
+Analog rail, run 32              1.04 mV at 3 mA
+Clock trees, run 32              every budget met: core_clk registers
+                                 0.338 ns apart at slow and 0.318 ns at fast
+                                 (budget 0.40), insertion 4.93 ns at slow
+                                 (5.0), SRAM lead 0.649 ns (0.8), monitor
+                                 +0.32 ns from the register mean and the
+                                 receive port registers 0.861 ns after rx_clk
                                  at fast (0.40 and 1.1)
 ===============================  ===============================================
 

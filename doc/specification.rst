@@ -469,6 +469,16 @@ net below the pad that feeds more than one load) to its clock pin. As a leaf
 of the builder's tree it was the latest sink, its internal insertion counted,
 and set the padding of every other branch.
 
+A gate whose registers still arrive more than 0.3 ns after the register mean
+after these moves, as the capture gates of the corner-turn slices at the ends
+of the SRAM rows did, takes a branch of its own: sg13g2_buf_16 every 300 um
+on the straight line from the latest register tree net that still clocks it
+in time and lies on its side of every SRAM row. A tree net feeds one such
+branch at most. The core_clk trunk's first repeater stands at the pad, below
+the SRAM under the pad pin, so that the pad drives no long wire. On a clean
+build the two took 0.27 ns off the padded tree at the clock stage and 80 ps
+off the routed insertion (runs/clock_tree.rst, section 8).
+
 The builder balances its own delay estimate, and what the flow adds to the
 tree afterwards is not balanced: repeaters on clock wires over 450 um, the
 moved gate and SRAM pins, and the two trees it builds below the core_clk

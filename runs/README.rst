@@ -75,12 +75,27 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.075 (rx_ready)
 30   9657e1a     sign-off        +0.070 (core_clk),   0         +0.089   0          0         42131  2,407,788     closing_run29
                                  -0.075 (rx_ready)
+31   a02b38c     global route    --                   --        --       --         --        --     --            repeatability
+                 (stopped,
+                 GRT-0183)
+32   65d2fb7     sign-off        +0.142 (core_clk),   0         +0.083   0          0         41866  2,404,758     release_1_1
+                                 -0.072 (rx_ready)
+33   65d2fb7     sign-off        +0.142 (core_clk),   0         +0.083   0          0         41866  2,404,758     release_1_1
+                                 -0.072 (rx_ready)
+34   a86d0cd     sign-off        +0.050 (core_clk),   0         +0.038   0          0         42122  2,408,318     release_1_1
+                                 -0.072 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
-Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
+Runs 31 to 34 come from a repeatable flow (runs/repeatability.rst). Run 31
+is two builds of a02b38c from clean checkouts, identical up to global
+route, where both stopped on the same router fault. Runs 32 and 33 are two
+builds of 65d2fb7 from clean checkouts, side by side, identical at every
+stage and in every sign-off figure; run 32 is release 1.1. Run 34 is
+a86d0cd, the same flow without the clock change of 65d2fb7, built beside
+them. Runs 10 to 13 are trials on databases of earlier runs (run 10 and 11 from
 run 9's clock stage and repair, run 12 from run 9's placement, run 13 from
 run 12's routed database with an uncommitted balance target), timed by
-``signoff run --only`` or by the repair's own reports. Runs 14, 16, 19, 21, 23, 24, 27 to 30 are ``make
+``signoff run --only`` or by the repair's own reports. Runs 14, 16, 19, 21, 23, 24, 27 to 30 and 32 to 34 are ``make
 signoff`` in one piece from a clean checkout; run 23 is release 1.0. Run 28's DRC
 figure is sign-off's routing check: the router's own count had also ended at 4
 markers (runs/closing_run29.rst, section 1). Runs 25 and 26 were stopped before their repair had ended (runs/closing_run27.rst). Runs 15, 17, 18, 20 and 22 are trials of

@@ -4,9 +4,9 @@
    Clock tree balancing and the extraction behind the clock figures
    ===========================================================================
 
-=====================================================
+=============================================================
 Clock trees: balancing, and the extraction they are judged on
-=====================================================
+=============================================================
 
 1. Where run 8's core_clk spread came from
 ==========================================
@@ -336,5 +336,20 @@ both (flow from this change on)        3.208 to 4.031      3.646       4.001 to 
 Both changes together took 0.27 ns off the tree at the clock stage for 24
 more padding cells. Every sink stays on the tree, the SRAM clocks and the
 monitor branch are handled as before, and the monitor stays within 0.04 ns
-of the register mean at this stage. The figures after routing are those of
-the closing runs (runs/repeatability.rst and the release record).
+of the register mean at this stage.
+
+On routed databases the change was judged by two builds side by side, run
+32 with it (65d2fb7) and run 34 without it (a86d0cd), both measured by
+scripts/check_clock_tree.tcl on the final database:
+
+===========================  ==============  ==============  ========
+core_clk, final database     Run 34          Run 32          Budget
+===========================  ==============  ==============  ========
+register skew, slow / fast   0.388 / 0.338   0.338 / 0.318   0.40
+insertion at slow            5.012           4.932           5.0
+SRAM lead at slow            0.680           0.649           0.8
+monitor from the mean, fast  +0.298          +0.318          0.40
+===========================  ==============  ==============  ========
+
+Run 34 missed the insertion budget by 12 ps, and run 32 met every budget
+(runs/release_1_1.rst, section 3).

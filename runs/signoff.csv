@@ -3,15 +3,15 @@ gfr_chip,bench_cycles,32429
 gfr_chip,bench_steady_end_ns,254194
 gfr_chip,bench_steady_start_ns,110548
 gfr_chip,bench_throughput_msps,99.8
-gfr_chip,cell_area_um2,673462
+gfr_chip,cell_area_um2,670432
 gfr_chip,core_area_um2,4.29087e+06
 gfr_chip,die_area_um2,8.36843e+06
-gfr_chip,excepted_endpoints,1132
+gfr_chip,excepted_endpoints,1116
 gfr_chip,exceptions,26
-gfr_chip,hold_slack_ns,0.089184
+gfr_chip,hold_slack_ns,0.082784
 gfr_chip,max_delays_ns,8.5
 gfr_chip,period_ns,8.51
-gfr_chip,setup_slack_ns,-0.074832
+gfr_chip,setup_slack_ns,-0.071712
 gfr_chip,synth_cells,34089
-gfr_chip,timed_endpoints,19395
-gfr_chip,wire_length_um,2.90724e+06
+gfr_chip,timed_endpoints,19387
+gfr_chip,wire_length_um,2.91032e+06

@@ -12,69 +12,69 @@ and supply monitor.
 
 ![Routed chip](doc/figures/gfr_chip_routed.png)
 
-The picture is the routed chip of run 30 (4,504 x 1,858 um): bond pads
-around the edge, three SRAM rows, the monitor in the north-east corner of the
-core with its halo, and the signal wiring on Metal1 to Metal5.
+The picture is the routed chip of run 32, release 1.1 (4,504 x 1,858 um):
+bond pads around the edge, three SRAM rows, the monitor in the north-east
+corner of the core with its halo, and the signal wiring on Metal1 to Metal5.
 
-## State of main: closing run 30
+## State of main: release 1.1
 
-**A clean checkout of main does not reproduce run 30.** A third build from a
-clean checkout of b805707, at the Makefile's thread counts, drew another
-database: its first repair pass found the core_clk sinks at 4.350 to
-5.862 ns and took 76 stages off 53 chains (run 29: 4.418 to 6.014 ns and 72
-stages; run 30: 4.371 to 5.799 ns and 70), and its routed database read
--2.364 ns of setup at slow before any repair. Its `make signoff` (19:59 to
-00:12 UTC, 24 to 25 December) ended **SIGNOFF FAIL**: the own clock tree
-check failed (core_clk register skew 0.457 ns at slow and 0.421 ns at fast
-against 0.40 ns, insertion 5.093 ns against 5.0 ns, with the touch-up's
-fallback of 191d377 in use), sign-off's record check failed on
-excepted_endpoints (1,112 against 1,132 in runs/signoff.csv, which is run
-30's), and its lock check failed because signoff/gfr_chip_eco1.limits.toml
-was not yet in signoff/. rx_ready (-0.075 ns) and the four `tool:` rows
-stood open as below, and every other check passed, DRC and LVS among them.
-The figures below are run 30's, one draw of a flow that is not yet
-repeatable; the work to make it repeatable is under way.
+**The chip is not signed off.** Release 1.1 is commit 65d2fb7, built by runs
+32 and 33: `make signoff` from two clean checkouts, side by side on this
+machine at the Makefile's thread counts, each with the sign-off run's
+`--record` (01:48 to 03:44 UTC, 25 December). Both ended **SIGNOFF OPEN**:
+23 checks passed, DRC, LVS, routing, electrical and clocks among them, and
+the only failed items are on the pending list: rx_ready's output setup
+(-0.072 ns at slow, three attempts recorded in runs/rx_ready.rst, budget
+and load locked) and the four `tool:` rows (routing top_layer, gatesim,
+power and ir), for which own checks stand in (below). Every one of the
+project's own checks passed, the clock tree check included: core_clk
+register skew 0.338 ns at slow and 0.318 ns at fast (budget 0.40),
+insertion 4.932 ns at slow (5.0), weight SRAM lead 0.649 ns (0.8).
+`signoff run signoff/gfr_chip.toml --release` in run 32's checkout gave
+SIGNOFF FAIL on those five items, which a release does not let stand, with
+24 checks passing, the record check among them (runs/release_1_1.rst,
+section 6). `make signoff` exits
+non-zero because the verdict is not PASS. The hand-off views of
+doc/integration.rst were written from run 32's database and read back.
 
-**The chip is not signed off.** Release 1.0 is commit 60530f6 (run 23, below).
-The last closing run, run 30 at commit 9657e1a (17:30 to 19:15 UTC on
-24 December, `make signoff` in one piece from a clean checkout with the
-Makefile's thread counts, the sign-off run with `--record`, which wrote
-runs/signoff.csv), ended **SIGNOFF OPEN**: 23 checks passed, DRC, LVS,
-routing, electrical and clocks among them, and the only failed items are on
-the pending list: rx_ready's output setup (-0.075 ns at slow, three attempts
-recorded in runs/rx_ready.rst, budget and load locked) and the four `tool:`
-rows (routing top_layer, gatesim, power and ir), for which own checks stand
-in (below). Every one of the project's own checks passed, the clock tree
-check included: core_clk register skew 0.299 ns at slow and 0.238 ns at
-fast (budget 0.40), insertion 4.902 ns at slow (5.0), weight SRAM lead
-0.755 ns (0.8). `make signoff` exits non-zero because the verdict is not
-PASS. The hand-off views of doc/integration.rst were written from run 30's
-database and read back (runs/closing_run29.rst, section 8).
+The flow is now repeatable. Runs 32 and 33 gave the same database at every
+stage from synthesis to the final database (content and object order; the
+final .odb files are equal to the byte, the GDS files in layout), and
+sign-off and the own checks printed the same figures
+(runs/repeatability.rst). Until a02b38c each closing run was one draw: the
+clock stage deleted some buffers in the order of their addresses, which
+changes with address-space randomization, so the ids of the cells made
+after them, and with them the order in which the repair and the routers
+took them, varied from run to run. A clean checkout of b805707 drew a
+third database, different from run 30's, and failed sign-off on the clock
+tree check (skew 0.457 ns, insertion 5.093 ns) and on the record check.
 
-Since run 27 (runs/closing_run28.rst, runs/closing_run29.rst):
+Since run 30:
 
-- A touch-up of the routed core_clk tree in the third repair pass
-  (c4ea278), which keeps the SRAM clocks within their lead (6f01c13) and
-  plans its window from the insertion budget upwards until the predicted
-  spread holds (9657e1a).
-- Metal5 is blocked for 7.2 um inside the north and south edge of every
-  SRAM (2e88928). Runs 24 and 28 had ended their detailed routing with two
-  shorts to an SRAM's VSS! column, where the router had taken a Metal5 track
-  just inside a weight SRAM's edge; run 28 failed routing and LVS on them.
-- Run 29 (6f01c13) ended SIGNOFF OPEN with the same 23 checks, but its own
-  clock tree check failed: its tree left the second pass 0.3 ns later than
-  run 30's, and the touch-up's window, forced down to the budget, left
-  0.567 ns of skew and 5.319 ns of insertion at slow.
+- The clock stage sorts by name where it sorted odb handles (a02b38c).
+- Detailed routing and every routing round of the repair after routing
+  stop their make target when the router leaves a violation, and print the
+  count and the first markers (a02b38c). Run 28's database stopped at
+  13_route with its four shorts.
+- Hold at global route is repaired on the global routes' parasitics read
+  back from a file, inside an incremental routing session (a86d0cd): the
+  resizer's own incremental global routing had stopped both builds of
+  a02b38c with GRT-0183, a fault of the installed router.
+- Clock gates whose registers run late get branches of their own, and the
+  core_clk trunk's first repeater stands at the pad (65d2fb7,
+  runs/clock_tree.rst, section 8). Run 34, the same flow without it, missed
+  the insertion budget by 12 ps (5.012 ns); with it the insertion is
+  4.932 ns and the skew 0.050 ns lower.
 
-Main's flow differs from run 30's in one change (191d377): after the window
-search fails at the budget with trims on nets under 150 um, the touch-up
-plans again with trims on nets up to 600 um. On run 29's database that gave 0.340 ns of skew and
-5.023 ns of insertion in a trial (budget 5.0, missed by 23 ps); on run 30's
-the first search succeeds, so the fallback does not run. No closing run has
-used it yet.
+Every figure below is run 32's unless its source says otherwise
+(runs/README.rst, runs/release_1_1.rst).
 
-Every figure below is run 30's unless its source says otherwise
-(runs/README.rst, runs/closing_run29.rst).
+## Release 1.1
+
+Release 1.1 is commit 65d2fb7, run 32 (runs/release_1_1.rst): SIGNOFF OPEN
+with rx_ready and the four `tool:` rows open, every own check passing and
+every clock budget met, built twice with identical results. It is not
+signed off.
 
 ## Release 1.0
 
@@ -93,21 +93,21 @@ record check passing against runs/signoff.csv as run 23 wrote it
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
-| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.070 ns worst core_clk setup slack at slow (tap array product; run 23: +0.138 ns); at typical and fast the worst paths end at a scan lockup latch, +0.094 ns and 0 ns (time borrowing) | signoff slack, func |
-| Hold | 50 ps uncertainty, every corner | func +0.223 / +0.172 / +0.089 ns at slow / typical / fast; shift the same | signoff slack |
-| Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.33 ns at slow, hold +1.23 ns | signoff slack, output setup and hold |
-| rx_ready | 5.0 ns output delay, 4 pF | -0.075 ns (runs 27 to 30; run 23: -0.071 ns, run 8: -0.371 ns), open | signoff slack, output setup |
-| Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.24 ns and hold +0.42 ns at slow; port registers -0.08 to +0.02 ns from the tree mean at slow, latest 0.880 ns after rx_clk at fast (budget 1.1; run 23: 1.151 ns) | signoff slack and clocks, scripts/check_clock_tree.tcl |
-| Clock trees | budgets of doc/specification.rst 5.4 | met at both corners: core_clk registers 0.299 ns apart at slow and 0.238 ns at fast (budget 0.40; run 27: 0.440 ns), insertion 4.902 ns at slow (budget 5.0; run 27: 5.24 ns, run 23: 8.04 ns); SRAMs at most 0.755 ns ahead of the earliest register (budget 0.8); monitor -0.24 ns from the register mean at slow and +0.28 ns at fast (0.40); rx_clk 0.14 ns, tx_ref_clk 0.16 ns; sign-off's clock slew and port skew met. Run 29 missed skew and insertion (0.567 and 5.319 ns) | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
+| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.142 ns worst core_clk setup slack at slow (tap array product; run 30: +0.070 ns); at typical and fast the worst paths end at a scan lockup latch, +0.130 ns and 0 ns (time borrowing) | signoff slack, func |
+| Hold | 50 ps uncertainty, every corner | func +0.113 / +0.159 / +0.083 ns at slow / typical / fast; shift +0.182 / +0.176 / +0.083 ns | signoff slack |
+| Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.33 ns at slow, hold +1.24 ns | signoff slack, output setup and hold |
+| rx_ready | 5.0 ns output delay, 4 pF | -0.072 ns (runs 32 and 33; runs 27 to 30: -0.075 ns, run 23: -0.071 ns, run 8: -0.371 ns), open | signoff slack, output setup |
+| Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.24 ns and hold +0.48 ns at slow; port registers -0.06 to +0.04 ns from the tree mean at slow, latest 0.861 ns after rx_clk at fast (budget 1.1; run 23: 1.151 ns) | signoff slack and clocks, scripts/check_clock_tree.tcl |
+| Clock trees | budgets of doc/specification.rst 5.4 | met at both corners: core_clk registers 0.338 ns apart at slow and 0.318 ns at fast (budget 0.40), insertion 4.932 ns at slow (budget 5.0; run 34 without 65d2fb7's clock change: 5.012 ns, run 23: 8.04 ns); SRAMs at most 0.649 ns ahead of the earliest register (budget 0.8); monitor -0.14 ns from the register mean at slow and +0.32 ns at fast (0.40); rx_clk 0.16 ns, tx_ref_clk 0.15 ns; sign-off's clock slew and port skew met | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
 | Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
 | Control outputs after reset | never unknown | known from the reset release in the final netlist | scripts/reset_x_sim.sh |
 | Slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode (run 16: 2 capacitance pins) | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | 42,131 placed standard cells, within the ceiling | signoff size |
-| Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.1 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
+| Cells | about 31,000 planned, 62,000 ceiling | 41,866 placed standard cells, within the ceiling | signoff size |
+| Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.0 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
 | Antennas | no violation | none | signoff antenna |
 | Analog rail | under 6 mV at 3 mA, DC current limits | 1.04 mV (supply and return), 3 % of the density limit | scripts/check_analog_rail.tcl |
-| Static IR drop | 3 % per core rail | 0.74 % on VDD (8.91 mV), 0.78 % on VSS (9.39 mV) at 59.5 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
+| Static IR drop | 3 % per core rail | 0.76 % on VDD (9.11 mV), 0.79 % on VSS (9.45 mV) at 60.0 mW of core power, workload on the final netlist at typical | scripts/check_ir_drop.tcl |
 | Coverage | 90 % of lines and branches | 100 % of lines and branches | signoff coverage |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes, 25 of 25 items | signoff lvs |
@@ -137,13 +137,12 @@ Runs 19 to 23 changed the repair after routing: a third pass, setup repair
 by sizing only in the later passes, and repair of the nets that the
 previous pass's one-corner reports list (runs/closing_run23.rst).
 
-The placement and routing before the repair are not repeatable from run to
-run at the same commit and thread counts (runs 19 and 21 routed different
-databases; runs 29 and 30 left the second repair pass 0.3 ns apart), so a
-closing run is one draw of the flow; runs 19, 21 and 23 are all recorded,
-as are runs 24 and 27 to 30. The flow goes on when its detailed routing
-leaves markers (it prints their count); only sign-off's routing check stops
-such a run, as in run 28.
+Up to run 30 the flow was not repeatable from run to run at the same
+commit and thread counts (runs 19 and 21 routed different databases; runs
+29 and 30 left the second repair pass 0.3 ns apart), so each of those
+closing runs was one draw. From a02b38c on, two builds of one commit give
+the same database (runs/repeatability.rst), and a routing stage that
+leaves a violation stops the flow.
 
 The command's gatesim, power and ir checks stop because its flattened
 netlist turns the kit's analog pad model into a wire that drives itself (the
@@ -151,8 +150,8 @@ project leaves padres unconnected); the four-state reset simulation, the scan
 shift simulation and the workload power and IR-drop check run the final
 netlist in Icarus instead. The routing check counts the bond pads, the chip's
 only ports, against the Metal5 limit, and scripts/check_signal_layers.tcl
-stands in. The kit's extra DRC rules were not run, neither in runs 23 to 30
-nor in the release run, which leaves them out in a design of over 10,000 cells: on
+stands in. The kit's extra DRC rules were not run, neither in runs 23 to 34
+nor in the release runs, which leaves them out in a design of over 10,000 cells: on
 run 8 the extra decks 1, 2, 3 and 5 were clean and extra0 and extra4 had not
 ended after two hours.
 
@@ -198,8 +197,11 @@ after routing, runs the whole sign-off and the project's own checks on the
 final database: scan shift and reset simulations, utilization, clock tree,
 analog rail, workload power and IR drop, signal layers, fill keep-out, bonding
 list and monitor views; the sign-off run and the own checks run side by
-side. Run 30 is one such run from a clean checkout of commit 9657e1a: 1 h 45 min
-on this machine, partly beside trials of the repair. `make handoff` writes the hand-off views (GDS, LEF, Liberty at slow
+side. Runs 32 and 33 are two such runs from clean checkouts of commit
+65d2fb7, side by side with a third build: 1 h 56 min each on this machine.
+Detailed routing and each routing round of the repair stop the target when
+the router leaves a violation. `scripts/compare_builds.sh A B OUT` compares
+two builds' build/chip folders stage by stage. `make handoff` writes the hand-off views (GDS, LEF, Liberty at slow
 and fast, netlist, SPEF at slow and fast, SDC of both modes) into
 build/handoff, and `make handoff-check` reads them back in OpenROAD, OpenSTA
 and KLayout. Other targets are listed in the Makefile. build/ is a work
