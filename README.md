@@ -190,7 +190,7 @@ the case regeneration check, `signoff run --only lock,design,bench,mutants`,
 coverage, the flow through timing-driven placement, the floorplan and scan check with its
 planted faults, the scan shift simulation, the four-state reset simulation with
 its planted faults, the bonding-list check and `signoff run --early` on the
-placed database. It passed 12 of 12 steps in 10 minutes in a clean clone with an empty HOME at commit ee1da1c.
+placed database. It passed 12 of 12 steps in 10 minutes in a clean clone with an empty HOME at commit 6d50ebd (04:14 to 04:24 UTC, 25 December).
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the repair
 after routing, runs the whole sign-off and the project's own checks on the
