@@ -98,3 +98,55 @@ DR-17  moderate  The transmit FIFO read side is cleared      The FIFO read side 
                  take a synchronized reset, so they can      edge, as the output registers.
                  sample changing inputs.
 =====  ========  ==========================================  ==================================  ===============================
+
+3. Review of functional ECO 1
+=============================
+
+Before the ECO's RTL was written, functional ECO 1 (interface specification,
+section 10) was worked through against the interface specification and the
+released RTL of ``sensor_if``, ``cfg_regs`` and ``gfr_core`` by a reviewer with
+no part in the change. A conversion that starts in core cycle S takes its limits
+in S and completes in cycle F = S + 43, and a CLEAR reaches the registers as a
+one-cycle register write. The findings are listed in the following table with
+the outcome taken and the test that covers it. The bench run ``monitor_pairs``
+times a CLEAR or a limit write to a chosen core cycle from the conversion
+schedule that it measures at the pins.
+
+========  ======================================  ============================================  ===================================
+ID        Case                                    Outcome                                       Covered by
+========  ======================================  ============================================  ===================================
+ECO1-R1   CLEAR in the cycle in which the second  Alarm set; the reading sets its own bit,      ``monitor_pairs``: exact cycle
+          outside reading completes               the CLEAR clears the other channel's. The     found, cycles before and after,
+                                                  bits and the alarm flag change at the same    other channel's bit
+                                                  edge, so a CLEAR one cycle later clears
+                                                  the alarm, unlike release 1.1, where the
+                                                  alarm pulse came a cycle after the reading
+ECO1-R2   CLEAR in the cycle of the first         No alarm; the reading keeps its bit, so the   ``monitor_pairs``: a same-cycle
+          outside reading                         next outside reading sets the alarm           CLEAR at the next reading, which
+                                                                                                keeps the alarm only if the bit
+                                                                                                survived the first
+ECO1-R3   Limit write in the completing cycle     Judged by the limits taken at the start;      ``monitor_pairs``: limit write in
+          or during the conversion                no bit changes                                the conversion and the last cycle
+ECO1-R4   Limit write between two readings        Earlier verdicts are not judged again         ``monitor_pairs``: limit write
+                                                                                                between readings
+ECO1-R5   Reset during a conversion               Both bits and the alarm cleared; the          ``monitor_pairs``: reset with both
+                                                  conversion yields no reading                  bits set, alarm at conversion 2
+ECO1-R6   Reset between two outside readings      As ECO1-R5: two readings needed after it      covered by ECO1-R5's check only in
+                                                                                                part (reset in a conversion)
+ECO1-R7   Readings alternating between channels   Each bit changes only with its own channel    ``monitor_pairs``: T out, S out,
+                                                                                                T out; T out, in, out; S pair
+ECO1-R8   CLEAR between or during the readings    Acts at once: the alarm needs a third         ``monitor_pairs``: CLEAR between
+                                                  outside reading                               readings; not in mid-conversion
+ECO1-R9   First reading after reset               Never sets the alarm                          ``monitor_pairs``: after reset
+ECO1-R10  Conversions paused and resumed          Bits kept across the pause                    not covered
+ECO1-R11  Temperature-only mode                   Supply bit kept until supply is read again    not covered
+ECO1-R12  CLEAR with bit 0 at 0                   Bits and alarm kept                           not covered
+ECO1-R13  Bench and model bounds on a known       Alarm known only after three conversions,     every run that enables the monitor,
+          alarm                                   five when the channels alternate              ``model/test_model.py``
+========  ======================================  ============================================  ===================================
+
+ECO1-R1 was implemented with the alarm flag set at the edge at which the reading
+updates its bit, so that ``status[0]`` never falls for one cycle when a CLEAR
+meets the completing reading; the review had asked for release 1.1's timing, in
+which a CLEAR in the cycle after the reading also leaves the alarm set. Cases
+ECO1-R10 to ECO1-R12 and a CLEAR in mid-conversion have no check yet.

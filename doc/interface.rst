@@ -114,14 +114,14 @@ Every packet starts with a header word that has ``sol`` high and the packet type
 in bits [15:12]. The packet types are listed in the following table. A packet
 with another type code is malformed.
 
-====  ==================  =============  ==========================================
-Type  Packet              Length (words) Contents
-====  ==================  =============  ==========================================
-0x1   echo line           4 + N          four header words, then N samples
-0x2   register write      2              address, data
-0x3   gap-table write     2              entry index, valid bit and mask
-0x4   weight write        9              set address, eight weights
-====  ==================  =============  ==========================================
+====  ==================  ===============  ==========================================
+Type  Packet              Length (words)   Contents
+====  ==================  ===============  ==========================================
+0x1   echo line           4 + N            four header words, then N samples
+0x2   register write      2                address, data
+0x3   gap-table write     2                entry index, valid bit and mask
+0x4   weight write        9                set address, eight weights
+====  ==================  ===============  ==========================================
 
 Bits that the tables below mark as reserved are ignored by the chip and should be
 sent as 0.
@@ -439,3 +439,90 @@ flag set and CLEAR in the same cycle        the flag stays set
 conversion ends while a line starts         the reading shows in that line's header
                                             or the next one; the order is free
 ==========================================  ======================================
+
+10. ECO 1: monitor alarm on two successive readings
+===================================================
+
+Functional ECO 1 replaces the rule of section 7.3 by which a single reading sets
+the monitor alarm. The pins, the register map, the conversion schedule of
+section 7.4 and the reading fields of the output header stay as in release 1.1.
+
+10.1 Alarm
+----------
+
+``status[0]`` is set by two successive readings of the same channel that are
+both outside the channel's limits. A reading is outside when it is above the
+channel's high limit or below its low limit. A single reading outside the
+limits no longer sets the alarm.
+
+Each channel, temperature and supply, keeps one bit that records whether its
+latest reading was outside its limits. A reading of the channel sets the bit
+when it is outside and clears it when it is inside. A reading of the other
+channel leaves the bit unchanged. A reading outside its limits sets the alarm
+when its channel's bit is already set.
+
+With alternating channels, the readings of one channel count as successive even
+though a reading of the other channel comes between them. Two successive
+readings of one channel then span three conversions.
+
+A reading completes at the core clock edge at which it is recorded for the
+output header. The alarm is set and the channel's bit is updated at that same
+edge. The bits cannot be read, and their effect shows only in ``status[0]``.
+
+The events that change a channel's bit are listed in the following table.
+
+==================================  ==========================================
+Event                               Channel's bit afterwards
+==================================  ==========================================
+reading of the channel, outside     1
+reading of the channel, inside      0
+reading of the other channel        unchanged
+CLEAR write with bit 0 set          0 in both channels, and the alarm is
+                                    cleared with them
+CLEAR write with bit 0 at 0         unchanged
+conversions paused, or              unchanged, so readings before and after
+temperature only                    the pause or the temperature-only
+(MONITOR_CONTROL bits 0 and 1)      stretch are successive
+write of a limit register           unchanged
+chip reset                          0 in both channels
+==================================  ==========================================
+
+10.2 Meeting cases
+------------------
+
+The cases in which a reading meets a CLEAR, a limit write or a reset, and their
+outcome, are listed in the following table. They follow the rules of section
+7.3 and section 9.
+
+==========================================  ======================================
+Case                                        Outcome
+==========================================  ======================================
+CLEAR with bit 0 set between two outside    The CLEAR acts at once, also during a
+readings of a channel                       conversion, so the alarm is set by the
+                                            third outside reading. The row of
+                                            section 9 on a register write during
+                                            a conversion applies to
+                                            MONITOR_CONTROL, MONITOR_INTERVAL and
+                                            the limits only.
+CLEAR with bit 0 set in the core cycle in   The alarm is set, because a flag that
+which a second outside reading completes    is set and cleared in the same cycle
+                                            stays set. The completing reading sets
+                                            its own channel's bit, and the CLEAR
+                                            clears the other channel's bit.
+limit register write in that cycle, or at   The reading is compared with the
+any time during a conversion, its first     limits taken at the start of its
+cycle included                              conversion, as a running conversion
+                                            finishes with the old settings. A
+                                            limit write never changes a channel's
+                                            bit, and an earlier reading is not
+                                            judged again with the new limits.
+reset during a conversion                   The reset clears both bits and the
+                                            alarm. The interrupted conversion
+                                            yields no reading, so the first
+                                            reading after the reset can never set
+                                            the alarm on its own.
+==========================================  ======================================
+
+Compared with release 1.1, ``status[0]`` rises one core cycle earlier after the
+completing reading, at the edge at which the reading is recorded. The pin is
+meant to be read as a static level, as before.
