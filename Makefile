@@ -111,6 +111,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/gds.mk
+include flow/eco1.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -193,7 +194,7 @@ reset-x-sim-final: $(CHIP_DIR)/final.odb
 # ---------------------------------------------------------------------------
 
 CI_STEPS := model check-cases bench coverage placed check-floorplan check-floorplan-faults scan-sim \
-            reset-x-sim reset-x-sim-faults check-bonding-list early
+            reset-x-sim reset-x-sim-faults check-bonding-list early eco1-model eco1-bench eco1-bench-unpatched
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

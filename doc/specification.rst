@@ -719,3 +719,19 @@ gfr_core        23,746  4,280
 TAPS = 6 and 7 give 19,936 and 21,991 cells in the core. The planned size of
 about 31,000 cells is reached with TAPS = 8 once scan, clock trees, tie cells and
 buffering are added, so TAPS is 8. Placement gives 41,098 standard cells (runs, trial placement).
+
+11. Functional ECO 1
+====================
+
+Functional ECO 1 sets the monitor alarm only on two successive readings of one
+channel outside its limits (interface specification, section 10). It is made on
+release 1.1 as a late change. The released RTL, model, testbench and flow stay
+as they are, so that make rebuilds release 1.1's database, and the ECO's RTL,
+model and bench changes are the patches eco/eco1_rtl.patch,
+eco/eco1_model.patch and eco/eco1_tb.patch, which make applies to a copy in
+build/eco1 (flow/eco1.mk). The RTL change adds two flip-flops in sensor_if,
+removes its alarm register, and adds one port to cfg_regs and to sensor_if.
+Its sign-off configuration is signoff/gfr_chip_eco1.toml with the chip's limits
+(signoff/gfr_chip_eco1.limits.toml), release 1.1's final database as the
+frozen start, and goals on the cells added, removed and moved and on the nets
+rerouted. The physical ECO stage on release 1.1's database is not written yet.

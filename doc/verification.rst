@@ -92,7 +92,10 @@ watchdog                                              200 us without progress, 2
 
 The monitor alarm is read only where the stream fixes it. It must be high once a
 setting that puts a reading outside its limits has stood for two conversions and
-their interval, counted in receive words less a backlog of 40 words. It must be low
+their interval, counted in receive words less a backlog of 40 words. Under
+functional ECO 1 (bench patch eco/eco1_tb.patch) the setting must have stood for
+three conversions, and five when the channels alternate, since two readings of
+one channel are needed. It must be low
 after a CLEAR when no such setting has stood since, and no conversion with an old
 setting can still end.
 
@@ -141,6 +144,10 @@ Run                            Stimulus and checks                              
                                pulse, in mid-line and before any output, and
                                restarted about 3 us after the release, once the
                                core has taken the next stream
+``+test=monitor_pairs``        ECO 1 only (eco/eco1_tb.patch): single and paired   ECO 1      ECO1-R1 to
+                               outside readings, alternation, CLEAR and limit                 R5, R7, R9,
+                               writes timed to the completing cycle, reset in a               R13
+                               conversion; fails on the released RTL
 ``+test=random +seed=N``       case ``blocks`` (``+case=NAME`` selects another)    3, 7.1     DR-2
                                with gaps, stall rates and stall lengths drawn
                                from the seed

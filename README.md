@@ -76,6 +76,21 @@ with rx_ready and the four `tool:` rows open, every own check passing and
 every clock budget met, built twice with identical results. It is not
 signed off.
 
+## Functional ECO 1 (in progress)
+
+ECO 1 sets the monitor alarm only on two successive readings of one channel
+outside its limits (doc/interface.rst, section 10; doc/specification.rst,
+section 11). Its RTL, model and bench changes are patches in eco/, which
+`make eco1-copy` applies to a copy in build/eco1, and its sign-off
+configuration is signoff/gfr_chip_eco1.toml. On the patched copy the model
+checks, the case regeneration and `signoff run signoff/gfr_chip_eco1.toml
+--only lock,design,bench,mutants` pass (17 bench runs, 30 of 30 mutants
+caught), and the new bench run `monitor_pairs` fails on the released RTL
+(`make eco1-bench-unpatched`). The review of the change is in
+doc/design_review.rst, section 3; three of its cases have no check yet. The
+ECO stage on release 1.1's database, its sign-off and release 1.2 are not
+done: no configuration of the chip is built from the patched RTL yet.
+
 ## Release 1.0
 
 Release 1.0 is commit 60530f6. Run 23, `make signoff` from a clean checkout
@@ -177,6 +192,7 @@ is derived from the synthesis of that RTL.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, verification plan, design review, integration notes, bonding list |
 | runs/ | table and records of the flow runs, sign-off figures |
+| eco/ | patches of functional ECO 1 to the released RTL, model and bench |
 
 ## Tools and commands
 
@@ -189,8 +205,12 @@ The test command is `make ci` (called by .ci/run). It runs the model checks,
 the case regeneration check, `signoff run --only lock,design,bench,mutants`,
 coverage, the flow through timing-driven placement, the floorplan and scan check with its
 planted faults, the scan shift simulation, the four-state reset simulation with
-its planted faults, the bonding-list check and `signoff run --early` on the
-placed database. It passed 12 of 12 steps in 10 minutes in a clean clone with an empty HOME at commit 6d50ebd (04:14 to 04:24 UTC, 25 December).
+its planted faults, the bonding-list check, `signoff run --early` on the
+placed database, and for ECO 1 the model checks, `signoff run
+signoff/gfr_chip_eco1.toml --only lock,design,bench,mutants` on the patched
+copy and the ECO bench's expected failure on the released RTL. Without the
+ECO 1 steps it passed 12 of 12 steps in 10 minutes in a clean clone with an
+empty HOME at commit 6d50ebd (04:14 to 04:24 UTC, 25 December).
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the repair
 after routing, runs the whole sign-off and the project's own checks on the
