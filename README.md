@@ -208,9 +208,9 @@ planted faults, the scan shift simulation, the four-state reset simulation with
 its planted faults, the bonding-list check, `signoff run --early` on the
 placed database, and for ECO 1 the model checks, `signoff run
 signoff/gfr_chip_eco1.toml --only lock,design,bench,mutants` on the patched
-copy and the ECO bench's expected failure on the released RTL. Without the
-ECO 1 steps it passed 12 of 12 steps in 10 minutes in a clean clone with an
-empty HOME at commit 6d50ebd (04:14 to 04:24 UTC, 25 December).
+copy and the ECO bench's expected failure on the released RTL. It passed 15
+of 15 steps in 13 minutes in a clean clone with an empty HOME at commit
+852bab4 (04:40 to 04:53 UTC, 25 December).
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the repair
 after routing, runs the whole sign-off and the project's own checks on the
