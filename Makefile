@@ -160,10 +160,12 @@ reset-x-sim-faults:
 
 SIGNOFF_OUT := build/signoff/gfr_chip
 
-# The chip to GDS, the whole sign-off run and the project's own checks.
-# Every step runs, and the target fails unless all pass. The sign-off run
-# (four cores) and the own checks (four threads, one at a time) run side
-# by side on the finished database.
+# The chip to GDS, the whole sign-off run and the project's own checks, then
+# functional ECO 1 on that database with its sign-off run and the same own
+# checks. Every step runs, and the target fails unless all pass. The
+# release's sign-off run (four cores) and own checks (four threads) run
+# beside the ECO's stages (eight threads in routing); then the ECO's
+# sign-off run and own checks run side by side.
 OWN_CHECK_STEPS := scan-sim-final reset-x-sim-final check-utilization check-clock-tree \
                    check-analog-rail check-ir-drop check-signal-layers gds-keepout check-bonding-list \
                    check-monitor-views
@@ -171,9 +173,15 @@ OWN_CHECK_STEPS := scan-sim-final reset-x-sim-final check-utilization check-cloc
 signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
 	@mkdir -p build/signoff
 	scripts/ci_steps.sh signoff-run > build/signoff/signoff_step.log 2>&1 & run=$$!; \
-	scripts/ci_steps.sh $(OWN_CHECK_STEPS); own=$$?; \
+	scripts/ci_steps.sh $(OWN_CHECK_STEPS) > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	scripts/ci_steps.sh eco1-gds; eco=$$?; \
+	scripts/ci_steps.sh eco1-signoff-run > build/signoff/eco1_signoff_step.log 2>&1 & eco_run=$$!; \
+	scripts/ci_steps.sh eco1-own-checks; eco_own=$$?; \
+	wait $$own; own=$$?; cat build/signoff/own_checks.log; \
 	wait $$run; status=$$?; cat build/signoff/signoff_step.log; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ]
+	wait $$eco_run; eco_status=$$?; cat build/signoff/eco1_signoff_step.log; \
+	echo "release 1.1: own checks $$own, sign-off $$status; ECO 1: stages $$eco, own checks $$eco_own, sign-off $$eco_status"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ] && [ $$eco_status -eq 0 ]
 
 # signoff run exits 0 on OPEN, so the verdict is read from its last line
 .PHONY: signoff-run scan-sim-final reset-x-sim-final

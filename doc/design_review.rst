@@ -136,11 +136,20 @@ ECO1-R6   Reset between two outside readings      As ECO1-R5: two readings neede
 ECO1-R7   Readings alternating between channels   Each bit changes only with its own channel    ``monitor_pairs``: T out, S out,
                                                                                                 T out; T out, in, out; S pair
 ECO1-R8   CLEAR between or during the readings    Acts at once: the alarm needs a third         ``monitor_pairs``: CLEAR between
-                                                  outside reading                               readings; not in mid-conversion
+                                                  outside reading                               readings, and in mid-conversion
+                                                                                                40 and 26 cycles before the
+                                                                                                completing cycle
 ECO1-R9   First reading after reset               Never sets the alarm                          ``monitor_pairs``: after reset
-ECO1-R10  Conversions paused and resumed          Bits kept across the pause                    not covered
-ECO1-R11  Temperature-only mode                   Supply bit kept until supply is read again    not covered
-ECO1-R12  CLEAR with bit 0 at 0                   Bits and alarm kept                           not covered
+ECO1-R10  Conversions paused and resumed          Bits kept across the pause                    ``monitor_pairs``: temperature
+                                                                                                only and alternating, one outside
+                                                                                                reading before the pause and one
+                                                                                                after
+ECO1-R11  Temperature-only mode                   Supply bit kept until supply is read again    ``monitor_pairs``: supply outside,
+                                                                                                three temperature-only readings,
+                                                                                                then alternating again
+ECO1-R12  CLEAR with bit 0 at 0                   Bits and alarm kept                           ``monitor_pairs``: 0x0006 and
+                                                                                                0x0000 with a channel bit set and
+                                                                                                with the alarm set, both channels
 ECO1-R13  Bench and model bounds on a known       Alarm known only after three conversions,     every run that enables the monitor,
           alarm                                   five when the channels alternate              ``model/test_model.py``
 ========  ======================================  ============================================  ===================================
@@ -148,5 +157,10 @@ ECO1-R13  Bench and model bounds on a known       Alarm known only after three c
 ECO1-R1 was implemented with the alarm flag set at the edge at which the reading
 updates its bit, so that ``status[0]`` never falls for one cycle when a CLEAR
 meets the completing reading; the review had asked for release 1.1's timing, in
-which a CLEAR in the cycle after the reading also leaves the alarm set. Cases
-ECO1-R10 to ECO1-R12 and a CLEAR in mid-conversion have no check yet.
+which a CLEAR in the cycle after the reading also leaves the alarm set. The
+checks of ECO1-R10 to ECO1-R12 and of a CLEAR in mid-conversion were added to
+``monitor_pairs`` after the first version of the bench patch; each was seen to
+fail on a one-line change of the patched RTL (the bits cleared when the monitor
+is disabled, the supply bit cleared in temperature-only mode, the channel bits
+cleared by any CLEAR write, the temperature bit cleared only between
+conversions).

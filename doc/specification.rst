@@ -729,9 +729,49 @@ release 1.1 as a late change. The released RTL, model, testbench and flow stay
 as they are, so that make rebuilds release 1.1's database, and the ECO's RTL,
 model and bench changes are the patches eco/eco1_rtl.patch,
 eco/eco1_model.patch and eco/eco1_tb.patch, which make applies to a copy in
-build/eco1 (flow/eco1.mk). The RTL change adds two flip-flops in sensor_if,
+build/eco1/copy (flow/eco1.mk). The RTL change adds two flip-flops in sensor_if,
 removes its alarm register, and adds one port to cfg_regs and to sensor_if.
+
+11.1 The ECO stage
+------------------
+
+The ECO is made on release 1.1's final database, build/chip/final.odb, by
+make eco1 (flow/eco1.mk):
+
+1. The patched RTL is synthesized with the release's ORFS settings
+   (build/eco1/1_synth.v).
+2. flow/scripts/eco_patch.py computes the netlist patch from the start
+   database's netlist and that synthesized netlist. Registers, latches, clock
+   gates, macros and pads are matched by name. Both netlists are simulated on
+   the same random values of every register, macro and pad output, with
+   scan_en and test_mode at 0; a register, macro or pad input whose value
+   differs, or a register that only one netlist has, is a changed point. Each
+   changed point's logic is then built from the synthesized netlist's cone,
+   taking a net of the start wherever it carries the same values, or the same
+   values in every pattern in which the cone's net is seen at a point, and
+   copying a driving cell only where no start net serves. Synthesis buffers are
+   not copied. New registers take the scan version of their cell, the removed
+   register's place in its scan chain, its clock leaf and its scan enable.
+   Cells that drive nothing afterwards are removed. The script checks the
+   patched netlist against the synthesized one at every point on other random
+   values than those that chose the patch, and fails on any difference
+   (make eco1-patch-fault plants a wrong gate to see it fail). It writes the
+   patch as a Tcl script of database edits and the scan chain report with the
+   new registers in the removed one's place.
+3. flow/scripts/eco1.tcl applies the patch with release 1.1's extracted
+   parasitics on the kept nets, places each new cell at the mean of the cells
+   on its nets, legalizes the new cells with every start cell locked, checks
+   hold on the changed endpoints in the functional mode (data inputs) and in
+   the shift mode (scan inputs) and adds a delay cell where one is under
+   0.1 ns, and takes the wires off every net whose pins changed.
+4. The release's repair sessions (flow/scripts/eco.tcl) route those nets,
+   place the filler cells, check antennas and time each mode at each corner.
+   The GDS is streamed and filled by flow/gds.mk as the release's.
+
 Its sign-off configuration is signoff/gfr_chip_eco1.toml with the chip's limits
-(signoff/gfr_chip_eco1.limits.toml), release 1.1's final database as the
-frozen start, and goals on the cells added, removed and moved and on the nets
-rerouted. The physical ECO stage on release 1.1's database is not written yet.
+(signoff/gfr_chip_eco1.limits.toml), the patched copy as its design, release
+1.1's final database as the frozen start (ports, pins, pin order, outline and
+placement kept; the removed cells are listed with their reason), and goals on
+the cells added, removed and moved and on the nets rerouted, set from the
+change's size before the stage was run. make signoff builds release 1.1, then
+the ECO, and runs both sign-offs and the own checks on both databases.

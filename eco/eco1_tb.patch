@@ -1,6 +1,6 @@
 diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
---- base/tb/gfr_chip_tb.sv	2026-12-25 01:47:43.000000000 +0000
-+++ work/tb/gfr_chip_tb.sv	2026-12-25 04:26:13.383599303 +0000
+--- base/tb/gfr_chip_tb.sv	2026-12-25 05:26:02.492568117 +0000
++++ work/tb/gfr_chip_tb.sv	2026-12-25 05:34:16.584448119 +0000
 @@ -268,12 +268,17 @@
      int          lines;
      logic [15:0] info;
@@ -138,7 +138,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
  
    task automatic check_status(input int bit_index, input bit expected, input string what);
      status_checks++;
-@@ -938,6 +966,258 @@
+@@ -938,6 +966,260 @@
    endtask
  
    // ==========================================================================
@@ -163,6 +163,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +
 +  int schedule_base = 0;
 +  int schedule_period = 0;
++  int schedule_offset = 0;
 +  int clear_offset = 0;
 +  bit clear_offset_found = 1'b0;
 +
@@ -300,10 +301,11 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +      finish_run();
 +    end
 +    schedule_period = gap / count;
-+    schedule_base = enabled + (alarm_rise_edge - enabled) % schedule_period;
++    schedule_offset = (alarm_rise_edge - enabled) % schedule_period;
++    schedule_base = enabled + schedule_offset;
 +    last_progress = $realtime;
-+    $display("conversion schedule: %0d core cycles a conversion, alarms %0d conversions apart",
-+             schedule_period, count);
++    $display("conversion schedule: %0d core cycles a conversion, alarms %0d conversions apart, first reading %0d %s",
++             schedule_period, count, schedule_offset, "core cycles after the enabling write");
 +  endtask
 +
 +  function automatic string clear_outcome(input int outcome);
@@ -397,7 +399,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    // Runs
    // ==========================================================================
  
-@@ -1075,7 +1355,11 @@
+@@ -1075,7 +1357,11 @@
      #10000.0;
      check_status(0, 1'b0, "after alternating conversions inside the limits");
  
@@ -410,7 +412,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
      for (int limit = 3; limit <= 6; limit++) begin
        logic [11:0] value;
        logic [11:0] rest;
-@@ -1095,8 +1379,8 @@
+@@ -1095,8 +1381,8 @@
          make_register(8'h01, 16'h0003);
        end else make_register(8'h01, 16'h0001);
        send_made();
@@ -421,7 +423,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
                                        above ? value - 12'd1 : value + 12'd1, value));
        make_register(8'h01, 16'h0000);
        send_made();
-@@ -1113,6 +1397,245 @@
+@@ -1113,6 +1399,421 @@
        fail($sformatf("%0d output words received, %0d expected", expect_index, expect_words.size()));
    endtask
  
@@ -620,6 +622,172 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +    end
 +  endtask
 +
++  // Conversions paused through MONITOR_CONTROL bit 0. The write is sent
++  // in the interval after a reading, so no conversion is running when it
++  // lands, and the pause outlasts the interval, so that the monitor is
++  // idle when conversions are resumed.
++  task automatic pause_conversions();
++    write_register(8'h01, 16'h0000);
++    wait_edge(core_edges + 3 * schedule_period);
++  endtask
++
++  // Conversions resumed from idle start at once, so reading j after the
++  // resume follows the enabling write as reading j followed the write that
++  // enabled the monitor when the schedule was measured. The two writes
++  // reach the registers a few core cycles apart at most, well inside the
++  // quarter conversion by which check_reading stays clear of a reading.
++  task automatic resume_conversions(input logic [15:0] control);
++    write_register(8'h01, control);
++    schedule_base = core_edges + schedule_offset;
++  endtask
++
++  // CLEAR in mid-conversion of the second of two temperature readings
++  // outside (section 10.2, first row; ECO1-R8). The CLEAR acts at once
++  // and clears the temperature bit, so the completing reading outside
++  // sets the bit again without an alarm, and the third reading outside
++  // sets the alarm. A conversion starts at least 40 core cycles ahead of
++  // the schedule edge at which it completes (section 7.4), and a write
++  // placed in a core cycle acts in the registers a fixed number of cycles
++  // later (6 here, as find_clear_timing meets the completing cycle at
++  // offset -6). Writes placed 40 and 26 cycles ahead of the schedule edge
++  // therefore act inside the conversion, near its start and in its
++  // middle, for any such delay up to 25 cycles; none depends on the
++  // offset that find_clear_timing finds.
++  task automatic check_clear_mid_conversion();
++    int first;
++    int offset;
++    for (int pass = 0; pass < 2; pass++) begin
++      offset = (pass == 0) ? -40 : -26;
++      first = next_reading();
++      while (!placeable(first + 1, offset)) first++;
++      before_reading(first);
++      feed(TEMPERATURE_ABOVE, SUPPLY_INSIDE);
++      send_clear();
++      check_reading(first, 1'b0, "after one temperature reading above its high limit");
++      write_timed(8'h00, 16'h0001, reading_edge(first + 1) + offset);
++      if (clear_offset_found)
++        $display("CLEAR in mid-conversion, %0d core cycles before the completing one", clear_offset - offset);
++      check_reading(first + 1, 1'b0,
++                    $sformatf("after a second temperature reading above its high limit with a CLEAR placed %0d %s",
++                              -offset, "core cycles ahead of it, in its conversion"));
++      check_reading(first + 2, 1'b1,
++                    "at the third temperature reading above its high limit, the second having set its bit after the CLEAR");
++    end
++  endtask
++
++  // CLEAR writes with bit 0 at 0 (ECO1-R12): neither channel bit nor the
++  // alarm flag changes (section 10.1, CLEAR write with bit 0 at 0). The
++  // temperature bit is kept through a write of 0x0006, which clears the
++  // link error and gap-miss flags only, and the alarm flag through writes
++  // of 0x0006 and 0x0000 followed by readings inside the limits, which set
++  // no alarm of their own.
++  task automatic check_clear_without_alarm_bit();
++    int first;
++    first = next_reading();
++    before_reading(first);
++    feed(TEMPERATURE_ABOVE, SUPPLY_INSIDE);
++    send_clear();
++    check_reading(first, 1'b0, "after one temperature reading above its high limit");
++    before_reading(first + 1);
++    write_register(8'h00, 16'h0006);
++    check_reading(first + 1, 1'b1,
++                  "after a second temperature reading above its high limit, a CLEAR of 0x0006 (bit 0 at 0) between the two");
++    before_reading(first + 2);
++    feed(TEMPERATURE_INSIDE, SUPPLY_INSIDE);
++    write_register(8'h00, 16'h0006);
++    check_reading(first + 2, 1'b1,
++                  "after a CLEAR of 0x0006 (bit 0 at 0) with the alarm set, then a temperature reading inside its limits");
++    before_reading(first + 3);
++    write_register(8'h00, 16'h0000);
++    check_reading(first + 3, 1'b1,
++                  "after a CLEAR of 0x0000 with the alarm set, then a temperature reading inside its limits");
++    before_reading(first + 4);
++    feed(TEMPERATURE_ABOVE, SUPPLY_INSIDE);
++  endtask
++
++  // The supply bit kept through a CLEAR write of 0x0000 between two supply
++  // readings outside, a temperature reading inside between them
++  // (ECO1-R12)
++  task automatic check_clear_without_alarm_bit_supply();
++    int first;
++    first = next_temperature_reading();
++    before_reading(first);
++    feed(TEMPERATURE_INSIDE, SUPPLY_ABOVE);
++    send_clear();
++    check_reading(first, 1'b0, "after a temperature reading inside its limits, alternating");
++    check_reading(first + 1, 1'b0, "after one supply reading above its high limit");
++    before_reading(first + 2);
++    write_register(8'h00, 16'h0000);
++    check_reading(first + 2, 1'b0, "after a CLEAR of 0x0000 and a temperature reading inside its limits");
++    check_reading(first + 3, 1'b1,
++                  "at the second supply reading above its high limit, a CLEAR of 0x0000 (bit 0 at 0) between the two");
++  endtask
++
++  // Temperature only, paused and resumed (ECO1-R10): the temperature bit
++  // set by one reading outside before the pause is kept through it, so the
++  // first reading after the resume, also outside, sets the alarm (section
++  // 10.1, conversions paused). While paused, with the bit set and a
++  // reading outside waiting, no conversion may raise the alarm.
++  task automatic check_pause_temperature();
++    int first;
++    first = next_reading();
++    before_reading(first);
++    feed(TEMPERATURE_ABOVE, SUPPLY_INSIDE);
++    send_clear();
++    check_reading(first, 1'b0, "after one temperature reading above its high limit");
++    pause_conversions();
++    check_status(0, 1'b0, "while conversions are paused after one temperature reading above its high limit");
++    resume_conversions(16'h0001);
++    check_reading(0, 1'b1,
++                  "at the first temperature reading after a pause, above its high limit as the last one before the pause");
++  endtask
++
++  // Alternating, paused and resumed (ECO1-R10): the supply bit set before
++  // the pause is kept through it and through the temperature reading that
++  // comes first after the resume, so the first supply reading after the
++  // resume, also outside, sets the alarm.
++  task automatic check_pause_alternating();
++    int first;
++    first = next_temperature_reading();
++    before_reading(first);
++    feed(TEMPERATURE_INSIDE, SUPPLY_ABOVE);
++    send_clear();
++    check_reading(first, 1'b0, "after a temperature reading inside its limits, alternating");
++    check_reading(first + 1, 1'b0, "after one supply reading above its high limit");
++    pause_conversions();
++    check_status(0, 1'b0, "while alternating conversions are paused after one supply reading above its high limit");
++    resume_conversions(16'h0003);
++    check_reading(0, 1'b0, "after the first temperature reading after a pause, inside its limits");
++    check_reading(1, 1'b1,
++                  "at the first supply reading after a pause, above its high limit as the last one before the pause");
++  endtask
++
++  // A stretch of temperature-only conversions (ECO1-R11): the supply bit
++  // set by one supply reading outside is kept until supply is read again,
++  // so the first supply reading after alternation is turned back on, also
++  // outside, sets the alarm (section 10.1, temperature only). Which
++  // channel comes first after the switch back is not stated, so the alarm
++  // is checked after the second reading, by which one supply reading has
++  // completed, and no earlier. The conversions run on without a pause, so
++  // the schedule holds throughout.
++  task automatic check_temperature_only();
++    int first;
++    first = next_temperature_reading();
++    before_reading(first);
++    feed(TEMPERATURE_INSIDE, SUPPLY_ABOVE);
++    send_clear();
++    check_reading(first, 1'b0, "after a temperature reading inside its limits, alternating");
++    check_reading(first + 1, 1'b0, "after one supply reading above its high limit");
++    write_register(8'h01, 16'h0001);
++    for (int reading = first + 2; reading <= first + 4; reading++)
++      check_reading(reading, 1'b0, "after a temperature-only reading inside its limits, the supply bit set");
++    before_reading(first + 5);
++    write_register(8'h01, 16'h0003);
++    check_reading(first + 6, 1'b1,
++                  {"after two readings with alternation turned back on, the first supply reading above its high limit ",
++                   "as the last one before the temperature-only stretch"});
++  endtask
++
 +  // Monitor alarm on two successive readings of a channel outside its
 +  // limits, with its meeting cases
 +  task automatic run_monitor_pairs();
@@ -644,6 +812,9 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +      check_clear_met();
 +      check_limit_meeting();
 +    end
++    check_clear_mid_conversion();
++    check_clear_without_alarm_bit();
++    check_pause_temperature();
 +
 +    // Alternation restarts from idle, temperature first
 +    write_register(8'h01, 16'h0000);
@@ -657,6 +828,13 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +
 +    check_alternating_pairs();
 +    if (clear_offset_found) check_clear_met_alternating();
++    check_clear_without_alarm_bit_supply();
++    check_pause_alternating();
++    check_temperature_only();
++
++    // Alternation restarts from idle, temperature first
++    pause_conversions();
++    resume_conversions(16'h0003);
 +    check_reset_in_conversion();
 +
 +    drain();
@@ -667,7 +845,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    // Mid-line reset trigger
    task automatic wait_mid_line(input bit transmit_side);
      int line;
-@@ -1316,6 +1839,7 @@
+@@ -1316,6 +2017,7 @@
        "malformed":     run_malformed();
        "blocks":        begin set_traffic(15, 6, 1, 10, 1, 20); run_case("blocks", 1, 0); end
        "monitor":       run_monitor();
@@ -675,8 +853,8 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
        "reset_pulses":  run_reset_pulses();
        "reset_domains": run_reset_domains();
        "random": begin
---- base/design.json	2026-12-25 01:47:43.000000000 +0000
-+++ work/design.json	2026-12-25 04:04:48.437489536 +0000
+--- base/design.json	2026-12-25 05:26:02.495408136 +0000
++++ work/design.json	2026-12-25 05:26:02.514731452 +0000
 @@ -69,6 +69,7 @@
        "+test=malformed",
        "+test=blocks",
@@ -685,8 +863,8 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
        "+test=reset_pulses",
        "+test=reset_domains",
        "+test=random +seed=7"
---- base/model/gen_cases.py	2026-12-25 01:47:43.000000000 +0000
-+++ work/model/gen_cases.py	2026-12-25 04:04:35.837397941 +0000
+--- base/model/gen_cases.py	2026-12-25 05:26:02.497909670 +0000
++++ work/model/gen_cases.py	2026-12-25 05:26:02.514907592 +0000
 @@ -478,6 +478,7 @@
      length = 64
      interval = 0x0010
@@ -711,8 +889,8 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
      build.padding(settle + 8)
      for _ in range(2):
 diff -ruN base/tests/cases/monitor.rx.hex work/tests/cases/monitor.rx.hex
---- base/tests/cases/monitor.rx.hex	2026-12-25 01:47:43.000000000 +0000
-+++ work/tests/cases/monitor.rx.hex	2026-12-25 04:04:45.148745095 +0000
+--- base/tests/cases/monitor.rx.hex	2026-12-25 05:26:02.500748456 +0000
++++ work/tests/cases/monitor.rx.hex	2026-12-25 05:26:02.515185622 +0000
 @@ -1,6 +1,6 @@
  // generated by model/gen_cases.py; do not edit
  // monitor readings: temperature_code 0x5a3, supply_code 0x9c4
@@ -969,8 +1147,8 @@ diff -ruN base/tests/cases/monitor.rx.hex work/tests/cases/monitor.rx.hex
  00001
  12080
 diff -ruN base/tests/cases/monitor.tx.hex work/tests/cases/monitor.tx.hex
---- base/tests/cases/monitor.tx.hex	2026-12-25 01:47:43.000000000 +0000
-+++ work/tests/cases/monitor.tx.hex	2026-12-25 04:04:45.152668587 +0000
+--- base/tests/cases/monitor.tx.hex	2026-12-25 05:26:02.500793050 +0000
++++ work/tests/cases/monitor.tx.hex	2026-12-25 05:26:02.515438546 +0000
 @@ -1,6 +1,6 @@
  // generated by model/gen_cases.py; do not edit
  // monitor readings: temperature_code 0x5a3, supply_code 0x9c4

@@ -4,7 +4,7 @@
 # ===========================================================================
 
 include = "signoff/gfr_chip_eco1.limits.toml"
-design  = "build/eco1/design.json"
+design  = "build/eco1/copy/design.json"
 patience = 8
 
 [files]
@@ -21,10 +21,16 @@ gds   = "build/eco1/final.gds"
 # synthesis of sensor_if alone gave 72 flip-flops and 273 cells before and
 # 74 and 287 after; the goals allow the two scan flip-flops, their
 # next-state and alarm gates, and buffers and hold cells on the new nets.
+# The ECO removes two start cells: sensor_if's alarm register, which the
+# change replaces by logic, and _40899_, the gate of the alarm flag's
+# next-state logic that read that register's output, which the patch builds
+# again from the new logic. The names are release 1.1's; the patch report
+# (build/eco1/reports/eco1_patch.rpt) lists the cells that the ECO removes.
 [frozen]
 start  = "build/chip/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a late functional change on the released chip, made as a placement and routing ECO"
+except = ["u_core.u_sensor_if.alarm$_DFF_PN0_", "_40899_"]
+reason = "a late functional change on the released chip, made as a placement and routing ECO; the two cells under except are removed by the change: the alarm register that the combinational alarm replaces, and the alarm flag's next-state gate that read its output"
 
 [[goal]]
 figure = "cells_added"
@@ -81,7 +87,7 @@ name  = "ts_monitor"
 lef   = "views/ts_monitor/ts_monitor.lef"
 gds   = "build/views/ts_monitor.gds"
 lib   = { slow = "views/ts_monitor/ts_monitor.lib", typical = "views/ts_monitor/ts_monitor.lib", fast = "views/ts_monitor/ts_monitor.lib" }
-model = ["build/eco1/tb/ts_monitor_feed.sv", "views/ts_monitor/ts_monitor.v"]
+model = ["build/eco1/copy/tb/ts_monitor_feed.sv", "views/ts_monitor/ts_monitor.v"]
 
 # ---------------------------------------------------------------------------
 # Scan, added after synthesis
