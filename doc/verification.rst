@@ -145,8 +145,11 @@ Run                            Stimulus and checks                              
                                restarted about 3 us after the release, once the
                                core has taken the next stream
 ``+test=monitor_pairs``        ECO 1 only (eco/eco1_tb.patch): single and paired   ECO 1      ECO1-R1 to
-                               outside readings, alternation, CLEAR and limit                 R5, R7, R9,
-                               writes timed to the completing cycle, reset in a               R13
+                               outside readings, alternation, CLEAR and limit                 R5, R7 to
+                               writes timed to the completing cycle, a CLEAR in               R13
+                               mid-conversion, CLEAR writes with bit 0 at 0,
+                               conversions paused and resumed, temperature-only
+                               readings between supply readings, reset in a
                                conversion; fails on the released RTL
 ``+test=random +seed=N``       case ``blocks`` (``+case=NAME`` selects another)    3, 7.1     DR-2
                                with gaps, stall rates and stall lengths drawn
@@ -188,3 +191,38 @@ stricter than section 8.2 by the edges of the release. After a pulse that
 ``tx_ref_clk`` missed, that latency is only printed, because the core may see no
 room in the transmit FIFO until the transmit clock has run, and then no word is
 waiting.
+
+7. Functional ECO 1
+===================
+
+The ECO's RTL, model and bench are patches applied to a copy (specification,
+section 11). On that copy, ``make eco1-model`` runs the model checks and
+compares the regenerated cases, ``make eco1-bench`` runs the whole bench and
+the mutants through the ECO's sign-off configuration, and
+``make eco1-bench-unpatched`` requires ``monitor_pairs`` to fail on the
+released RTL. All three run in CI.
+
+The ECO's database is checked as follows (``make signoff``):
+
+- ``flow/scripts/eco_patch.py`` simulates the patched netlist against the
+  synthesized netlist of the patched RTL at every register, macro and output
+  pad input, on other random values than those that chose the patch, and
+  fails on any difference; ``make eco1-patch-fault`` plants a wrong gate,
+  which it must catch. Random simulation is no proof: in trial run 35b a net
+  of sensor_if's wait counter logic matched the needed net on 1,024 uniform
+  patterns, and the patch passed this check and failed sign-off's equivalence
+  check (``u_core.u_sensor_if.supply_outside``). The patterns are therefore
+  drawn in eight groups with a probability of a one from 2 % to 98 %, on which
+  the two nets differ in 115 patterns. Sign-off's ``equiv``
+  compares the ECO's final netlist with the synthesized patched RTL formally,
+  and its ``rtl`` with the patched RTL.
+- Sign-off's ``frozen`` check holds the ports, pin shapes and order, outline
+  and the placement of every start cell but the two that the change removes.
+- The project's own checks of release 1.1 run on the ECO's database as well
+  (``make eco1-own-checks``): scan shift through the four chains with the new
+  registers in chain 1, the four-state reset simulation, utilization, clock
+  budgets, the analog rail, the IR drop on the workload, signal layers, the
+  fill keep-out, and ``scripts/check_eco_fill.py``, which requires fill and
+  filler cells to differ from release 1.1's only within 20 um of the drawn
+  change (its planted faults, a fill square and a filler cell 200 um away,
+  must fail it).

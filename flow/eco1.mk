@@ -214,7 +214,8 @@ eco1-gds-keepout: $(ECO1_DIR)/final.gds
 # The release's checks of the database, on the ECO's (ODB and CHECKS_DIR
 # reach checks.mk through the environment)
 ECO1_OWN_CHECK_STEPS := eco1-patch-fault eco1-scan-sim eco1-reset-x-sim check-utilization check-clock-tree \
-                        check-analog-rail check-ir-drop check-signal-layers eco1-gds-keepout eco1-fill-check
+                        check-analog-rail check-ir-drop check-signal-layers eco1-gds-keepout eco1-fill-check \
+                        eco1-paths
 eco1-own-checks: $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.gds
 	ODB=$(ECO1_DIR)/final.odb CHECKS_DIR=$(ECO1_DIR)/checks scripts/ci_steps.sh $(ECO1_OWN_CHECK_STEPS)
 
@@ -223,3 +224,37 @@ eco1-handoff: $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.gds
 	$(MAKE) --no-print-directory HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_ODB=$(ECO1_DIR)/final.odb \
 	  HANDOFF_GDS=$(ECO1_DIR)/final.gds HANDOFF_SIGNOFF=$(ECO1_SIGNOFF_OUT) \
 	  handoff handoff-check handoff-compare handoff-check-faults
+
+# ----------------------------------------------------------------------------
+# Slack of the changed endpoints, before and after
+# ----------------------------------------------------------------------------
+
+# The alarm register's and the alarm flag's inputs on release 1.1's
+# database, and the new registers' and the alarm flag's on the ECO's, each
+# mode at each corner in a session of its own (flow/scripts/eco1_paths.tcl)
+ECO1_PATHS_BEFORE_func  := u_core.u_sensor_if.alarm$$_DFF_PN0_/D u_core.u_cfg_regs.alarm_flag$$_DFF_PN0_/D
+ECO1_PATHS_BEFORE_shift := u_core.u_sensor_if.alarm$$_DFF_PN0_/SCD u_core.u_cfg_regs.alarm_flag$$_DFF_PN0_/SCD
+ECO1_PATHS_AFTER_func   := u_core.u_sensor_if.supply_outside$$_DFFE_PN0P_/D \
+                           u_core.u_sensor_if.temperature_outside$$_DFFE_PN0P_/D u_core.u_cfg_regs.alarm_flag$$_DFF_PN0_/D
+ECO1_PATHS_AFTER_shift  := u_core.u_sensor_if.supply_outside$$_DFFE_PN0P_/SCD \
+                           u_core.u_sensor_if.temperature_outside$$_DFFE_PN0P_/SCD u_core.u_cfg_regs.alarm_flag$$_DFF_PN0_/SCD
+
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_DIR)/final.odb $(SRAM_LIBS)
+	@mkdir -p $(ECO1_REPORTS)/paths
+	pids=""; for side in before:$(ECO1_START) after:$(ECO1_DIR)/final.odb; do \
+	  for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    label=$${side%%:*}; name=$${mode%%:*}; \
+	    case $$label$$name in \
+	      beforefunc) pins='$(ECO1_PATHS_BEFORE_func)' ;; beforeshift) pins='$(ECO1_PATHS_BEFORE_shift)' ;; \
+	      afterfunc) pins='$(ECO1_PATHS_AFTER_func)' ;; aftershift) pins='$(ECO1_PATHS_AFTER_shift)' ;; \
+	    esac; \
+	    INPUT_ODB=$${side#*:} MODE=$$name ECO_CORNER=$$corner STAGE_SDC=$${mode#*:} ECO1_PINS="$$pins" \
+	    OUTPUT_REPORT=$(ECO1_REPORTS)/paths/$${label}_$${name}_$$corner.txt \
+	    openroad -exit -no_init -threads 1 flow/scripts/eco1_paths.tcl \
+	    > $(ECO1_LOGS)/paths_$${label}_$${name}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { grep -l -i error $(ECO1_LOGS)/paths_*.log; exit 1; }
+	for label in before after; do echo "$$label:"; cat $(ECO1_REPORTS)/paths/$${label}_*.txt; done \
+	  | tee $(ECO1_REPORTS)/eco1_paths.txt

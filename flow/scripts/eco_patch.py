@@ -18,7 +18,9 @@ may differ.
 
 Both netlists are simulated on the same 1,024 random values of every
 register, latch, macro and pad output, each drawn from a hash of its
-instance and pin name, with the inputs of --hold fixed. An input of a
+instance and pin name, in eight groups with a probability of a one from 2 %
+to 98 %, so that rare values such as a count at zero come up, with the
+inputs of --hold fixed. An input of a
 register, latch, macro or output pad of NEW.v whose values differ from those
 of the start's same-named cell is a changed point; a register that the start
 lacks is added, one that NEW.v lacks is removed.
@@ -311,8 +313,21 @@ class Netlist:
 # Simulation
 # ----------------------------------------------------------------------------
 
+# Eight groups of 128 patterns, each with its own probability of a one, so
+# that rare values (a 16-bit count at zero, two 12-bit registers equal) come
+# up in the biased groups
+BIASES = [0.5, 0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98]
+GROUP = WIDTH // len(BIASES)
+TABLES = [bytes.maketrans(bytes(range(256)), bytes(ord("1") if byte < bias * 256 else ord("0")
+                                                    for byte in range(256))) for bias in BIASES]
+
+
 def random_value(key, salt=""):
-    return int.from_bytes(hashlib.shake_256((salt + key).encode()).digest(WIDTH // 8), "little")
+    digest = hashlib.shake_256((salt + key).encode()).digest(WIDTH)
+    value = 0
+    for index, table in enumerate(TABLES):
+        value |= int(digest[index * GROUP:(index + 1) * GROUP].translate(table), 2) << (index * GROUP)
+    return value
 
 
 class Simulator:
@@ -466,6 +481,7 @@ def main():
     parser.add_argument("--chains", help="the start's scan chain report")
     parser.add_argument("--chains-out", help="the chain report after the patch")
     parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--fault", default="")
     args = parser.parse_args()
 
@@ -597,8 +613,28 @@ def main():
         if name in removed_set or net in fed:
             continue
         value = sim_start.value(net)
-        index.setdefault(value, net)
+        index.setdefault(value, []).append(net)
     index_items = list(index.items())
+
+    # Fanout: the start's loads less the pins that the patch takes away,
+    # and the loads that it adds. A start net is taken only while it has
+    # room under the limit.
+    leaving = {(name, pin) for name in removed for pin in start.insts[name][1]}
+    leaving |= set(changed)
+    added_loads = defaultdict(int)
+
+    def fanout(net):
+        return sum(1 for load in start.loads.get(net, []) if load not in leaving) + added_loads[net]
+
+    def take(net):
+        added_loads[net] += 1
+        return net
+
+    def pick(nets):
+        for net in nets:
+            if fanout(net) < args.max_fanout:
+                return net
+        return None
 
     # Patterns in which a net of the new netlist is seen at a point
     new_point_set = set(new_points)
@@ -665,17 +701,43 @@ def main():
         counter[0] += 1
         return f"{args.prefix}_{kind}_{counter[0]}"
 
+    def clone(start_net):
+        """A copy of a start net's driving gate, for loads that its net has
+        no room for, if its inputs have room."""
+        name, pin = start.driver[start_net]
+        master, pins = start.insts[name]
+        cell = cells[master]
+        if cell.sequential or pin not in cell.function:
+            return None
+        inputs = {p: nets[0] for p, nets in pins.items() if cell.direction.get(p) == "input"}
+        if any(fanout(net) >= args.max_fanout for net in inputs.values()):
+            return None
+        target = fresh("net")
+        new_nets.append(target)
+        connections = {pin: target}
+        for other, net in inputs.items():
+            connections[other] = take(net)
+        new_cells.append((fresh("clone"), master, connections))
+        reused.append((start_net, target, f"gate {name} cloned, its net full"))
+        return target
+
     def realize(net):
-        """A start net that carries NEW.v's net, built where needed."""
+        """A start net that carries NEW.v's net, built where needed; each
+        call is one more load on it."""
         if net in ("1'b0", "1'b1"):
             raise SystemExit(f"eco_patch: a constant {net} needs a tie cell, which is not written")
         if net in made:
             return made[net]
         value = sim_new.value(net)
         if value in index:
-            made[net] = index[value]
-            reused.append((net, index[value], "equal"))
-            return made[net]
+            chosen = pick(index[value])
+            if chosen is not None:
+                reused.append((net, chosen, "equal"))
+                return take(chosen)
+            cloned = clone(index[value][0])
+            if cloned is not None:
+                made[net] = cloned
+                return take(cloned)
         driver = new.driver.get(net)
         if driver is None:
             raise SystemExit(f"eco_patch: {net} of the new netlist has no driver")
@@ -685,41 +747,43 @@ def main():
         # Synthesis's buffers are not copied: repair buffers where the
         # placed nets need them
         if re.match(r"sg13g2_buf_\d+$", master):
-            made[net] = realize(pins["A"][0])
-            return made[net]
+            return realize(pins["A"][0])
         # Equal where it is seen: the start net stands in
         if not cell.sequential:
             seen = care(net)
             if seen:
-                for candidate_value, candidate in index_items:
+                for candidate_value, candidates in index_items:
                     if not ((candidate_value ^ value) & seen):
-                        made[net] = candidate
-                        reused.append((net, candidate, "equal where seen"))
-                        return candidate
+                        chosen = pick(candidates)
+                        if chosen is not None:
+                            reused.append((net, chosen, "equal where seen"))
+                            return take(chosen)
         if cell.sequential:
-            if name not in added_registers:
-                raise SystemExit(f"eco_patch: register output {name}/{pin} has no equal in the start")
-            target = net
-            made[net] = target
-            new_nets.append(target)
-            return target
-        complement = (~value) & MASK
-        if complement in index:
-            target = fresh("net")
-            new_nets.append(target)
-            made[net] = target
-            inverter = fresh("inv")
-            new_cells.append((inverter, "sg13g2_inv_1", {"A": index[complement], "Y": target}))
-            return target
+            raise SystemExit(f"eco_patch: register output {name}/{pin} has no equal in the start")
         target = fresh("net")
         new_nets.append(target)
         made[net] = target
+        complement = (~value) & MASK
+        chosen = pick(index.get(complement, []))
+        if chosen is not None:
+            new_cells.append((fresh("inv"), "sg13g2_inv_1", {"A": take(chosen), "Y": target}))
+            return target
         connections = {pin: target}
         for other, nets in pins.items():
             if cell.direction.get(other) == "input":
                 connections[other] = realize(nets[0])
         new_cells.append((fresh("cell"), master, connections))
         return target
+
+    # The nets of the same pin on other start registers, nearest first: the
+    # clock leaves and scan enables that a new register may join
+    def peer_nets(pin, registers):
+        nets = {}
+        for name in registers:
+            net = start.insts[name][1].get(pin, [None])[0]
+            if net is not None and net not in nets:
+                nets[net] = distance(start.driver[net][0]) if net in start.driver else 1e9
+        return sorted(nets, key=lambda net: (nets[net], net))
 
     # Scan chain: the removed register's place goes to the added ones
     chain = {}
@@ -728,14 +792,12 @@ def main():
             raise SystemExit(f"eco_patch: {len(added_registers)} added registers need the chain place "
                              f"of one removed register; removed: {removed}")
         old = removed[0]
-        old_master, old_pins = start.insts[old]
-        scan_in = old_pins["SCD"][0]
-        scan_enable = old_pins["SCE"][0]
-        clock = old_pins["CLK"][0]
+        old_pins = start.insts[old][1]
         old_q = old_pins["Q"][0]
-        chain = {"old": old, "scan_in": scan_in, "scan_enable": scan_enable, "clock": clock,
+        chain = {"old": old, "scan_in": old_pins["SCD"][0],
                  "scan_out": [(n, p) for n, p in start.loads[old_q] if p == "SCD"]}
-        report.append(f"chain place of {old}: scan in {scan_in}, scan enable {scan_enable}, clock {clock}")
+        report.append(f"chain place of {old}: scan in {chain['scan_in']}, "
+                      f"scan out to {', '.join(n + '/' + p for n, p in chain['scan_out'])}")
 
     # Build: added registers first, then the changed points
     previous = chain.get("scan_in")
@@ -751,19 +813,29 @@ def main():
     for name in added_registers:
         master, pins = new.insts[name]
         cell = cells[master]
+        clock_pin = sorted(cell.clock)[0]
+        # Registers on the same clock in both netlists, and scan registers
+        same_clock = [other for other, (m, p) in new.insts.items()
+                      if other in start.insts and cells[m].sequential
+                      and p.get(clock_pin, [None])[0] == pins[clock_pin][0]]
+        scan_registers = [other for other, (m, p) in start.insts.items() if "SCE" in p]
         connections = {}
         for pin, nets in pins.items():
             way = cell.direction.get(pin)
-            if pin in cell.clock:
-                # The removed register's clock leaf, checked below to be
-                # the same clock in the new netlist
-                connections[pin] = chain["clock"]
+            if pin == clock_pin:
+                leaf = pick(peer_nets("CLK", same_clock))
+                if leaf is None:
+                    raise SystemExit(f"eco_patch: no clock leaf of {name}'s clock has room")
+                connections[pin] = take(leaf)
             elif way == "input":
                 connections[pin] = realize(nets[0])
             elif way == "output":
                 connections[pin] = nets[0]
-        connections["SCD"] = previous
-        connections["SCE"] = chain["scan_enable"]
+        connections["SCD"] = take(previous) if previous in start.driver else previous
+        enable = pick(peer_nets("SCE", scan_registers))
+        if enable is None:
+            raise SystemExit("eco_patch: no scan enable net has room")
+        connections["SCE"] = take(enable)
         previous = connections["Q"]
         new_cells.append((name, SCAN_TWIN[master], connections))
     for name, pin in changed:
@@ -778,18 +850,10 @@ def main():
     for load, pin in chain.get("scan_out", []):
         edits.append(("connect", load, pin, previous))
 
-    # The removed register's clock pin in the new netlist: the added ones
-    # must be on the same clock root
-    for name in added_registers:
-        master, pins = new.insts[name]
-        clock_pin = sorted(cells[master].clock)[0]
-        root_new = pins[clock_pin][0]
-        peers = [n for n, (m, p) in new.insts.items() if cells[m].sequential and n in start.insts
-                 and start.insts[n][1].get("CLK", [None])[0] == chain["clock"]]
-        if not peers:
-            raise SystemExit(f"eco_patch: no register of the new netlist shares {chain['clock']}")
-        if new.insts[peers[0]][1].get("CLK", [None])[0] != root_new:
-            raise SystemExit(f"eco_patch: {name} is not clocked like the removed register")
+    # No start net that the patch loads may exceed the fanout limit
+    over = [(net, fanout(net)) for net in added_loads if net in start.driver and fanout(net) > args.max_fanout]
+    if over:
+        raise SystemExit(f"eco_patch: nets over the fanout limit of {args.max_fanout}: {over}")
 
     # Remove, then sweep what drives nothing
     loads = defaultdict(set)
