@@ -749,8 +749,9 @@ make eco1 (flow/eco1.mk):
    changed point's logic is then built from the synthesized netlist's cone,
    taking a net of the start wherever it carries the same values, or the same
    values in every pattern in which the cone's net is seen at a point, and
-   copying a driving cell only where no start net serves. Synthesis buffers are
-   not copied. New registers take the scan version of their cell, the removed
+   copying a driving cell only where no start net serves. A start net is taken
+   only while it has room under the fanout limit of 8; where none has, its gate
+   is cloned. Synthesis buffers are not copied. New registers take the scan version of their cell, the removed
    register's place in its scan chain, its clock leaf and its scan enable.
    Cells that drive nothing afterwards are removed. The script checks the
    patched netlist against the synthesized one at every point on other random
@@ -766,7 +767,10 @@ make eco1 (flow/eco1.mk):
    0.1 ns, and takes the wires off every net whose pins changed.
 4. The release's repair sessions (flow/scripts/eco.tcl) route those nets,
    place the filler cells, check antennas and time each mode at each corner.
-   The GDS is streamed and filled by flow/gds.mk as the release's.
+   The GDS is streamed, sealed and filled by flow/gds.mk as the release's,
+   and flow/scripts/eco_fill.py then keeps release 1.1's fill tiles on every
+   layer outside 10 um of that layer's drawn change (scripts/check_eco_fill.py
+   checks that fill and filler cells differ only within 20 um of it).
 
 Its sign-off configuration is signoff/gfr_chip_eco1.toml with the chip's limits
 (signoff/gfr_chip_eco1.limits.toml), the patched copy as its design, release
@@ -774,4 +778,7 @@ Its sign-off configuration is signoff/gfr_chip_eco1.toml with the chip's limits
 placement kept; the removed cells are listed with their reason), and goals on
 the cells added, removed and moved and on the nets rerouted, set from the
 change's size before the stage was run. make signoff builds release 1.1, then
-the ECO, and runs both sign-offs and the own checks on both databases.
+the ECO, and runs both sign-offs and the own checks on both databases;
+make eco1-paths reports the changed endpoints' slack on both databases, and
+make eco1-handoff writes and reads back the ECO's hand-off views. The run
+record is runs/eco1.rst.

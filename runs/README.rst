@@ -84,9 +84,23 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.072 (rx_ready)
 34   a86d0cd     sign-off        +0.050 (core_clk),   0         +0.038   0          0         42122  2,408,318     release_1_1
                                  -0.072 (rx_ready)
+35a  c9f38d8     ECO sign-off    +0.142 (core_clk),   0         +0.083   --         0         41880  2,404,921     eco1
+                                 -0.072 (rx_ready)
+35b  c9f38d8+    ECO, part       -0.072 (rx_ready)    --        --       --         --        --     --            eco1
+35c  1a427f0     ECO, part       -0.072 (rx_ready)    --        --       --         --        --     --            eco1
+36   c9f38d8     ECO layout      --                   --        --       --         --        --     --            eco1
+37   4e07e76     ECO sign-off    +0.142 (core_clk),   0         +0.083   --         0         41881  2,404,927     eco1
+                                 -0.072 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
-Runs 31 to 34 come from a repeatable flow (runs/repeatability.rst). Run 31
+Runs 35 to 37 are functional ECO 1 on release 1.1's final database
+(runs/eco1.rst): trials 35a to 35c of the ECO stage on run 32's database in
+the working tree (35b with the fanout-aware patch, whose equivalence check
+failed; 35b and 35c judged by ``signoff run --only``), run 36 ``make
+signoff`` of c9f38d8, which rebuilt release 1.1 and stopped at the ECO's
+layout step, and run 37 ``make signoff`` of 4e07e76, release 1.2. Their
+figures are of the ECO's database; the ECO has no global route of its own,
+so overflow is left out. Runs 31 to 34 come from a repeatable flow (runs/repeatability.rst). Run 31
 is two builds of a02b38c from clean checkouts, identical up to global
 route, where both stopped on the same router fault. Runs 32 and 33 are two
 builds of 65d2fb7 from clean checkouts, side by side, identical at every

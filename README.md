@@ -14,11 +14,56 @@ and supply monitor.
 
 The picture is the routed chip of run 32, release 1.1 (4,504 x 1,858 um):
 bond pads around the edge, three SRAM rows, the monitor in the north-east
-corner of the core with its halo, and the signal wiring on Metal1 to Metal5.
+corner of the core with its halo, and the signal wiring on Metal1 to Metal5. Release 1.2's
+layout differs from it only around ECO 1's change (16 cells, one antenna
+diode, 47 nets routed again, and the fill and filler cells beside them),
+which does not show at this scale.
 
-## State of main: release 1.1
+## State of main: release 1.2
 
-**The chip is not signed off.** Release 1.1 is commit 65d2fb7, built by runs
+**The chip is not signed off.** Release 1.2 is release 1.1 with functional
+ECO 1, commit 4e07e76, built by run 37: `make signoff` from a clean
+checkout in one piece (07:14 to 08:47 UTC, 25 December, empty HOME),
+which rebuilt release 1.1's database, made the ECO on it, and ran both
+sign-offs and the project's own checks on both databases.
+
+| Sign-off run of run 37 | Verdict | Open or failed items |
+|---|---|---|
+| `signoff run signoff/gfr_chip.toml` (release 1.1's database) | SIGNOFF OPEN, 24 checks passed | rx_ready and the four `tool:` rows |
+| `signoff run signoff/gfr_chip_eco1.toml --record` (ECO 1's database) | SIGNOFF OPEN, 24 checks passed | rx_ready and the four `tool:` rows |
+| `signoff run signoff/gfr_chip_eco1.toml --release` | SIGNOFF FAIL, 25 checks passed, the record check among them | the same five items, which a release does not let stand |
+
+Run 37 rebuilt release 1.1's final database identical to the byte to run
+32's, and every one of the project's own checks passed on both databases
+(ten on release 1.1's, eleven on the ECO's, the fill and patch checks
+among them). `make signoff` exits non-zero because neither verdict is PASS.
+
+What changed from release 1.1 (runs/eco1.rst):
+
+- The monitor alarm, `status[0]`, is set only by two successive readings
+  of one channel outside its limits (doc/interface.rst, section 10). The
+  register map, the pins, the conversion schedule and every other output
+  are as in release 1.1.
+- The change was made as an ECO on release 1.1's final database, which
+  `make` still rebuilds unchanged: 16 cells added (two scan flip-flops and
+  14 gates), 2 removed (the alarm register and one gate), no start cell
+  moved or resized, 47 nets routed again, one antenna diode; release 1.1's
+  fill is kept outside 10 um of the change. Sign-off's equivalence check
+  proves the ECO's netlist equal to the synthesized patched RTL.
+- Timing is release 1.1's: setup WNS at slow -0.072 ns (rx_ready alone),
+  core_clk +0.142 ns; hold +0.114 / +0.160 / +0.083 ns in func and +0.184 /
+  +0.177 / +0.083 ns in shift at slow / typical / fast. The changed
+  endpoints keep +0.27 ns of setup at slow and +0.18 ns of hold at fast.
+- The bench gained the run `monitor_pairs` (fails on release 1.1's RTL),
+  which covers every case of the ECO's review (doc/design_review.rst,
+  section 3).
+
+The figures of the table below are of ECO 1's database in run 37, unless
+their source says otherwise.
+
+## Release 1.1
+
+Release 1.1 is commit 65d2fb7, built by runs
 32 and 33: `make signoff` from two clean checkouts, side by side on this
 machine at the Makefile's thread counts, each with the sign-off run's
 `--record` (01:48 to 03:44 UTC, 25 December). Both ended **SIGNOFF OPEN**:
@@ -66,30 +111,23 @@ Since run 30:
   the insertion budget by 12 ps (5.012 ns); with it the insertion is
   4.932 ns and the skew 0.050 ns lower.
 
-Every figure below is run 32's unless its source says otherwise
-(runs/README.rst, runs/release_1_1.rst).
+Run 32's records are in runs/release_1_1.rst.
 
-## Release 1.1
+## Functional ECO 1
 
-Release 1.1 is commit 65d2fb7, run 32 (runs/release_1_1.rst): SIGNOFF OPEN
-with rx_ready and the four `tool:` rows open, every own check passing and
-every clock budget met, built twice with identical results. It is not
-signed off.
-
-## Functional ECO 1 (in progress)
-
-ECO 1 sets the monitor alarm only on two successive readings of one channel
-outside its limits (doc/interface.rst, section 10; doc/specification.rst,
-section 11). Its RTL, model and bench changes are patches in eco/, which
-`make eco1-copy` applies to a copy in build/eco1, and its sign-off
-configuration is signoff/gfr_chip_eco1.toml. On the patched copy the model
-checks, the case regeneration and `signoff run signoff/gfr_chip_eco1.toml
---only lock,design,bench,mutants` pass (17 bench runs, 30 of 30 mutants
-caught), and the new bench run `monitor_pairs` fails on the released RTL
-(`make eco1-bench-unpatched`). The review of the change is in
-doc/design_review.rst, section 3; three of its cases have no check yet. The
-ECO stage on release 1.1's database, its sign-off and release 1.2 are not
-done: no configuration of the chip is built from the patched RTL yet.
+ECO 1's RTL, model and bench changes are patches in eco/, which `make
+eco1-copy` applies to a copy in build/eco1/copy; its sign-off
+configuration is signoff/gfr_chip_eco1.toml, with the chip's locked limits,
+release 1.1's final database as the frozen start and goals on the change's
+size. `make eco1` synthesizes the patched RTL with the release's settings,
+computes the netlist patch against the start database
+(flow/scripts/eco_patch.py), applies and legalizes it with every start
+cell locked (flow/scripts/eco1.tcl), and routes, extracts and reports it
+with the release's own repair sessions; `make eco1-gds` streams it and
+keeps release 1.1's fill away from the change (flow/scripts/eco_fill.py).
+`make eco1-own-checks` runs the project's own checks on the ECO's
+database, and `make eco1-handoff` writes and reads back its hand-off views.
+doc/specification.rst, section 11, describes the stage.
 
 ## Release 1.0
 
@@ -109,15 +147,17 @@ record check passing against runs/signoff.csv as run 23 wrote it
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
 | Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.142 ns worst core_clk setup slack at slow (tap array product; run 30: +0.070 ns); at typical and fast the worst paths end at a scan lockup latch, +0.130 ns and 0 ns (time borrowing) | signoff slack, func |
-| Hold | 50 ps uncertainty, every corner | func +0.113 / +0.159 / +0.083 ns at slow / typical / fast; shift +0.182 / +0.176 / +0.083 ns | signoff slack |
+| Hold | 50 ps uncertainty, every corner | func +0.114 / +0.160 / +0.083 ns at slow / typical / fast; shift +0.184 / +0.177 / +0.083 ns (release 1.1: +0.113 / +0.159 / +0.083 and +0.182 / +0.176 / +0.083 ns) | signoff slack |
 | Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.33 ns at slow, hold +1.24 ns | signoff slack, output setup and hold |
-| rx_ready | 5.0 ns output delay, 4 pF | -0.072 ns (runs 32 and 33; runs 27 to 30: -0.075 ns, run 23: -0.071 ns, run 8: -0.371 ns), open | signoff slack, output setup |
+| rx_ready | 5.0 ns output delay, 4 pF | -0.072 ns (run 37 on both databases, runs 32 and 33; runs 27 to 30: -0.075 ns, run 23: -0.071 ns, run 8: -0.371 ns), open | signoff slack, output setup |
 | Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.24 ns and hold +0.48 ns at slow; port registers -0.06 to +0.04 ns from the tree mean at slow, latest 0.861 ns after rx_clk at fast (budget 1.1; run 23: 1.151 ns) | signoff slack and clocks, scripts/check_clock_tree.tcl |
-| Clock trees | budgets of doc/specification.rst 5.4 | met at both corners: core_clk registers 0.338 ns apart at slow and 0.318 ns at fast (budget 0.40), insertion 4.932 ns at slow (budget 5.0; run 34 without 65d2fb7's clock change: 5.012 ns, run 23: 8.04 ns); SRAMs at most 0.649 ns ahead of the earliest register (budget 0.8); monitor -0.14 ns from the register mean at slow and +0.32 ns at fast (0.40); rx_clk 0.16 ns, tx_ref_clk 0.15 ns; sign-off's clock slew and port skew met | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
+| Clock trees | budgets of doc/specification.rst 5.4 | met at both corners, as in release 1.1: core_clk registers 0.338 ns apart at slow and 0.318 ns at fast (budget 0.40), insertion 4.932 ns at slow (budget 5.0; run 34 without 65d2fb7's clock change: 5.012 ns, run 23: 8.04 ns); SRAMs at most 0.649 ns ahead of the earliest register (budget 0.8); monitor -0.14 ns from the register mean at slow and +0.32 ns at fast (0.40); rx_clk 0.16 ns, tx_ref_clk 0.15 ns; sign-off's clock slew and port skew met | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
 | Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
 | Control outputs after reset | never unknown | known from the reset release in the final netlist | scripts/reset_x_sim.sh |
 | Slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode (run 16: 2 capacitance pins) | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | 41,866 placed standard cells, within the ceiling | signoff size |
+| Cells | about 31,000 planned, 62,000 ceiling | 41,881 placed standard cells (release 1.1: 41,866), within the ceiling | signoff size |
+| ECO 1 size | at most 30 cells added, 6 removed, 0 moved, 60 nets routed again | 16 added, 2 removed, 0 resized, 0 moved, 47 nets routed again | signoff frozen and goals, signoff/gfr_chip_eco1.toml |
+| ECO 1 function | the ECO's netlist equal to the patched RTL | equal, every register and output; the new bench run monitor_pairs passes and fails on release 1.1's RTL | signoff equiv, rtl and bench; make eco1-bench-unpatched |
 | Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.0 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
 | Antennas | no violation | none | signoff antenna |
@@ -192,7 +232,7 @@ is derived from the synthesis of that RTL.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, verification plan, design review, integration notes, bonding list |
 | runs/ | table and records of the flow runs, sign-off figures |
-| eco/ | patches of functional ECO 1 to the released RTL, model and bench |
+| eco/ | patches of functional ECO 1 to the released RTL, model and bench (the ECO's stages are in flow/) |
 
 ## Tools and commands
 
@@ -217,8 +257,11 @@ after routing, runs the whole sign-off and the project's own checks on the
 final database: scan shift and reset simulations, utilization, clock tree,
 analog rail, workload power and IR drop, signal layers, fill keep-out, bonding
 list and monitor views; the sign-off run and the own checks run side by
-side. Runs 32 and 33 are two such runs from clean checkouts of commit
-65d2fb7, side by side with a third build: 1 h 56 min each on this machine.
+side. It then makes functional ECO 1 on that database, and runs the ECO's
+sign-off and the same own checks on the ECO's database, with the patch
+check's and the fill check's planted faults and the changed endpoints'
+slack (`make eco1-paths`). Run 37, the release 1.2 run, took 1 h 33 min on
+this machine.
 Detailed routing and each routing round of the repair stop the target when
 the router leaves a violation. `scripts/compare_builds.sh A B OUT` compares
 two builds' build/chip folders stage by stage. `make handoff` writes the hand-off views (GDS, LEF, Liberty at slow
