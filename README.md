@@ -55,8 +55,8 @@ What changed from release 1.1 (runs/eco1.rst):
   +0.177 / +0.083 ns in shift at slow / typical / fast. The changed
   endpoints keep +0.27 ns of setup at slow and +0.18 ns of hold at fast.
 - The bench gained the run `monitor_pairs` (fails on release 1.1's RTL),
-  which covers every case of the ECO's review (doc/design_review.rst,
-  section 3).
+  which covers the ECO's review cases (doc/design_review.rst, section 3),
+  ECO1-R6, a reset between two outside readings, only in part.
 
 The figures of the table below are of ECO 1's database in run 37, unless
 their source says otherwise.
@@ -249,8 +249,8 @@ its planted faults, the bonding-list check, `signoff run --early` on the
 placed database, and for ECO 1 the model checks, `signoff run
 signoff/gfr_chip_eco1.toml --only lock,design,bench,mutants` on the patched
 copy and the ECO bench's expected failure on the released RTL. It passed 15
-of 15 steps in 13 minutes in a clean clone with an empty HOME at commit
-852bab4 (04:40 to 04:53 UTC, 25 December).
+of 15 steps in 15 minutes in a clean clone with an empty HOME at commit
+5c295dc (09:27 to 09:42 UTC, 25 December).
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the repair
 after routing, runs the whole sign-off and the project's own checks on the
