@@ -150,7 +150,9 @@ for holder in [cell for cell in layout.each_cell() if cell.name.startswith("gfr_
         f"window ({box.left * dbu:.1f}, {box.bottom * dbu:.1f}) to ({box.right * dbu:.1f}, {box.top * dbu:.1f}) um"
     print(f"{holder.name}: {extent}; {len(kept)} tiles of the start kept, {len(taken)} new tiles taken")
 
+# No date records, as in seal_ring_fill.py, so that the file repeats
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"
+options.gds2_write_timestamps = False
 layout.write(output_path, options)
 print(f"wrote {output_path}")

@@ -385,7 +385,11 @@ for name, number in METALS.items():
 # Output
 # ----------------------------------------------------------------------------
 
+# No date records (each structure's and the library's dates are written as
+# zero), so that a rebuild writes the same file to the byte
 options = pya.SaveLayoutOptions()
+options.format = "GDS2"
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 note(f"wrote {output}")
