@@ -131,8 +131,11 @@ ECO1-R4   Limit write between two readings        Earlier verdicts are not judge
                                                                                                 between readings
 ECO1-R5   Reset during a conversion               Both bits and the alarm cleared; the          ``monitor_pairs``: reset with both
                                                   conversion yields no reading                  bits set, alarm at conversion 2
-ECO1-R6   Reset between two outside readings      As ECO1-R5: two readings needed after it      covered by ECO1-R5's check only in
-                                                                                                part (reset in a conversion)
+ECO1-R6   Reset between two outside readings      As ECO1-R5: two readings needed after it      ``monitor_pairs``: reset in the
+                                                                                                interval after one temperature
+                                                                                                reading outside, no alarm at the
+                                                                                                next reading outside, alarm at the
+                                                                                                second
 ECO1-R7   Readings alternating between channels   Each bit changes only with its own channel    ``monitor_pairs``: T out, S out,
                                                                                                 T out; T out, in, out; S pair
 ECO1-R8   CLEAR between or during the readings    Acts at once: the alarm needs a third         ``monitor_pairs``: CLEAR between
@@ -163,4 +166,6 @@ checks of ECO1-R10 to ECO1-R12 and of a CLEAR in mid-conversion were added to
 fail on a one-line change of the patched RTL (the bits cleared when the monitor
 is disabled, the supply bit cleared in temperature-only mode, the channel bits
 cleared by any CLEAR write, the temperature bit cleared only between
-conversions).
+conversions). The check of ECO1-R6 was added later and fails on a one-line change
+that keeps the temperature bit through reset (eco/eco1_r6_fault.patch), as the
+check of ECO1-R5 does.

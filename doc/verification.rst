@@ -145,12 +145,13 @@ Run                            Stimulus and checks                              
                                restarted about 3 us after the release, once the
                                core has taken the next stream
 ``+test=monitor_pairs``        ECO 1 only (eco/eco1_tb.patch): single and paired   ECO 1      ECO1-R1 to
-                               outside readings, alternation, CLEAR and limit                 R5, R7 to
-                               writes timed to the completing cycle, a CLEAR in               R13
+                               outside readings, alternation, CLEAR and limit                 R13
+                               writes timed to the completing cycle, a CLEAR in
                                mid-conversion, CLEAR writes with bit 0 at 0,
                                conversions paused and resumed, temperature-only
                                readings between supply readings, reset in a
-                               conversion; fails on the released RTL
+                               conversion and between two readings; fails on
+                               the released RTL
 ``+test=random +seed=N``       case ``blocks`` (``+case=NAME`` selects another)    3, 7.1     DR-2
                                with gaps, stall rates and stall lengths drawn
                                from the seed
@@ -192,6 +193,40 @@ stricter than section 8.2 by the edges of the release. After a pulse that
 room in the transmit FIFO until the transmit clock has run, and then no word is
 waiting.
 
+Sign-off's mutants check catches all 30 mutants of its draw over all modules and
+18 of the 20 in control logic, where one more is proved equivalent and one is set
+aside. The ECO's bench leaves the same two survivors, which are listed in the
+following table.
+
+======================  ==============================================  ============
+Place                   Signal                                          Change
+======================  ==============================================  ============
+rtl/weight_store.sv:37  ``u_core.u_weight_store.request_first``         stuck at 1
+rtl/line_slice.sv:29    ``u_core.u_corner_turn.u_slice_8.read_enable``  never reset
+======================  ==============================================  ============
+
+Neither can be caught at the pins, because each changes only when an SRAM is
+read and never a value that reaches an output word or a status pin. With either
+change made in a copy of the RTL, every run gave the same pin values at every
+clock edge as the released RTL, also when mid-line resets were placed in the
+cycle in which line slice 8 reads.
+
+With ``request_first`` stuck at 1, the weight SRAMs are read at every bin. A
+weight write is held until the windows have caught up, so it reaches the SRAMs
+only after the last bin's read, and the first bin of every window reads its set
+again. A repeated read therefore returns the word that the capture
+register already holds.
+
+Without its reset, the read enable of line slice 8 keeps its value only from the
+assertion of the core reset to the next core edge. The reset clears the read
+request at once, so that edge loads the enable with 0. The one read that it can
+add falls while ``read_pending`` is held in reset, so the capture register does
+not take it, and the slice's next read replaces the SRAM output before any
+capture. An unknown value at power-up is cleared within two core edges of the
+reset, long before ``read_pending`` is released. The bench runs in two-state
+Verilator, where no value starts unknown, but an unknown start would not reach an
+output either.
+
 7. Functional ECO 1
 ===================
 
@@ -201,6 +236,17 @@ compares the regenerated cases, ``make eco1-bench`` runs the whole bench and
 the mutants through the ECO's sign-off configuration, and
 ``make eco1-bench-unpatched`` requires ``monitor_pairs`` to fail on the
 released RTL. All three run in CI.
+
+The reset between two readings outside (design review record, ECO1-R6) is
+checked in ``monitor_pairs`` with temperature-only conversions. One reading above
+the high limit sets the temperature bit, and ``rst_n`` is pulsed for 100 ns a
+quarter conversion later, inside the interval of 100 core cycles, so that no
+conversion is running. Once the limits and MONITOR_CONTROL are written again, the
+first reading above the limit must leave ``status[0]`` low and the second must set
+it. The one-line fault eco/eco1_r6_fault.patch keeps the temperature bit through
+reset. Applied to a copy of the patched RTL, it fails this check at the first
+reading after the reset (``status[0] is 1, expected 0``). The check of a reset in
+a conversion fails on it too (alarm at conversion 0, expected at conversion 2).
 
 The ECO's database is checked as follows (``make signoff``):
 

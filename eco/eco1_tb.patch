@@ -423,7 +423,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
                                        above ? value - 12'd1 : value + 12'd1, value));
        make_register(8'h01, 16'h0000);
        send_made();
-@@ -1113,6 +1399,421 @@
+@@ -1113,6 +1399,451 @@
        fail($sformatf("%0d output words received, %0d expected", expect_index, expect_words.size()));
    endtask
  
@@ -622,6 +622,35 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +    end
 +  endtask
 +
++  // Reset in the interval between two temperature readings outside. The
++  // reset clears both bits, so of the next two readings outside only the
++  // second sets the alarm. It is asserted a quarter conversion after the
++  // first reading, well before the interval of MONITOR_INTERVAL cycles
++  // ends, so that no conversion is running.
++  task automatic check_reset_between_readings();
++    int first;
++    first = next_reading();
++    before_reading(first);
++    feed(TEMPERATURE_ABOVE, SUPPLY_INSIDE);
++    send_clear();
++    check_reading(first, 1'b0, "after one temperature reading above its high limit");
++
++    // Reset and restart
++    if (core_edges >= reading_edge(first) + MONITOR_INTERVAL)
++      fail($sformatf("reset at core edge %0d, past the interval after the reading at core edge %0d",
++                     core_edges, reading_edge(first)));
++    $display("reset between two temperature readings at %0.3f ns", $realtime);
++    reset_chip(100.0);
++    #300.0;
++
++    write_limits();
++    make_register(8'h01, 16'h0001);
++    send_made();
++    schedule_base = core_edges + schedule_offset;
++    check_reading(0, 1'b0, "at the first temperature reading above its high limit after a reset between two such readings");
++    check_reading(1, 1'b1, "at the second temperature reading above its high limit after a reset between two such readings");
++  endtask
++
 +  // Conversions paused through MONITOR_CONTROL bit 0. The write is sent
 +  // in the interval after a reading, so no conversion is running when it
 +  // lands, and the pause outlasts the interval, so that the monitor is
@@ -815,6 +844,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +    check_clear_mid_conversion();
 +    check_clear_without_alarm_bit();
 +    check_pause_temperature();
++    check_reset_between_readings();
 +
 +    // Alternation restarts from idle, temperature first
 +    write_register(8'h01, 16'h0000);
@@ -845,7 +875,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    // Mid-line reset trigger
    task automatic wait_mid_line(input bit transmit_side);
      int line;
-@@ -1316,6 +2017,7 @@
+@@ -1316,6 +2047,7 @@
        "malformed":     run_malformed();
        "blocks":        begin set_traffic(15, 6, 1, 10, 1, 20); run_case("blocks", 1, 0); end
        "monitor":       run_monitor();

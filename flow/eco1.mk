@@ -51,6 +51,26 @@ eco1-bench-unpatched: $(ECO1_COPY)/design.json
 	  { tail -n 20 $(ECO1_UNPATCHED)/signoff.log; echo "no ECO check failed on the released RTL"; exit 1; }
 	echo "the ECO's checks fail on the released RTL"
 
+# A reset between two outside readings must clear the channel bit (review
+# case ECO1-R6): the bench's check must fail on a copy whose temperature bit
+# is kept through reset (eco/eco1_r6_fault.patch)
+ECO1_R6_FAULT := build/eco1_r6_fault
+
+.PHONY: eco1-bench-r6-fault
+eco1-bench-r6-fault: $(ECO1_COPY)/design.json
+	rm -rf $(ECO1_R6_FAULT)
+	cp -r $(ECO1_COPY) $(ECO1_R6_FAULT)
+	patch -p1 -d $(ECO1_R6_FAULT) --no-backup-if-mismatch --quiet < eco/eco1_r6_fault.patch
+	sed 's|$(ECO1_COPY)/|$(ECO1_R6_FAULT)/|g' signoff/gfr_chip_eco1.toml > $(ECO1_R6_FAULT)/eco1_r6_fault.toml
+	sed -i 's|$(ECO1_COPY)/|$(ECO1_R6_FAULT)/|g' $(ECO1_R6_FAULT)/design.json
+	if signoff run $(ECO1_R6_FAULT)/eco1_r6_fault.toml --only design,bench -j 4 \
+	     --out build/signoff/eco1_r6_fault > $(ECO1_R6_FAULT)/signoff.log 2>&1; then \
+	  echo "the ECO's bench passed with the temperature bit kept through reset"; exit 1; \
+	fi
+	grep 'after a reset between two such readings' $(ECO1_R6_FAULT)/signoff.log || \
+	  { tail -n 20 $(ECO1_R6_FAULT)/signoff.log; echo "no reset check failed on the fault"; exit 1; }
+	echo "the reset check fails with the temperature bit kept through reset"
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
@@ -213,7 +233,7 @@ eco1-gds-keepout: $(ECO1_DIR)/final.gds
 
 # The release's checks of the database, on the ECO's (ODB and CHECKS_DIR
 # reach checks.mk through the environment)
-ECO1_OWN_CHECK_STEPS := eco1-patch-fault eco1-scan-sim eco1-reset-x-sim check-utilization check-clock-tree \
+ECO1_OWN_CHECK_STEPS := eco1-patch-fault eco1-bench-r6-fault eco1-scan-sim eco1-reset-x-sim check-utilization check-clock-tree \
                         check-analog-rail check-ir-drop check-signal-layers eco1-gds-keepout eco1-fill-check \
                         eco1-paths
 eco1-own-checks: $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.gds
