@@ -112,6 +112,7 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/gds.mk
 include flow/eco1.mk
+include flow/spares.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -155,17 +156,38 @@ reset-x-sim-faults:
 	done; echo "every planted fault was caught"
 
 # ---------------------------------------------------------------------------
+# SRAM access rule beside the bench
+# ---------------------------------------------------------------------------
+
+# The released RTL must pass, and each control mutant that no run at the
+# pins catches must fail on its own rule
+.PHONY: sram-access-check
+sram-access-check:
+	scripts/sram_access_check.sh --work build/sram_check/rtl
+	@for mutant in request_first read_enable; do \
+	  case $$mutant in \
+	    request_first) pattern='^FAIL sram_access: weight read at a bin that is neither' ;; \
+	    read_enable)   pattern='^FAIL sram_access: SRAM enable unknown' ;; \
+	  esac; \
+	  if scripts/sram_access_check.sh --mutant $$mutant --work build/sram_check/$$mutant \
+	      > build/sram_check/$$mutant.log 2>&1; then \
+	    echo "sram_access_check passed with the mutant $$mutant"; exit 1; \
+	  fi; \
+	  grep "$$pattern" build/sram_check/$$mutant.log || { echo "no rule failed for $$mutant"; exit 1; }; \
+	done; echo "both mutants were caught"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT := build/signoff/gfr_chip
 
 # The chip to GDS, the whole sign-off run and the project's own checks, then
-# functional ECO 1 on that database with its sign-off run and the same own
-# checks. Every step runs, and the target fails unless all pass. The
-# release's sign-off run (four cores) and own checks (four threads) run
-# beside the ECO's stages (eight threads in routing); then the ECO's
-# sign-off run and own checks run side by side.
+# functional ECO 1 on that database with its sign-off run and own checks,
+# then the spare cells on ECO 1's database with theirs. Every step runs,
+# and the target fails unless all pass. Each level's sign-off run (four
+# cores) and own checks (four threads) run beside the next level's stages
+# (eight threads in routing); the last level's two run side by side.
 OWN_CHECK_STEPS := scan-sim-final reset-x-sim-final check-utilization check-clock-tree \
                    check-analog-rail check-ir-drop check-signal-layers gds-keepout check-bonding-list \
                    check-monitor-views
@@ -176,12 +198,19 @@ signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
 	scripts/ci_steps.sh $(OWN_CHECK_STEPS) > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	scripts/ci_steps.sh eco1-gds; eco=$$?; \
 	scripts/ci_steps.sh eco1-signoff-run > build/signoff/eco1_signoff_step.log 2>&1 & eco_run=$$!; \
-	scripts/ci_steps.sh eco1-own-checks; eco_own=$$?; \
+	scripts/ci_steps.sh eco1-own-checks > build/signoff/eco1_own_checks.log 2>&1 & eco_own=$$!; \
+	scripts/ci_steps.sh spares-gds; spares=$$?; \
+	scripts/ci_steps.sh spares-signoff-run > build/signoff/spares_signoff_step.log 2>&1 & spares_run=$$!; \
+	scripts/ci_steps.sh spares-own-checks; spares_own=$$?; \
 	wait $$own; own=$$?; cat build/signoff/own_checks.log; \
 	wait $$run; status=$$?; cat build/signoff/signoff_step.log; \
+	wait $$eco_own; eco_own=$$?; cat build/signoff/eco1_own_checks.log; \
 	wait $$eco_run; eco_status=$$?; cat build/signoff/eco1_signoff_step.log; \
-	echo "release 1.1: own checks $$own, sign-off $$status; ECO 1: stages $$eco, own checks $$eco_own, sign-off $$eco_status"; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ] && [ $$eco_status -eq 0 ]
+	wait $$spares_run; spares_status=$$?; cat build/signoff/spares_signoff_step.log; \
+	echo "release 1.1: own checks $$own, sign-off $$status; ECO 1: stages $$eco, own checks $$eco_own, sign-off $$eco_status;" \
+	  "spares: stages $$spares, own checks $$spares_own, sign-off $$spares_status"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ] && [ $$eco_status -eq 0 ] && \
+	  [ $$spares -eq 0 ] && [ $$spares_own -eq 0 ] && [ $$spares_status -eq 0 ]
 
 # signoff run exits 0 on OPEN, so the verdict is read from its last line
 .PHONY: signoff-run scan-sim-final reset-x-sim-final
@@ -198,11 +227,35 @@ reset-x-sim-final: $(CHIP_DIR)/final.odb
 	scripts/reset_x_sim.sh --odb $(CHIP_DIR)/final.odb --work build/xsim/final
 
 # ---------------------------------------------------------------------------
+# The kit's extra DRC rules
+# ---------------------------------------------------------------------------
+
+# Sign-off leaves the kit's extra rules out of a design of over 10,000
+# cells, and on the chip two of those decks run for hours. This runs
+# sign-off's own drc check on one level's layout with them, from a copy of
+# its configuration with extra_rules set and the patience raised.
+EXTRA_DRC_LEVEL    ?= gfr_chip_spares
+EXTRA_DRC_PATIENCE ?= 40
+EXTRA_DRC_DIR       = build/extra_drc/$(EXTRA_DRC_LEVEL)
+
+.PHONY: extra-drc
+extra-drc:
+	@mkdir -p $(EXTRA_DRC_DIR)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = .*/patience = $(EXTRA_DRC_PATIENCE)/' \
+	  signoff/$(EXTRA_DRC_LEVEL).toml > $(EXTRA_DRC_DIR)/$(EXTRA_DRC_LEVEL).toml
+	grep -q '^extra_rules = true' $(EXTRA_DRC_DIR)/$(EXTRA_DRC_LEVEL).toml
+	grep -q '^patience = $(EXTRA_DRC_PATIENCE)$$' $(EXTRA_DRC_DIR)/$(EXTRA_DRC_LEVEL).toml
+	sha256sum $$(sed -n 's/^gds *= *"\(.*\)"/\1/p' $(EXTRA_DRC_DIR)/$(EXTRA_DRC_LEVEL).toml) | tee $(EXTRA_DRC_DIR)/gds.sha256
+	signoff run $(EXTRA_DRC_DIR)/$(EXTRA_DRC_LEVEL).toml --only drc -j 4 --out build/signoff/extra_drc_$(EXTRA_DRC_LEVEL) \
+	  2>&1 | tee $(EXTRA_DRC_DIR)/signoff.log
+
+# ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
 
 CI_STEPS := model check-cases bench coverage placed check-floorplan check-floorplan-faults scan-sim \
-            reset-x-sim reset-x-sim-faults check-bonding-list early eco1-model eco1-bench eco1-bench-unpatched
+            reset-x-sim reset-x-sim-faults sram-access-check check-bonding-list early eco1-model eco1-bench eco1-bench-unpatched \
+            spares-bench
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -227,6 +227,47 @@ reset, long before ``read_pending`` is released. The bench runs in two-state
 Verilator, where no value starts unknown, but an unknown start would not reach an
 output either.
 
+A four-state Icarus run beside the bench catches both survivors, because it
+checks the SRAM wrapper pins inside the chip and not the chip's pins. Its checker
+(tests/xsim/sram_access_check.sv) applies two rules at every rising ``core_clk``
+edge from the first one at which the core reset is asserted. A weight SRAM must be
+read at the first bin of every window and at every bin whose weight set differs
+from the set read before, and at no other bin (specification, section 3). Each
+bin is taken from the gap-pattern outputs two edges ahead of its read, and a bin
+that follows the header slots of its window counts as the first. The select,
+write enable, read enable and macro enable of all eleven SRAM wrappers must be 0
+or 1. The check fails unless reads at window starts and at set changes were both
+seen.
+
+The run starts with every register unknown and ``rst_n`` high for 100 ns with the
+clocks running, then holds ``rst_n`` low for 80 ns. It sends the ``gapmiss`` case
+and compares every output word, then sends the case again and pulses ``rst_n``
+for 100 ns in the middle of its sixth line. ``scripts/sram_access_check.sh`` runs
+it on the released RTL. With ``--mutant request_first`` or
+``--mutant read_enable`` it copies the RTL into its work folder and makes the
+survivor there with a one-line edit. A run takes about 4 s. The results are given
+in the following table.
+
+==================  ======================================================  ===========
+RTL                 Result                                                  Rule broken
+==================  ======================================================  ===========
+released            PASS, 152 reads of the two weight SRAMs and 2,618       none
+                    clock edges checked
+``request_first``   1,400 of 1,552 weight reads at a bin that is neither    read rule
+                    the first of its window nor of a new set, the first
+                    at 1,774 ns
+``read_enable``     select, read enable and macro enable unknown at the     enable
+                    first core edge after ``rst_n`` fell (106.4 ns), in     levels
+                    every line slice
+==================  ======================================================  ===========
+
+The edit for ``read_enable`` loads ``read_request`` in the reset branch, which is
+what the flip-flop without reset does at a clock edge. It acts in all nine line
+slices, which share the module, while sign-off's mutant changes slice 8 alone.
+``make sram-access-check`` requires the released RTL to pass and each mutant to
+fail on its own rule, and runs in CI. Sign-off's mutants check does not run it, so
+its control count stays at 18 of 20.
+
 7. Functional ECO 1
 ===================
 
