@@ -782,3 +782,142 @@ the ECO, and runs both sign-offs and the own checks on both databases;
 make eco1-paths reports the changed endpoints' slack on both databases, and
 make eco1-handoff writes and reads back the ECO's hand-off views. The run
 record is runs/eco1.rst.
+
+12. Spare cells
+===============
+
+Release 1.3 is release 1.2 with spare cells in its base layers. Once the base
+layers are made, a late change is cheap only if it can be made in the metal
+layers alone, by wiring up cells that are already on the die. The spares are
+placed in sites that filler cells hold in release 1.2, so its placement,
+routing, clock trees and timing stay as they were signed.
+
+12.1 Changes provided for
+-------------------------
+
+The spares are sized for the late changes that this chip is most likely to
+need, all in the core_clk domain:
+
+- a register's next state or enable in the configuration registers
+  (cfg_regs), the sensor interface (sensor_if), the framer's header fields, or
+  the window and gap-pattern control (window_control, gap_pattern);
+- a changed comparison, such as a limit check of the monitor readings or a
+  window bound;
+- a new or changed status or alarm bit.
+
+Such a change needs a few gates of the kinds that the control units already
+use, and now and then a flip-flop.
+
+12.2 Mix
+--------
+
+The mix follows the control units' own cell use. scripts/spare_mix.py
+synthesizes cfg_regs, sensor_if, framer, window_control and gap_pattern alone
+with the kit's typical Liberty and counts their cells by family, which gives
+the following table (4,176 cells; seven clock gates are left out).
+
+================  =====  ======  ==================
+Family            Cells  Share   Spare type
+================  =====  ======  ==================
+Flip-flop         999    24.0 %  sg13g2_sdfrbpq_1
+NAND, AND         794    19.0 %  sg13g2_nand2_1
+NOR, OR           460    11.0 %  sg13g2_nor2_1
+Inverter          301    7.2 %   sg13g2_inv_1
+Buffer            0      0.0 %   sg13g2_buf_1
+AND-OR (invert)   649    15.6 %  sg13g2_a21oi_1
+OR-AND (invert)   449    10.8 %  sg13g2_o21ai_1
+Multiplexer       387    9.3 %   sg13g2_mux2_1
+XOR, XNOR         130    3.1 %   sg13g2_xor2_1
+================  =====  ======  ==================
+
+Every cluster holds at least one spare of each type, and its further spares
+go to the types whose share of the cluster lies furthest below their share
+in the table. The spare flip-flop is the scan flip-flop with reset that the
+flow uses for every register, so that a new register can take the same place
+in the design as the others.
+
+12.3 Count and clusters
+-----------------------
+
+The spares number about 1 % of the placed standard cells. They stand in
+clusters, and flow/scripts/spares_plan.py places the clusters as follows:
+
+1. A candidate centre lies on a 20 um grid and needs, in the 80 um square
+   around it, twice the row length of its cluster in free sites and more free
+   runs of a flip-flop's width than the cluster has flip-flops. Centres within
+   10 um of a macro or a pad, or within 50 um of the monitor (its 40 um halo
+   and 10 um), are left out.
+2. Control clusters cover the registers of the five control units. Each is
+   put at the candidate that reaches the most registers not yet covered within
+   150 um, until every control register is covered, so that none lies farther
+   than about 200 um from a spare.
+3. General clusters cover the rest of the core. The core is divided into
+   tiles of about 450 um, and each tile with 200 standard cells or more that
+   holds no cluster yet gets one at the candidate nearest its cells' mean. A
+   crowded tile may take a centre up to 100 um outside its edge.
+4. Control clusters hold 1.6 times as many spares as general ones, and the
+   sizes are chosen so that the total comes to 1 % of the placed standard
+   cells.
+
+The plan of release 1.3 is given in section 12.6.
+
+12.4 Ties
+---------
+
+Every spare input is tied low through an sg13g2_tielo of its own cluster, and
+every output is left open, so that the spares switch nothing. A spare
+flip-flop's clock, reset, scan enable, scan data and data pins are tied low as
+well. It is then held in reset with its output at 0, and it is on no clock
+tree and no scan chain. The inputs of one spare share one tie cell, and a tie
+cell drives at most eight pins, the kit's fanout limit. Spares and ties are
+marked dont_touch, so that later repair leaves them in place.
+
+12.5 Using a spare
+------------------
+
+A later metal-only change uses the spare list (integration notes, section 9),
+which gives each spare's instance, master, place and tie net. A spare input
+is freed by cutting its branch of the tie net, and the new wiring is drawn on
+Metal1 to Metal5 with the base layers unchanged.
+
+A spare flip-flop is connected to core_clk at a leaf of the tree:
+
+1. scripts/check_spare_clock.tcl (make check-spare-clock) lists, for each
+   cluster, the nearest core_clk leaf buffer within 150 um that drives a
+   register, has true polarity, is not behind a clock gate and has room under
+   the fanout limit of 8. Where a cluster has none, it names the nearest tree
+   buffer of true polarity with room for one more load. It fails when a
+   cluster has neither.
+2. The change cuts the flip-flop's CLK from its tie and wires it to that
+   buffer's output net, and its RESET_B to the core reset of the unit that it
+   serves. It must then be timed with extracted parasitics at every mode and
+   corner, since the extra load moves the leaf's arrival and the skew of its
+   registers.
+3. The new flip-flop is on no scan chain. Where it must be, it is stitched
+   into the chain in the same change and the scan chain report is updated.
+
+12.6 The stage
+--------------
+
+The spares are added to ECO 1's final database, build/eco1/final.odb, by make
+spares (flow/spares.mk):
+
+1. scripts/spare_mix.py gives the mix, and a session of
+   flow/scripts/spares.tcl lists the start database's filler cells, standard
+   cells, registers and macros with their places.
+2. flow/scripts/spares_plan.py writes the plan as a Tcl script of spares,
+   ties and tie nets, and a report (build/spares/reports/spares_plan.rpt).
+3. flow/scripts/spares.tcl removes the filler cells, creates the spares and
+   ties at their cluster's centre, legalizes them with every start cell
+   locked, connects the ties and routes the tie nets globally. It fails if a
+   start cell moved, an input is left open or an output is connected.
+4. The release's repair sessions (flow/scripts/eco.tcl) route the tie nets,
+   place the filler cells, check antennas and time each mode at each corner.
+   The GDS is made as for ECO 1, and flow/scripts/eco_fill.py keeps release
+   1.2's fill outside 10 um of each layer's drawn change.
+
+Its sign-off configuration is signoff/gfr_chip_spares.toml, with the chip's
+limits (signoff/gfr_chip_spares.limits.toml), ECO 1's patched copy as its
+design, ECO 1's synthesized patched RTL for the equivalence check, and ECO
+1's final database as the frozen start. Ports, pins, pin order, outline,
+placement, logic and the clock tree are kept.
