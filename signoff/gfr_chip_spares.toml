@@ -17,14 +17,17 @@ gds   = "build/spares/final.gds"
 # ---------------------------------------------------------------------------
 
 # The spares go into free sites beside every start cell, which stays where
-# release 1.2 placed it. GOALS
+# release 1.2 placed it. The plan (build/spares/reports/spares_plan.rpt)
+# gives 432 spares and 169 tie cells in 29 clusters, and 169 tie nets to
+# route. Besides those nets the detailed router may move a few neighbours
+# near each cluster, as it did for ECO 1.
 [frozen]
 start  = "build/eco1/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 601
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +39,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 250
 
 # ---------------------------------------------------------------------------
 # Modes and corners

@@ -32,6 +32,7 @@ TIE_FANOUT = 8
 STEP = 20.0             # candidate centres, um
 WINDOW = 80.0           # free area around a centre, um
 COVER_RADIUS = 150.0    # control register to its cluster's centre, um
+COVER_LIMIT = 200.0
 TILE = 450.0            # standard-cell regions, um
 TILE_MIN_CELLS = 200
 TILE_REACH = 100.0      # beyond a crowded tile's edge, um
@@ -175,14 +176,20 @@ def main():
     usable_general = [c for c in candidates if feasible(c, cluster_mix(PROBE_SIZE["general"], shares))]
     if not usable:
         fail("no candidate centre holds a cluster")
+    # Registers in rows too full for a cluster within the radius are
+    # covered from up to COVER_LIMIT
     centres = []
     uncovered = list(control)
+    radius = COVER_RADIUS
     while uncovered:
-        best = max(usable, key=lambda c: (sum(distance(c, (r[1], r[2])) <= COVER_RADIUS for r in uncovered),
+        best = max(usable, key=lambda c: (sum(distance(c, (r[1], r[2])) <= radius for r in uncovered),
                                           c[2], -c[0], -c[1]))
-        covered = [r for r in uncovered if distance(best, (r[1], r[2])) <= COVER_RADIUS]
+        covered = [r for r in uncovered if distance(best, (r[1], r[2])) <= radius]
+        if not covered and radius < COVER_LIMIT:
+            radius = COVER_LIMIT
+            continue
         if not covered:
-            fail(f"{len(uncovered)} control registers have no candidate within {COVER_RADIUS:g} um")
+            fail(f"{len(uncovered)} control registers have no candidate within {radius:g} um")
         centres.append(("control", best[0], best[1]))
         uncovered = [r for r in uncovered if r not in covered]
 
