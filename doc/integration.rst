@@ -132,7 +132,7 @@ workload run on the final netlist in Icarus, one steady output line of
 20.5 us, read into OpenSTA at the typical corner (1.20 V, 25 C) with extracted
 parasitics. It is an estimate, because the SRAM, the monitor and the analog
 pads have a typical view only and sign-off's own power check cannot build the
-chip's netlist (section 8). The supply pads and their currents are given in
+chip's netlist (section 9). The supply pads and their currents are given in
 the following table.
 
 =============  ====================  ========  ==================================
@@ -242,7 +242,44 @@ scan_out[k]. Chain 0 starts with the falling-edge transmit registers and
 shows its pattern one cycle earlier than its length, as the chain report says.
 The SRAMs are not covered by scan.
 
-8. What was run
+8. Spare cells
+==============
+
+Release 1.3 holds spare cells in clusters over the core, so that a late change
+can be made in the metal layers alone (specification, section 12). Every spare
+input is tied low through an sg13g2_tielo of its cluster and every output is
+open. A spare flip-flop has its clock, reset and scan pins tied as well, so it
+is held in reset, sits on no clock tree and on no scan chain, and the spares
+switch nothing.
+
+The spare list, views/spares/gfr_chip_spares.csv, is written from the final
+database by ``make spare-list`` (scripts/spare_list.tcl) and says so in its
+first line. ``make check-spare-list`` writes it again from the database and
+compares, and fails if a spare input is not on a tie cell or a spare output is
+connected. Its columns are given in the following table.
+
+===========  ================================================================
+Column       Contents
+===========  ================================================================
+instance     instance name, ``spare_cNN_TYPE_K`` for spare K of type TYPE in
+             cluster NN
+master       kit cell (sg13g2_sdfrbpq_1, nand2_1, nor2_1, inv_1, buf_1,
+             a21oi_1, o21ai_1, mux2_1 or xor2_1)
+cluster      ``spare_cNN``
+x_um, y_um   lower left corner of the cell from the die origin, in um
+orientation  placement orientation (R0, MX)
+tie_net      the tie net that holds every input of the spare low
+===========  ================================================================
+
+A spare is taken into use by cutting its input branches from the tie net and
+wiring its pins on Metal1 to Metal5. A spare flip-flop's clock is taken from
+the core_clk leaf that ``make check-spare-clock`` names for its cluster
+(build/spares/reports/spare_clock.rpt), and its reset from the core reset of
+the unit that it serves. Any such change must be timed again at every mode and
+corner, and a flip-flop that must be on a scan chain is stitched in by the same
+change.
+
+9. What was run
 ===============
 
 The runs behind this document and their results are given in the following

@@ -875,7 +875,7 @@ marked dont_touch, so that later repair leaves them in place.
 12.5 Using a spare
 ------------------
 
-A later metal-only change uses the spare list (integration notes, section 9),
+A later metal-only change uses the spare list (integration notes, section 8),
 which gives each spare's instance, master, place and tie net. A spare input
 is freed by cutting its branch of the tie net, and the new wiring is drawn on
 Metal1 to Metal5 with the base layers unchanged.

@@ -170,3 +170,8 @@ spares-handoff: $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.gds
 spares-compare:
 	$(PYTHON) scripts/compare_levels.py $(ECO1_SIGNOFF_OUT)/report.json $(SPARES_SIGNOFF_OUT)/report.json \
 	  | tee $(SPARES_REPORTS)/spares_compare.txt
+
+# Picture of the clusters over release 1.2's cells, for the README
+.PHONY: spares-image
+spares-image: $(SPARES_DIR)/plan.tcl
+	$(PYTHON_EXE) scripts/spares_image.py $(SPARES_DIR)/places.txt $(SPARES_LIST) doc/figures/gfr_chip_spares.png
