@@ -21,9 +21,15 @@ gds   = "build/spares/final.gds"
 # gives 432 spares and 169 tie cells in 29 clusters, and 169 tie nets to
 # route. Besides those nets the detailed router may move a few neighbours
 # near each cluster, as it did for ECO 1.
+#
+# The logic and clock_tree keeps count every new register as a change, so the
+# spare flip-flops are listed under except. Their clock, reset and data pins
+# are tied low, so they are on no clock tree and drive nothing.
 [frozen]
 start  = "build/eco1/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = ["spare_c*_sdfrbpq_1_*"]
+reason = "spare flip-flops added in free sites for later metal-only changes; every input, the clock and reset included, is tied low through a tie cell of its cluster and the output is open, so each is held in reset, on no clock tree and on no scan chain"
 
 [[goal]]
 figure = "cells_added"

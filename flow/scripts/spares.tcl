@@ -129,6 +129,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Supplies first: global_connect skips a dont_touch cell without a word
+global_connect
+
 # Spares keep still and whole through later repair
 foreach inst $::spare_cells {
   $inst setDoNotTouch 1
@@ -136,7 +139,6 @@ foreach inst $::spare_cells {
 foreach net $::spare_ties {
   $net setDoNotTouch 1
 }
-global_connect
 
 # Start cells must be exactly where they were
 set moved 0
@@ -151,13 +153,17 @@ if {$moved} {
   error "Spares: $moved start cells changed"
 }
 
-# Every spare input on a tie, every output open
+# Every spare input on a tie, every output open, every supply pin joined
+set open_supplies 0
 set open_inputs 0
 set driven_outputs 0
 foreach inst $::spare_cells {
   foreach term [$inst getITerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
     set connected [expr {[$term getNet] ne "NULL"}]
+    if {[$term getSigType] in {POWER GROUND}} {
+      incr open_supplies [expr {!$connected}]
+      continue
+    }
     if {[$term isInputSignal] && !$connected} {
       incr open_inputs
     } elseif {[$term isOutputSignal] && $connected && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
@@ -165,8 +171,8 @@ foreach inst $::spare_cells {
     }
   }
 }
-if {$open_inputs || $driven_outputs} {
-  error "Spares: $open_inputs open inputs and $driven_outputs connected outputs"
+if {$open_inputs || $driven_outputs || $open_supplies} {
+  error "Spares: $open_inputs open inputs, $driven_outputs connected outputs and $open_supplies open supply pins"
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/spares_congestion.rpt
