@@ -35,9 +35,10 @@ $(SPARES_DIR)/mix.txt: $(STAMPS)/spares_mix.sha
 
 $(SPARES_DIR)/plan.tcl: $(SPARES_START) $(SPARES_DIR)/mix.txt $(STAMPS)/spares_stage.sha
 	@mkdir -p $(SPARES_LOGS) $(SPARES_REPORTS)
-	$(call spares_session,SPARES_PHASE=dump INPUT_ODB=$(SPARES_START) OUTPUT_PLACES=$(SPARES_DIR)/places.txt,\
-	  flow/scripts/spares.tcl,0_dump)
+	$(call spares_session,SPARES_PHASE=dump INPUT_ODB=$(SPARES_START) OUTPUT_PLACES=$(SPARES_DIR)/places.txt \
+	  OUTPUT_DEF=$(SPARES_DIR)/start.def,flow/scripts/spares.tcl,0_dump)
 	$(PYTHON) flow/scripts/spares_plan.py --places $(SPARES_DIR)/places.txt --mix $(SPARES_DIR)/mix.txt \
+	  --def $(SPARES_DIR)/start.def \
 	  --tcl $@.partial --report $(SPARES_REPORTS)/spares_plan.rpt
 	mv $@.partial $@
 

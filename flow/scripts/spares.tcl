@@ -53,6 +53,7 @@ if {$phase eq "dump"} {
     }
   }
   close $out
+  write_def $::env(OUTPUT_DEF)
   exit
 }
 

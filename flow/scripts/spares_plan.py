@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import collections
 import math
 import re
@@ -36,6 +37,8 @@ COVER_LIMIT = 200.0
 TILE = 450.0            # standard-cell regions, um
 TILE_MIN_CELLS = 200
 TILE_REACH = 100.0      # beyond a crowded tile's edge, um
+GROUP_REACH = 40.0      # tie group from its cluster's centre, um
+WIRE_DISTANCE = 10.0    # um of distance worth one crossing wire
 CONTROL_SIZE_RATIO = 1.6
 PROBE_SIZE = {"control": 20, "general": 14}   # room that a centre must have
 
@@ -98,6 +101,58 @@ def free_segments(free_boxes):
     return segments
 
 
+def wire_crossings(path, core, row_height):
+    """Metal1 and Metal2 signal wires and Via1 cuts of a DEF, as sorted
+    x intervals for each row, in um."""
+    rows = collections.defaultdict(list)
+    units = 1000.0
+    inside = False
+    route = []
+
+    def add(x0, x1, y0, y1):
+        first = int((y0 - core[1]) // row_height)
+        last = int((y1 - core[1]) // row_height)
+        for row in range(first, last + 1):
+            rows[row].append((x0, x1))
+
+    def take(text):
+        for part in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+            tokens = part.split()
+            if not tokens:
+                continue
+            layer = tokens[0]
+            points = []
+            x = y = None
+            for raw_x, raw_y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part):
+                x = x if raw_x == "*" else int(raw_x) / units
+                y = y if raw_y == "*" else int(raw_y) / units
+                points.append((x, y))
+            if not points:
+                continue
+            via = re.search(r"\)\s+(Via1\w*)", part)
+            if layer in ("Metal1", "Metal2") or via:
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                add(min(xs) - 0.2, max(xs) + 0.2, min(ys) - 0.2, max(ys) + 0.2)
+
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                route.append(line.strip())
+                if line.rstrip().endswith(";"):
+                    take(" ".join(route))
+                    route = []
+    if not rows:
+        fail(f"no signal wires read from {path}")
+    return {row: sorted(spans) for row, spans in rows.items()}
+
+
 def cluster_mix(size, shares):
     counts = collections.OrderedDict((name, 1) for name in SPARE_TYPES)
     while sum(counts.values()) < size:
@@ -110,6 +165,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--places", required=True)
     parser.add_argument("--mix", required=True)
+    parser.add_argument("--def", dest="definition", required=True, help="start DEF, for its signal wires")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--share", type=float, default=0.01, help="spares per placed standard cell")
@@ -117,6 +173,7 @@ def main():
 
     core, site, places = read_places(args.places)
     shares = read_mix(args.mix)
+    crossings = wire_crossings(args.definition, core, site[1])
     segments = free_segments(places["free"])
     standard_cells = len(places["cell"]) + len(places["register"])
     control = [(name, (x0 + x1) / 2, (y0 + y1) / 2) for name, _, x0, y0, x1, y1 in places["register"]
@@ -240,34 +297,109 @@ def main():
               f"Control registers          {len(control)}",
               f"Clusters                   {len(centres)} ({control_count} control of {control_size}, "
               f"{general_count} general of {general_size})", ""]
+    # Each tie and the spares on it go side by side into one free run near
+    # the centre, so that the tie nets stay short: spread by the legalizer
+    # from one point, trial 40a's tie nets averaged 28 um and moved 177
+    # routed neighbours
+    free = sorted([y, x0, x1] for y, x0, x1 in segments)
+    widths = {master: width for master, _, width in SPARE_TYPES.values()}
+    widths[TIE_MASTER] = TIE_WIDTH
+
+    # A spare under a routed wire makes the router move that wire, so a run
+    # is chosen by the wires that cross it as well as by its distance
+    def crossed(row, x0, x1):
+        spans = crossings.get(row, [])
+        start = bisect.bisect_left(spans, (x0 - 400.0, x0 - 400.0))
+        count = 0
+        for low, high in spans[start:]:
+            if low >= x1:
+                break
+            count += high > x0
+        return count
+
+    crossing_count = [0]
+
+    def allocate(cells, centre_x, centre_y, limit=None):
+        length = sum(widths[master] for _, master in cells)
+        best = None
+        reach = limit if limit is not None else 4 * GROUP_REACH
+        for segment in free:
+            y, x0, x1 = segment
+            if x1 - x0 < length - 1e-6 or abs(y + site[1] / 2 - centre_y) > reach:
+                continue
+            if x1 < centre_x - reach or x0 > centre_x + reach:
+                continue
+            row = int(round((y - core[1]) / site[1]))
+            steps = int(round((x1 - x0 - length) / site[0]))
+            for step in range(0, steps + 1, 2):
+                x = x0 + step * site[0]
+                gap = distance((x + length / 2, y + site[1] / 2), (centre_x, centre_y))
+                if gap > reach:
+                    continue
+                cost = crossed(row, x, x + length) + gap / WIRE_DISTANCE
+                if best is None or cost < best[0]:
+                    best = (cost, gap, segment, x)
+        if best is None and limit is None:
+            fail(f"no free run of {length:.2f} um for a tie group within {reach:g} um")
+        if best is None:
+            return None, []
+        _, gap, segment, x = best
+        crossing_count[0] += crossed(int(round((segment[0] - core[1]) / site[1])), x, x + length)
+        places = []
+        for name, master in cells:
+            places.append((name, master, x, segment[0]))
+            x += widths[master]
+        # The run is split around the taken sites
+        y, x0, x1 = segment
+        free.remove(segment)
+        if places[0][2] - x0 > 1e-6:
+            free.append([y, x0, places[0][2]])
+        if x1 - x > 1e-6:
+            free.append([y, x, x1])
+        return gap, places
+
     totals = collections.Counter()
     ties = 0
     worst = 0.0
+    farthest_group = 0.0
     for index, (kind, centre_x, centre_y) in enumerate(centres, 1):
         cluster = f"spare_c{index:02d}"
-        pins = []
+        spares = []
         for spare_kind, number in mixes[kind].items():
             master, inputs, _ = SPARE_TYPES[spare_kind]
             short = master.replace("sg13g2_", "")
             for count in range(1, number + 1):
-                name = f"{cluster}_{short}_{count}"
-                lines.append(f"spare_cell {name} {master} {centre_x:.2f} {centre_y:.2f}")
-                pins.append([f"{name}/{pin}" for pin in inputs])
+                spares.append((f"{cluster}_{short}_{count}", master, inputs))
                 totals[master] += 1
 
         # Each spare's inputs share one tie, up to the fanout limit
         groups = []
-        for cell_pins in sorted(pins, key=len, reverse=True):
+        for spare in sorted(spares, key=lambda item: len(item[2]), reverse=True):
             for group in groups:
-                if len(group) + len(cell_pins) <= TIE_FANOUT:
-                    group += cell_pins
+                if sum(len(item[2]) for item in group) + len(spare[2]) <= TIE_FANOUT:
+                    group.append(spare)
                     break
             else:
-                groups.append(list(cell_pins))
+                groups.append([spare])
         for number, group in enumerate(groups, 1):
             tie = f"{cluster}_tie_{number}"
-            lines.append(f"spare_cell {tie} {TIE_MASTER} {centre_x:.2f} {centre_y:.2f}")
-            lines.append(f"spare_tie {tie} {tie}_net {{{' '.join(group)}}}")
+            cells = [(name, master) for name, master, _ in group]
+            cells.insert(len(cells) // 2 + 1 if len(cells) > 1 else 1, (tie, TIE_MASTER))
+            gap, places = allocate(cells, centre_x, centre_y, GROUP_REACH)
+            if not places:
+                # No run near enough holds the whole group: the tie goes
+                # beside its largest spare, the others into a run of their own
+                gap, places = allocate(cells[:1] + [(tie, TIE_MASTER)], centre_x, centre_y)
+                rest = [cell for cell in cells[1:] if cell[0] != tie]
+                if rest:
+                    other, more = allocate(rest, centre_x, centre_y)
+                    gap = max(gap, other)
+                    places += more
+            farthest_group = max(farthest_group, gap)
+            for name, master, x, y in places:
+                lines.append(f"spare_cell {name} {master} {x:.3f} {y:.3f}")
+            pins = [f"{name}/{pin}" for name, _, inputs in group for pin in inputs]
+            lines.append(f"spare_tie {tie} {tie}_net {{{' '.join(pins)}}}")
         ties += len(groups)
         report.append(f"{cluster}  {kind:8s} centre ({centre_x:7.1f}, {centre_y:7.1f}) um  "
                       f"{sum(mixes[kind].values()):3d} spares  {len(groups)} ties")
@@ -276,7 +408,9 @@ def main():
     report += ["", "Spares by type"]
     report += [f"  {master:20s} {totals[master]:4d}" for master, _, _ in SPARE_TYPES.values()]
     report += [f"  {'total':20s} {sum(totals.values()):4d}", f"  {TIE_MASTER:20s} {ties:4d}",
-               "", f"Farthest control register from a cluster centre: {worst:.0f} um"]
+               "", f"Farthest control register from a cluster centre: {worst:.0f} um",
+               f"Farthest tie group from its cluster centre: {farthest_group:.0f} um",
+               f"Signal wire crossings over the spares' sites: {crossing_count[0]}"]
     print(f"FIGURE spares plan: {len(centres)} clusters, {sum(totals.values())} spares, {ties} ties, "
           f"farthest control register {worst:.0f} um")
     with open(args.tcl, "w") as handle:
