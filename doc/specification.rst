@@ -849,8 +849,8 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
    and 10 um), are left out.
 2. Control clusters cover the registers of the five control units. Each is
    put at the candidate that reaches the most registers not yet covered within
-   150 um, until every control register is covered, so that none lies farther
-   than about 200 um from a spare.
+   150 um, until every control register is covered. A register in rows too
+   full for a cluster within 150 um is covered from up to 200 um.
 3. General clusters cover the rest of the core. The core is divided into
    tiles of about 450 um, and each tile with 200 standard cells or more that
    holds no cluster yet gets one at the candidate nearest its cells' mean. A
@@ -858,8 +858,49 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
 4. Control clusters hold 1.6 times as many spares as general ones, and the
    sizes are chosen so that the total comes to 1 % of the placed standard
    cells.
+5. The inputs of one or more spares share a tie cell, and each such tie
+   group is placed side by side, the tie among its spares, in one run of free
+   sites within 40 um of the cluster's centre. Where no run so near holds the
+   whole group, the tie goes beside its largest spare and the others into a
+   run of their own. Among the runs in reach, the one crossed by the fewest
+   routed Metal1 and Metal2 wires and Via1 cuts of the start is taken, with
+   10 um of distance counted as one crossing, because the router must move a
+   wire that crosses a new cell or its tie net.
 
-The plan of release 1.3 is given in section 12.6.
+The plan of release 1.2's database is given in the following table
+(build/spares/reports/spares_plan.rpt).
+
+================================================  ==========================
+Figure                                            Plan
+================================================  ==========================
+Placed standard cells of release 1.2              41,958
+Spares (1.03 %)                                   432
+Tie cells and tie nets                            169
+Clusters                                          12 control of 19 spares,
+                                                  17 general of 12
+Control registers covered                         993, farthest 162 um from
+                                                  a cluster centre
+Farthest tie group from its cluster's centre      61 um
+================================================  ==========================
+
+A control cluster holds 4 flip-flops, 3 NAND, 3 AND-OR-invert, 2 NOR, 2
+OR-AND-invert, 2 multiplexers and one each of the inverter, buffer and XOR. A
+general cluster holds 3 flip-flops, 2 NAND and one of each other type. The
+spares by type are given in the following table.
+
+==================  =====
+Spare type          Count
+==================  =====
+sg13g2_sdfrbpq_1    99
+sg13g2_nand2_1      70
+sg13g2_a21oi_1      53
+sg13g2_nor2_1       41
+sg13g2_o21ai_1      41
+sg13g2_mux2_1       41
+sg13g2_inv_1        29
+sg13g2_buf_1        29
+sg13g2_xor2_1       29
+==================  =====
 
 12.4 Ties
 ---------
@@ -868,8 +909,8 @@ Every spare input is tied low through an sg13g2_tielo of its own cluster, and
 every output is left open, so that the spares switch nothing. A spare
 flip-flop's clock, reset, scan enable, scan data and data pins are tied low as
 well. It is then held in reset with its output at 0, and it is on no clock
-tree and no scan chain. The inputs of one spare share one tie cell, and a tie
-cell drives at most eight pins, the kit's fanout limit. Spares and ties are
+tree and no scan chain. All inputs of a spare are on one tie cell, which
+serves further spares of its cluster up to eight pins, the kit's fanout limit. Spares and ties are
 marked dont_touch, so that later repair leaves them in place.
 
 12.5 Using a spare
@@ -904,13 +945,15 @@ spares (flow/spares.mk):
 
 1. scripts/spare_mix.py gives the mix, and a session of
    flow/scripts/spares.tcl lists the start database's filler cells, standard
-   cells, registers and macros with their places.
+   cells, registers and macros with their places, and writes its DEF for the
+   routed wires.
 2. flow/scripts/spares_plan.py writes the plan as a Tcl script of spares,
    ties and tie nets, and a report (build/spares/reports/spares_plan.rpt).
 3. flow/scripts/spares.tcl removes the filler cells, creates the spares and
-   ties at their cluster's centre, legalizes them with every start cell
-   locked, connects the ties and routes the tie nets globally. It fails if a
-   start cell moved, an input is left open or an output is connected.
+   ties at their planned sites, legalizes them with every start cell locked
+   (which moves none of them), joins their supplies, connects the ties and
+   routes the tie nets globally. It fails if a start cell moved, an input or
+   a supply pin is left open or an output is connected.
 4. The release's repair sessions (flow/scripts/eco.tcl) route the tie nets,
    place the filler cells, check antennas and time each mode at each corner.
    The GDS is made as for ECO 1, and flow/scripts/eco_fill.py keeps release
@@ -920,4 +963,17 @@ Its sign-off configuration is signoff/gfr_chip_spares.toml, with the chip's
 limits (signoff/gfr_chip_spares.limits.toml), ECO 1's patched copy as its
 design, ECO 1's synthesized patched RTL for the equivalence check, and ECO
 1's final database as the frozen start. Ports, pins, pin order, outline,
-placement, logic and the clock tree are kept.
+placement, logic and the clock tree are kept, with the spare flip-flops
+listed as exceptions, because both checks count a new register as a change.
+The goals were set from the plan before the stage was run, as given in the
+following table.
+
+=================  =====  =====================================================
+Figure             Goal   Reason
+=================  =====  =====================================================
+cells_added        601    432 spares and 169 tie cells
+cells_removed      0      no start cell is removed
+cells_moved        0      every start cell is locked
+nets_rerouted      250    169 tie nets and a few routed neighbours near each
+                          of the 29 clusters
+=================  =====  =====================================================
