@@ -319,8 +319,16 @@ def main():
 
     crossing_count = [0]
 
+    # The filler cells of a free run are two-site cells from its left end,
+    # with one single-site cell at the right end of an odd run. A group that
+    # starts an even number of sites into the run and ends an even number
+    # of sites into it leaves the fillers on either side as they were, where
+    # an odd end shifts every filler up to the run's end. An odd group
+    # therefore starts one site late.
     def allocate(cells, centre_x, centre_y, limit=None):
         length = sum(widths[master] for _, master in cells)
+        pad = (round(length / site[0]) % 2) * site[0]
+        length += pad
         best = None
         reach = limit if limit is not None else 4 * GROUP_REACH
         for segment in free:
@@ -345,17 +353,20 @@ def main():
             return None, []
         _, gap, segment, x = best
         crossing_count[0] += crossed(int(round((segment[0] - core[1]) / site[1])), x, x + length)
+        start = x
+        x += pad
         places = []
         for name, master in cells:
             places.append((name, master, x, segment[0]))
             x += widths[master]
+
         # The run is split around the taken sites
         y, x0, x1 = segment
         free.remove(segment)
-        if places[0][2] - x0 > 1e-6:
-            free.append([y, x0, places[0][2]])
-        if x1 - x > 1e-6:
-            free.append([y, x, x1])
+        if start - x0 > 1e-6:
+            free.append([y, x0, start])
+        if x1 - (start + length) > 1e-6:
+            free.append([y, start + length, x1])
         return gap, places
 
     totals = collections.Counter()
