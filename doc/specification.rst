@@ -866,6 +866,10 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
    routed Metal1 and Metal2 wires and Via1 cuts of the start is taken, with
    10 um of distance counted as one crossing, because the router must move a
    wire that crosses a new cell or its tie net.
+6. A group starts and ends an even number of sites into its run, and an odd
+   group starts one site late. The filler cells of a run are two-site cells
+   from its left end with one single-site cell at the right end of an odd
+   run, so the fillers on either side of the group keep their places.
 
 The plan of release 1.2's database is given in the following table
 (build/spares/reports/spares_plan.rpt).
@@ -880,7 +884,7 @@ Clusters                                          12 control of 19 spares,
                                                   17 general of 12
 Control registers covered                         993, farthest 162 um from
                                                   a cluster centre
-Farthest tie group from its cluster's centre      61 um
+Farthest tie group from its cluster's centre      95 um
 ================================================  ==========================
 
 A control cluster holds 4 flip-flops, 3 NAND, 3 AND-OR-invert, 2 NOR, 2
