@@ -33,6 +33,42 @@ this record are:
 
 RUN40_SUMMARY
 
+2. The plan
+===========
+
+``make spares-plan`` read release 1.2's database (41,958 placed standard
+cells, 993 registers in the five control units) and the control units' cell
+mix, and planned 29 clusters (build/spares/reports/spares_plan.rpt): 12
+control clusters of 19 spares, which cover every control register within
+162 um of a centre, and 17 general clusters of 12. The spares by type and
+kind of cluster are given in the following table.
+
+==================  =======  =======  =====
+Spare type          Control  General  Total
+==================  =======  =======  =====
+sg13g2_sdfrbpq_1    48       51       99
+sg13g2_nand2_1      36       34       70
+sg13g2_a21oi_1      36       17       53
+sg13g2_nor2_1       24       17       41
+sg13g2_o21ai_1      24       17       41
+sg13g2_mux2_1       24       17       41
+sg13g2_inv_1        12       17       29
+sg13g2_buf_1        12       17       29
+sg13g2_xor2_1       12       17       29
+Spares              228      204      432
+sg13g2_tielo        84       85       169
+==================  =======  =======  =====
+
+By region of the core, 17 clusters with 288 spares stand in the southern
+band of standard cells (below y = 800 um, where the control units are), 4
+with 48 in the middle band and 8 with 96 in the northern band, between the
+SRAM rows. doc/figures/gfr_chip_spares.png shows them over release 1.2's
+cells (``make spares-image``). Each tie group lies in one free run or, where
+no run within 40 um holds it, in two; the farthest group is 95 um from its
+cluster's centre. The groups cover 287 crossings of routed Metal1 and
+Metal2 wires and Via1 cuts of the start.
+
+
 7. Trials and what they found
 =============================
 

@@ -224,15 +224,16 @@ is derived from the synthesis of that RTL.
 | tb/ | top-level testbench and the monitor's reading package |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tests/cases/ | generated test cases (do not edit; make cases) |
-| tests/scan/, tests/xsim/ | scan shift and four-state reset benches |
+| tests/scan/, tests/xsim/ | scan shift, four-state reset and SRAM access benches |
 | views/ts_monitor/ | the monitor's LEF, Liberty, model and placeholder generator |
+| views/spares/ | the spare list of release 1.3 (generated, make spare-list) |
 | constraints/ | SDC of the func and shift modes, and of the flow |
 | flow/ | ORFS synthesis settings and the project's OpenROAD and KLayout stages |
 | scripts/ | the project's own checks and generators |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, verification plan, design review, integration notes, bonding list |
 | runs/ | table and records of the flow runs, sign-off figures |
-| eco/ | patches of functional ECO 1 to the released RTL, model and bench (the ECO's stages are in flow/) |
+| eco/ | patches of functional ECO 1 to the released RTL, model and bench, and the RTL fault of review case ECO1-R6 (the ECO's stages are in flow/) |
 
 ## Tools and commands
 
@@ -245,12 +246,16 @@ The test command is `make ci` (called by .ci/run). It runs the model checks,
 the case regeneration check, `signoff run --only lock,design,bench,mutants`,
 coverage, the flow through timing-driven placement, the floorplan and scan check with its
 planted faults, the scan shift simulation, the four-state reset simulation with
-its planted faults, the bonding-list check, `signoff run --early` on the
-placed database, and for ECO 1 the model checks, `signoff run
-signoff/gfr_chip_eco1.toml --only lock,design,bench,mutants` on the patched
-copy and the ECO bench's expected failure on the released RTL. It passed 15
-of 15 steps in 15 minutes in a clean clone with an empty HOME at commit
-5c295dc (09:27 to 09:42 UTC, 25 December).
+its planted faults, the SRAM access check beside the bench with both
+mutants that it must catch (`make sram-access-check`), the bonding-list
+check, `signoff run --early` on the placed database, for ECO 1 the model
+checks, `signoff run signoff/gfr_chip_eco1.toml --only
+lock,design,bench,mutants` on the patched copy and the ECO bench's expected
+failure on the released RTL, and `signoff run signoff/gfr_chip_spares.toml
+--only lock,design,bench`. It passed 17 of 17 steps in 20 minutes in a
+clean clone with an empty HOME at commit eb7d247 (15:09 to 15:29 UTC, 25
+December, beside run 40 and two DRC runs); the commits after it change the
+spare placement, the spare list and the records, which CI does not run.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the repair
 after routing, runs the whole sign-off and the project's own checks on the
@@ -259,9 +264,14 @@ analog rail, workload power and IR drop, signal layers, fill keep-out, bonding
 list and monitor views; the sign-off run and the own checks run side by
 side. It then makes functional ECO 1 on that database, and runs the ECO's
 sign-off and the same own checks on the ECO's database, with the patch
-check's and the fill check's planted faults and the changed endpoints'
-slack (`make eco1-paths`). Run 37, the release 1.2 run, took 1 h 33 min on
-this machine.
+check's, the review case ECO1-R6's and the fill check's planted faults and
+the changed endpoints' slack (`make eco1-paths`). Last it adds the spare
+cells to ECO 1's database (`make spares-gds`) and runs their sign-off and
+own checks, the fill check, the spare list check and the clock-reach check
+among them (`make spares-own-checks`). Each level's sign-off and own checks
+run beside the next level's stages. `make extra-drc
+EXTRA_DRC_LEVEL=NAME` runs sign-off's drc check with the kit's extra rules on
+one level's layout.
 Detailed routing and each routing round of the repair stop the target when
 the router leaves a violation. `scripts/compare_builds.sh A B OUT` compares
 two builds' build/chip folders stage by stage. `make handoff` writes the hand-off views (GDS, LEF, Liberty at slow
