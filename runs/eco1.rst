@@ -56,6 +56,19 @@ with the same figures; the record check passed, 18 of 18 items, against the
 ECO's figures that run 37's sign-off run wrote to runs/signoff.csv. The
 lock check had nothing to compare in a clone outside the project's folder.
 
+Rebuilt from a clean build folder in run 38 and again in run 40
+(runs/spares.rst), with the GDS writer of 3a0b603, which writes no dates,
+release 1.2's files have the following SHA-256 digests, equal in both runs.
+Run 37 wrote its GDS with date records, and no digest of its own database
+was kept.
+
+==================  ================================================================
+File                SHA-256
+==================  ================================================================
+eco1/final.odb      2a7126c05cf9fe00f6aebcccb0edc539a9cc594ec04f984493f31a8768aad0b2
+eco1/final.gds      91b8b4136c6d997343a2c8a9321a990baa8260ae074309e111ff2c824c0fb61a
+==================  ================================================================
+
 2. The netlist change
 =====================
 

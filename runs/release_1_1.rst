@@ -103,6 +103,22 @@ runs/signoff.csv came out the same. The project's own checks printed the
 same figures. Details of the cause and the tests are in
 runs/repeatability.rst.
 
+The release run of 65d2fb7 wrote its GDS with date records, so its own
+digest is not comparable. Rebuilt from a clean build folder in run 38 and
+again in run 40 (runs/spares.rst), with the GDS writer of 3a0b603, which
+writes no dates, release 1.1's files have the following SHA-256 digests,
+equal in both runs.
+
+==================  ================================================================
+File                SHA-256
+==================  ================================================================
+chip/final.odb      bb97b5ed2fcdf52c0ac0e48f7de72b54825d831062757eae2ebed2e750f0de4c
+chip/final.gds      df4a40ee49cbcd6b7fb47919f17c3240b2af54507673afe6bbf5b3fe6ad3c86e
+==================  ================================================================
+
+No digest of run 32's own database was kept, so these are the figures by
+which a rebuild is compared.
+
 6. The release run
 ==================
 
