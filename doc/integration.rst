@@ -17,17 +17,18 @@ ceramic flat pack. Its 77 pads are 55 signal pads, the monitor's analog supply
 pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
-The figures come from run 37, release 1.2 (commit 4e07e76, runs/eco1.rst),
-whose final database is release 1.1's with functional ECO 1 made on it: the
-port slacks of section 3.1 from the ECO's sign-off run, the hand-off
-read-back of section 2 from its views (``make eco1-handoff``), the forwarded
-clock's figures of section 3.2 from the project's clock tree check on its
-final database, the supply figures of section 4 from its workload power
-check, and the results of section 8, unless a figure is marked as an
-estimate or as to be measured. Run 37 is not signed off: both of its
-sign-off runs end SIGNOFF OPEN, and the open items are listed in section 8.
-Release 1.1 (commit 65d2fb7) is run 32, and release 1.0 (commit 60530f6)
-run 23; their views are not the ones described here.
+The figures come from run 40, release 1.3 (commit f2bcef7,
+runs/spares.rst), whose final database is release 1.2's with 432 spare
+cells added in free sites: the port slacks of section 3.1 from its sign-off
+run, the hand-off read-back of section 2 from its views (``make
+spares-handoff``), the forwarded clock's figures of section 3.2 from the
+project's clock tree check on its final database, the supply figures of
+section 4 from its workload power check, and the results of section 9,
+unless a figure is marked as an estimate or as to be measured. Run 40 is
+not signed off: its sign-off runs end SIGNOFF OPEN, and the open items are
+listed in section 9. Release 1.2 (commit 4e07e76) is run 37, release 1.1
+(commit 65d2fb7) run 32, and release 1.0 (commit 60530f6) run 23; their
+views are not the ones described here.
 
 Release 1.2 differs from release 1.1 in one behaviour (interface
 specification, section 10): the monitor alarm, ``status[0]``, is set only
@@ -36,15 +37,17 @@ where one reading set it before. Pins, pads, outline, register map,
 conversion schedule and every other output are unchanged, and so are the
 hand-off views' pins and port timing (section 3.1). A board or test program
 that expects the alarm after a single disturbed reading must expect it one
-reading of that channel later.
+reading of that channel later. Release 1.3 behaves as release 1.2: its
+spare cells are tied off and switch nothing (section 8).
 
 2. Hand-off views
 =================
 
 The views are written from the final database by ``make handoff`` and read
-back by ``make handoff-check``; for release 1.2, ``make eco1-handoff`` writes
-them from ECO 1's database into build/eco1/handoff and reads them back
-against the ECO's sign-off run. They are listed in the following table.
+back by ``make handoff-check``; for release 1.3, ``make spares-handoff``
+writes them from the spares' database into build/spares/handoff, with the
+spare list, and reads them back against its sign-off run. They are listed
+in the following table.
 
 =====================  ===================================  ===========================
 View                   Contents                             Read back by
@@ -70,7 +73,7 @@ The Liberty models must be used with three limits. They carry no OCV derate,
 because the model writer leaves the constraints' derates out, and no driving
 cell, which is left out so that the board's own driver is not counted twice.
 At the receive pins they are therefore up to 0.33 ns optimistic against
-sign-off in run 37's views, as in run 32's, and rx_ready's latest output time is 0.52 ns
+sign-off in run 40's views, as in run 32's and 37's, and rx_ready's latest output time is 0.52 ns
 earlier at slow than sign-off's. They model the functional mode only, in which scan_out has no arc.
 They also give the forwarded clock tx_clk no delay from tx_ref_clk, so the
 transmit pins must be timed from the figures of section 3.2. The differences
@@ -107,7 +110,7 @@ scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     17.21 
 
 Rows without "shift" are of the functional mode. The references are the
 clock edges at the chip's pins. Each group's slack is its worst path in
-sign-off's timing reports of run 37 on ECO 1's database, equal to run 32's. rx_ready misses its budget by 0.07 ns at
+sign-off's timing reports of run 40 on release 1.3's database, within 4 ps of run 37's. rx_ready misses its budget by 0.07 ns at
 slow, so a receiver that needs the full 5.0 ns of output delay cannot be met
 yet. In the shift mode the period is 40 ns. The link pins
 are not timed there, because every register they meet takes its scan input and
@@ -116,8 +119,8 @@ the tester masks the link outputs.
 3.2 Forwarded clock
 -------------------
 
-tx_clk is tx_ref_clk through a delay line and an output pad. On run 37's final
-database (ECO 1's; release 1.1's gives the same figures), extracted as sign-off and without derates, into 10 pF, the
+tx_clk is tx_ref_clk through a delay line and an output pad. On run 40's final
+database (release 1.3's; release 1.2's gives the same figures), extracted as sign-off and without derates, into 10 pF, the
 project's clock tree check has it leave its pin 9.28 ns after the edge of
 tx_ref_clk at its pin at slow and 3.91 ns after it at fast, with 3.33 ns and
 1.37 ns in the delay line. The transmit pins are
@@ -127,7 +130,7 @@ slacks of section 3.1.
 4. Supplies
 ===========
 
-Core power is the project's workload power of run 37: the testbench's sustained
+Core power is the project's workload power of run 40: the testbench's sustained
 workload run on the final netlist in Icarus, one steady output line of
 20.5 us, read into OpenSTA at the typical corner (1.20 V, 25 C) with extracted
 parasitics. It is an estimate, because the SRAM, the monitor and the analog
@@ -205,13 +208,13 @@ TopMetal2, except for a window on Metal2 and Metal3 in front of the digital
 pins and the columns of the two supply rails. The fill step marks the halo as
 a no-fill area. In the GDS of run 7 these marks cover the halo on Activ,
 GatPoly and all seven metal layers, and no fill shape lies within 1 um of it;
-in run 37's GDS the project's fill keep-out check finds no fill in the halo
+in run 40's GDS the project's fill keep-out check finds no fill in the halo
 or on the SRAMs and pads. No core strap crosses the monitor or its halo.
 
 AVDD and AVSS each run on Metal2 and Metal3 together, straight from the analog
 pad's core-side pin to the monitor's pin, 24.77 um wide and about 90 um long,
 with Via2 arrays of 52 x 8 cuts at both ends. The project's analog-rail check
-reads 1.04 mV of drop for supply and return together at 3 mA on run 37.
+reads 1.04 mV of drop for supply and return together at 3 mA on run 40.
 
 6.3 Replacing the placeholder
 -----------------------------
@@ -226,7 +229,7 @@ check-monitor-views`` is run on the new layout. The LEF changes only if
 pins move, in which case the floorplan, the rails and the halo's routing
 window must follow.
 
-In run 37 the monitor has no transistors drawn, so sign-off's LVS takes it as a
+In run 40 the monitor has no transistors drawn, so sign-off's LVS takes it as a
 black box, as it takes the kit's SRAMs, I/O cells and bond pads. Its pins are
 compared, and spacing and shorts to its metal are checked. Once the analog
 layout is in, LVS needs the monitor's SPICE netlist, or an earlier run in which
@@ -288,41 +291,41 @@ table.
 ===============================  ===============================================
 Run                              Result
 ===============================  ===============================================
-Sign-off of ECO 1's database,    SIGNOFF OPEN: 24 checks pass, equiv, frozen
-run 37, every check              and goals among them; open: rx_ready
+Sign-off of release 1.3's        SIGNOFF OPEN: 24 checks pass, equiv, frozen
+database, run 40, every check    and goals among them; open: rx_ready
                                  -0.072 ns at slow and the four ``tool:`` rows;
-                                 setup +0.142 ns on core_clk and hold
-                                 +0.083 ns at worst; no slew, capacitance,
+                                 setup +0.127 ns on core_clk and hold
+                                 +0.082 ns at worst; no slew, capacitance,
                                  fanout or antenna miss
-Sign-off of release 1.1's        SIGNOFF OPEN with the same open items; the
-database, run 37                 database is run 32's to the byte
-Release run, run 37              ``--release`` of ECO 1 after run 37:
-                                 SIGNOFF FAIL on the five items of the
-                                 pending list, which a release does not let
-                                 stand; 25 checks pass, the record check
-                                 among them
-LVS, run 37                      passes, 25 of 25 items, with the monitor as a
+Sign-off of releases 1.1 and     SIGNOFF OPEN with the same open items; both
+1.2, run 40                      databases are run 38's to the byte, and the
+                                 record check passes 18 of 18 on each
+Release run, run 40              ``--release`` of release 1.3 after run 40:
+                                 RELEASE_SHORT
+LVS, run 40                      passes, 25 of 25 items, with the monitor as a
                                  black box
-DRC, run 37                      front, back, wells and density decks: nothing
+DRC, run 40                      front, back, wells and density decks: nothing
                                  counted; the back deck's 1,020 Pad.fR markers
-                                 inside the kit's black boxes are not counted;
-                                 extra rules not run
-Hand-off views, run 37           written from ECO 1's database by ``make
-                                 eco1-handoff`` and read back in OpenROAD,
-                                 OpenSTA and KLayout with no mismatch;
-                                 planted faults of the read-back caught;
-                                 Liberty port timing equal to run 32's
-                                 (runs/eco1.rst, section 5)
-Monitor views, run 37            pass, and their planted faults caught
-IR drop, workload, run 37        0.76 % on VDD and 0.79 % on VSS at 60.0 mW
-Analog rail, run 37              1.04 mV at 3 mA
-Clock trees, run 37              every budget met: core_clk registers
-                                 0.338 ns apart at slow and 0.318 ns at fast
+                                 inside the kit's black boxes are not counted
+Extra DRC rules, runs 41 and 42  extra1, extra2, extra3 and extra5 clean on
+                                 releases 1.2 and 1.3; extra0 and extra4 did
+                                 not finish
+Hand-off views, run 40           written from release 1.3's database by
+                                 ``make spares-handoff`` and read back in
+                                 OpenROAD, OpenSTA and KLayout with no
+                                 mismatch; planted faults of the read-back
+                                 caught; Liberty port timing equal to run 32's
+                                 and 37's; spare list equal to the committed one
+Monitor views, run 40            pass, and their planted faults caught
+IR drop, workload, run 40        0.76 % on VDD and 0.79 % on VSS at 60.0 mW
+Analog rail, run 40              1.04 mV at 3 mA
+Clock trees, run 40              every budget met: core_clk registers
+                                 0.340 ns apart at slow and 0.318 ns at fast
                                  (budget 0.40), insertion 4.93 ns at slow
-                                 (5.0), SRAM lead 0.649 ns (0.8), monitor
-                                 +0.32 ns from the register mean and the
-                                 receive port registers 0.861 ns after rx_clk
-                                 at fast (0.40 and 1.1)
+                                 (5.0), SRAM lead 0.649 ns (0.8)
+Spare clock reach, run 40        a core_clk leaf with room within 150 um for
+                                 25 of 29 clusters, the nearest tree buffer
+                                 with room named for the other 4
 ===============================  ===============================================
 
 The following were not run:

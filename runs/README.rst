@@ -91,9 +91,30 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 36   c9f38d8     ECO layout      --                   --        --       --         --        --     --            eco1
 37   4e07e76     ECO sign-off    +0.142 (core_clk),   0         +0.083   --         0         41881  2,404,927     eco1
                                  -0.072 (rx_ready)
+38   5f57aa9+    ECO layout      --                   --        --       --         --        41881  --            spares
+                 (rebuild)
+39a  699cf11     spares          -0.072 (rx_ready)    --        --       --         0         --     --            spares
+                 sign-off, part
+39b  01ff160     spares, part    --                   --        --       --         0         --     --            spares
+39c  01ff160+    spares, part    --                   --        --       --         0         --     --            spares
+39d  eb7d247     spares, part    --                   --        --       --         0         --     --            spares
+39e  d9c91da     spares layout   --                   --        --       --         0         --     --            spares
+40   f2bcef7     spares          CORE40 (core_clk),   0         HOLD40   --         0         CELLS40  AREA40     spares
+                 sign-off        -0.072 (rx_ready)
+41   --          extra DRC,      --                   --        --       --         --        --     --            spares
+                 release 1.2
+42   --          extra DRC,      --                   --        --       --         --        --     --            spares
+                 release 1.3
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
 
-Runs 35 to 37 are functional ECO 1 on release 1.1's final database
+Runs 38 to 42 are the spare cells on release 1.2's database
+(runs/spares.rst): run 38 the rebuild of releases 1.1 and 1.2 in the
+working tree from an empty build folder, trials 39a to 39e of the spare
+stage on run 38's database (39a with a sign-off run stopped before DRC and
+LVS, 39b to 39d judged by ``signoff run --only``, 39e by the fill check), run 40 ``make signoff``
+of f2bcef7, release 1.3, and runs 41 and 42 sign-off's drc check with the
+kit's extra rules on the GDS of release 1.2 and 1.3. Their figures are of
+the spares' database. Runs 35 to 37 are functional ECO 1 on release 1.1's final database
 (runs/eco1.rst): trials 35a to 35c of the ECO stage on run 32's database in
 the working tree (35b with the fanout-aware patch, whose equivalence check
 failed; 35b and 35c judged by ``signoff run --only``), run 36 ``make

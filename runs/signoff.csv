@@ -31,3 +31,19 @@ gfr_chip_eco1,setup_slack_ns,-0.071712
 gfr_chip_eco1,synth_cells,34505
 gfr_chip_eco1,timed_endpoints,19393
 gfr_chip_eco1,wire_length_um,2.91289e+06
+gfr_chip_spares,bench_cycles,32429
+gfr_chip_spares,bench_steady_end_ns,254194
+gfr_chip_spares,bench_steady_start_ns,110548
+gfr_chip_spares,bench_throughput_msps,99.8
+gfr_chip_spares,cell_area_um2,681327
+gfr_chip_spares,core_area_um2,4.29087e+06
+gfr_chip_spares,die_area_um2,8.36843e+06
+gfr_chip_spares,excepted_endpoints,1118
+gfr_chip_spares,exceptions,26
+gfr_chip_spares,hold_slack_ns,0.081851
+gfr_chip_spares,max_delays_ns,8.5
+gfr_chip_spares,period_ns,8.51
+gfr_chip_spares,setup_slack_ns,-0.071712
+gfr_chip_spares,synth_cells,34505
+gfr_chip_spares,timed_endpoints,19393
+gfr_chip_spares,wire_length_um,2.91597e+06

@@ -14,18 +14,115 @@ and supply monitor.
 
 The picture is the routed chip of run 32, release 1.1 (4,504 x 1,858 um):
 bond pads around the edge, three SRAM rows, the monitor in the north-east
-corner of the core with its halo, and the signal wiring on Metal1 to Metal5. Release 1.2's
-layout differs from it only around ECO 1's change (16 cells, one antenna
-diode, 47 nets routed again, and the fill and filler cells beside them),
-which does not show at this scale.
+corner of the core with its halo, and the signal wiring on Metal1 to
+Metal5. Releases 1.2 and 1.3 differ from it only around ECO 1's change and
+the spare cells, which do not show at this scale.
 
-## State of main: release 1.2
+![Spare cells](doc/figures/gfr_chip_spares.png)
 
-**The chip is not signed off.** Release 1.2 is release 1.1 with functional
-ECO 1, commit 4e07e76, built by run 37: `make signoff` from a clean
-checkout in one piece (07:14 to 08:47 UTC, 25 December, empty HOME),
-which rebuilt release 1.1's database, made the ECO on it, and ran both
-sign-offs and the project's own checks on both databases.
+The spare clusters of release 1.3 (red) over release 1.2's standard cells
+(light blue), with the registers of the five control units in dark blue;
+drawn by scripts/spares_image.py from the spare list (`make spares-image`).
+
+## State of main: release 1.3
+
+**The chip is not signed off.** Release 1.3 is release 1.2 with 432 spare
+cells in its base layers, commit f2bcef7, built by run 40: `make signoff`
+from a clean checkout in one piece (15:55 to 18:43 UTC, 25 December, empty
+HOME), which rebuilt releases 1.1 and 1.2, added the spares to release
+1.2's database, and ran the three sign-offs and the project's own checks on
+the three databases (runs/spares.rst).
+
+| Sign-off run of run 40 | Verdict | Open or failed items |
+|---|---|---|
+| `signoff run signoff/gfr_chip.toml` (release 1.1's database) | SIGNOFF OPEN, 24 checks passed, record 18 of 18 | rx_ready and the four `tool:` rows |
+| `signoff run signoff/gfr_chip_eco1.toml` (release 1.2's database) | SIGNOFF OPEN, 25 checks passed, record 18 of 18 | rx_ready and the four `tool:` rows |
+| `signoff run signoff/gfr_chip_spares.toml --record` (release 1.3's database) | SIGNOFF OPEN, 24 checks passed | rx_ready and the four `tool:` rows |
+| `signoff run signoff/gfr_chip_spares.toml --release` | RELEASE_VERDICT | the same five items, which a release does not let stand |
+
+Run 40 rebuilt releases 1.1 and 1.2 identical to the byte to run 38's
+rebuild, and every one of the project's own checks passed on all three
+databases (10 on release 1.1's, 12 on release 1.2's, 13 on release 1.3's).
+`make signoff` exits non-zero because no verdict is PASS. The SHA-256
+digests of the final databases and layouts are:
+
+| Release | final.odb | final.gds |
+|---|---|---|
+| 1.3 (run 40) | d1ea5c102568e017a6bafed1ef8464132a236d0448fd9cf420cff1592787c656 | b08b57579089916de36f5eb36dd468de43d70b147fb5f5ce19d6bcefda3236bb |
+| 1.2 (runs 38 and 40) | 2a7126c05cf9fe00f6aebcccb0edc539a9cc594ec04f984493f31a8768aad0b2 | 91b8b4136c6d997343a2c8a9321a990baa8260ae074309e111ff2c824c0fb61a |
+| 1.1 (runs 38 and 40) | bb97b5ed2fcdf52c0ac0e48f7de72b54825d831062757eae2ebed2e750f0de4c | df4a40ee49cbcd6b7fb47919f17c3240b2af54507673afe6bbf5b3fe6ad3c86e |
+
+The GDS is written without date records since 3a0b603, so a rebuild on
+another machine can be compared with these figures.
+
+What changed from release 1.2 (runs/spares.rst):
+
+- 432 spare cells in 29 clusters, with 169 tie cells (doc/specification.rst,
+  section 12): 99 scan flip-flops with reset, 70 NAND, 53 AND-OR-invert, 41
+  each of NOR, OR-AND-invert and multiplexer, and 29 each of inverter,
+  buffer and XOR. Every input is tied low in its cluster and every output
+  is open, so the spares switch nothing and sit on no clock tree or scan
+  chain. 12 control clusters of 19 spares cover every register of the
+  control units within 162 um; 17 general clusters of 12 cover the rest of
+  the core.
+- No start cell moved or was removed, 601 cells were added, 223 nets were
+  routed again (169 tie nets and 54 nets of the start beside the spares, 6
+  of them clock nets), and the router added one antenna diode. Release
+  1.2's fill is kept outside 10 um of the change, and filler cells change
+  only beside it.
+- Timing, clock budgets, IR drop and the analog rail against release 1.2 are
+  in the table below; the spare list views/spares/gfr_chip_spares.csv is a
+  new hand-off view (doc/integration.rst, section 8).
+- Review case ECO1-R6 now has its own check in the ECO's bench, which fails
+  on a one-line RTL fault (`make eco1-bench-r6-fault`). The two control
+  mutants that sign-off's mutants check leaves alive are caught by the SRAM
+  access check beside the bench (`make sram-access-check`, doc/verification.rst,
+  section 6); sign-off's own count stays at 18 of 20.
+
+Sign-off's worst slack on release 1.3's database against release 1.2's,
+both from run 40, in ns (5 % OCV, extracted):
+
+| Mode | Corner | Setup, 1.2 | Setup, 1.3 | Hold, 1.2 | Hold, 1.3 |
+|---|---|---|---|---|---|
+| func | slow | +0.142 (core_clk) | +0.127 (core_clk) | +0.114 | +0.115 |
+| func | typical | +0.130 | +0.132 | +0.160 | +0.161 |
+| func | fast | 0 | 0 | +0.083 | +0.082 |
+| shift | slow | 0 | 0 | +0.184 | +0.184 |
+| shift | typical | 0 | 0 | +0.177 | +0.177 |
+| shift | fast | 0 | 0 | +0.083 | +0.082 |
+
+rx_ready is -0.072 ns at slow on both. The spares are not quite neutral:
+the worst core_clk setup path at slow is now u_slice_8's lane register to
+u_slice_1's sample register (+0.127 ns), 15 ps short of release 1.2's worst
+(+0.142 ns, the tap array). None of that path's data nets was routed
+again, while six clock nets beside the spares were, so its clock arrivals
+are the likely cause; this was not traced further. The clock budget check
+reads core_clk skew 0.340 ns and insertion 4.934 ns at slow (release 1.2:
+0.338 and 4.932; budgets 0.40 and 5.0), 0.318 and 2.303 ns at fast as
+before, tx_ref_clk insertion 2.953 ns (2.950); rx_clk is unchanged. The IR
+drop is 9.11 mV on VDD and 9.45 mV on VSS at 59.97 mW, and the analog rail
+1.042 mV, both as release 1.2's. Utilization rose from 56.0 to 56.3 %.
+
+The kit's extra DRC rules (runs 41 and 42, runs/spares.rst, section 6):
+extra1, extra2, extra3 (latch-up LU.a, LU.d, LU.d1) and extra5 (metal,
+fill and slot rules) ended with no marker on the GDS of both release 1.2
+and release 1.3, in 6 to 18 minutes each. **extra0 (front-end rules) and
+extra4 (latch-up LU.c and LU.c1) did not finish**: on release 1.2's GDS
+they ran EXTRA_HOURS without ending, with sign-off's drc check at a
+patience of 40, and on release 1.3's they were stopped after 53 minutes to
+free the cores for run 40.
+
+The figures of the targets table below are of ECO 1's database in run 37,
+unless their source says otherwise; release 1.3's are the same except where
+the list above says so.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with functional ECO 1, commit 4e07e76, built by
+run 37: `make signoff` from a clean checkout in one piece (07:14 to 08:47
+UTC, 25 December, empty HOME), which rebuilt release 1.1's database, made
+the ECO on it, and ran both sign-offs and the project's own checks on both
+databases.
 
 | Sign-off run of run 37 | Verdict | Open or failed items |
 |---|---|---|
@@ -33,33 +130,13 @@ sign-offs and the project's own checks on both databases.
 | `signoff run signoff/gfr_chip_eco1.toml --record` (ECO 1's database) | SIGNOFF OPEN, 24 checks passed | rx_ready and the four `tool:` rows |
 | `signoff run signoff/gfr_chip_eco1.toml --release` | SIGNOFF FAIL, 25 checks passed, the record check among them | the same five items, which a release does not let stand |
 
-Run 37 rebuilt release 1.1's final database identical to the byte to run
-32's, and every one of the project's own checks passed on both databases
-(ten on release 1.1's, eleven on the ECO's, the fill and patch checks
-among them). `make signoff` exits non-zero because neither verdict is PASS.
-
-What changed from release 1.1 (runs/eco1.rst):
-
-- The monitor alarm, `status[0]`, is set only by two successive readings
-  of one channel outside its limits (doc/interface.rst, section 10). The
-  register map, the pins, the conversion schedule and every other output
-  are as in release 1.1.
-- The change was made as an ECO on release 1.1's final database, which
-  `make` still rebuilds unchanged: 16 cells added (two scan flip-flops and
-  14 gates), 2 removed (the alarm register and one gate), no start cell
-  moved or resized, 47 nets routed again, one antenna diode; release 1.1's
-  fill is kept outside 10 um of the change. Sign-off's equivalence check
-  proves the ECO's netlist equal to the synthesized patched RTL.
-- Timing is release 1.1's: setup WNS at slow -0.072 ns (rx_ready alone),
-  core_clk +0.142 ns; hold +0.114 / +0.160 / +0.083 ns in func and +0.184 /
-  +0.177 / +0.083 ns in shift at slow / typical / fast. The changed
-  endpoints keep +0.27 ns of setup at slow and +0.18 ns of hold at fast.
-- The bench gained the run `monitor_pairs` (fails on release 1.1's RTL),
-  which covers the ECO's review cases (doc/design_review.rst, section 3),
-  ECO1-R6, a reset between two outside readings, only in part.
-
-The figures of the table below are of ECO 1's database in run 37, unless
-their source says otherwise.
+The monitor alarm, `status[0]`, is set only by two successive readings of
+one channel outside its limits (doc/interface.rst, section 10), made as an
+ECO on release 1.1's final database: 16 cells added, 2 removed, no start
+cell moved, 47 nets routed again (runs/eco1.rst). Setup WNS at slow is
+-0.072 ns (rx_ready alone), core_clk +0.142 ns; hold +0.114 / +0.160 /
++0.083 ns in func and +0.184 / +0.177 / +0.083 ns in shift at slow /
+typical / fast.
 
 ## Release 1.1
 
@@ -155,8 +232,9 @@ record check passing against runs/signoff.csv as run 23 wrote it
 | Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
 | Control outputs after reset | never unknown | known from the reset release in the final netlist | scripts/reset_x_sim.sh |
 | Slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode (run 16: 2 capacitance pins) | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | 41,881 placed standard cells (release 1.1: 41,866), within the ceiling | signoff size |
+| Cells | about 31,000 planned, 62,000 ceiling | 41,881 placed standard cells (release 1.1: 41,866; release 1.3 with its spares and ties: 42,486), within the ceiling | signoff size |
 | ECO 1 size | at most 30 cells added, 6 removed, 0 moved, 60 nets routed again | 16 added, 2 removed, 0 resized, 0 moved, 47 nets routed again | signoff frozen and goals, signoff/gfr_chip_eco1.toml |
+| Spare cells | about 1 % of the placed cells, at most 601 added, none removed or moved, at most 250 nets routed again | 432 spares (1.03 %) and 169 ties, 601 added, 0 removed, 0 resized, 0 moved, 223 nets routed again (run 40) | signoff frozen and goals, signoff/gfr_chip_spares.toml |
 | ECO 1 function | the ECO's netlist equal to the patched RTL | equal, every register and output; the new bench run monitor_pairs passes and fails on release 1.1's RTL | signoff equiv, rtl and bench; make eco1-bench-unpatched |
 | Die | width from the south row, height from 52 % | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at synthesis, 56.0 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
@@ -166,7 +244,7 @@ record check passing against runs/signoff.csv as run 23 wrote it
 | Coverage | 90 % of lines and branches | 100 % of lines and branches | signoff coverage |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes, 25 of 25 items | signoff lvs |
-| DRC | no violation | front 0, back 0 counted, wells 0, density 0; the back deck's 1,020 Pad.fR markers lie inside the kit's black boxes, where a bond pad meets its I/O cell, and are not counted; the kit's extra rules were not run (over 10,000 cells) | signoff drc |
+| DRC | no violation | front 0, back 0 counted, wells 0, density 0 on releases 1.1, 1.2 and 1.3 (run 40); the back deck's 1,020 Pad.fR markers lie inside the kit's black boxes, where a bond pad meets its I/O cell, and are not counted; the kit's extra decks 1, 2, 3 and 5 ended clean on releases 1.2 and 1.3, extra0 and extra4 did not finish (runs 41 and 42) | signoff drc |
 | Sensor views | the customer's figures | 320 x 260 um, 1.5 / 0.4 / 3.0 / 0.8 ns in every view | scripts/check_monitor_views.py |
 
 What changed from run 23 to run 27, all in the clock trees
@@ -205,10 +283,10 @@ project leaves padres unconnected); the four-state reset simulation, the scan
 shift simulation and the workload power and IR-drop check run the final
 netlist in Icarus instead. The routing check counts the bond pads, the chip's
 only ports, against the Metal5 limit, and scripts/check_signal_layers.tcl
-stands in. The kit's extra DRC rules were not run, neither in runs 23 to 34
-nor in the release runs, which leaves them out in a design of over 10,000 cells: on
-run 8 the extra decks 1, 2, 3 and 5 were clean and extra0 and extra4 had not
-ended after two hours.
+stands in. Sign-off's release runs leave the kit's extra DRC rules out in a design of
+over 10,000 cells. Runs 41 and 42 ran them through sign-off's drc check on
+the GDS of releases 1.2 and 1.3: extra1, extra2, extra3 and extra5 ended
+clean, and extra0 and extra4 did not finish (above).
 
 ## RTL freeze
 
