@@ -301,7 +301,10 @@ Sign-off of releases 1.1 and     SIGNOFF OPEN with the same open items; both
 1.2, run 40                      databases are run 38's to the byte, and the
                                  record check passes 18 of 18 on each
 Release run, run 40              ``--release`` of release 1.3 after run 40:
-                                 RELEASE_SHORT
+                                 SIGNOFF FAIL on the five items of the
+                                 pending list, which a release does not let
+                                 stand; 25 checks pass, the record check
+                                 among them
 LVS, run 40                      passes, 25 of 25 items, with the monitor as a
                                  black box
 DRC, run 40                      front, back, wells and density decks: nothing

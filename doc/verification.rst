@@ -288,6 +288,10 @@ it. The one-line fault eco/eco1_r6_fault.patch keeps the temperature bit through
 reset. Applied to a copy of the patched RTL, it fails this check at the first
 reading after the reset (``status[0] is 1, expected 0``). The check of a reset in
 a conversion fails on it too (alarm at conversion 0, expected at conversion 2).
+``make eco1-bench-r6-fault`` makes that copy and requires the check to fail, and
+runs among the ECO's own checks in ``make signoff`` (passed in run 40). The fault is
+also caught by the check of a reset in a conversion, and only the temperature bit's
+reset between readings is checked, so the supply bit's rests on ECO1-R5's check.
 
 The ECO's database is checked as follows (``make signoff``):
 

@@ -99,7 +99,7 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 39c  01ff160+    spares, part    --                   --        --       --         0         --     --            spares
 39d  eb7d247     spares, part    --                   --        --       --         0         --     --            spares
 39e  d9c91da     spares layout   --                   --        --       --         0         --     --            spares
-40   f2bcef7     spares          CORE40 (core_clk),   0         HOLD40   --         0         CELLS40  AREA40     spares
+40   f2bcef7     spares          +0.127 (core_clk),   0         +0.082   --         0         42486  2,415,654     spares
                  sign-off        -0.072 (rx_ready)
 41   --          extra DRC,      --                   --        --       --         --        --     --            spares
                  release 1.2

@@ -54,7 +54,15 @@ exits non-zero because no verdict is PASS; its last line reads "release
 1.1: own checks 0, sign-off 1; ECO 1: stages 0, own checks 0, sign-off 1;
 spares: stages 0, own checks 0, sign-off 1".
 
-RELEASE_RUN
+``signoff run signoff/gfr_chip_spares.toml --release`` in run 40's
+checkout, after ``make signoff``, with its own output folder (18:43 to
+19:17 UTC)::
+
+    SIGNOFF FAIL gfr_chip_spares (not signed off): 25 passed; failed: gatesim, routing, power, ir, slack; not applicable: lock, rebuilt, levels, faults
+
+A release lets no pending item stand, so the five open items failed here
+with the same figures; the record check passed, 18 of 18 items, against the
+figures that run 40's sign-off run wrote to runs/signoff.csv.
 
 3. Frozen figures and goals
 ===========================
@@ -209,13 +217,13 @@ report, times from its log).
 =======  ==================================  ===================  ===================
 Deck     Rules                               Run 41, release 1.2  Run 42, release 1.3
 =======  ==================================  ===================  ===================
-extra0   front end (NW, PWB, NBL, Act and    not ended after      not ended after
-         more, 179 outputs)                  EXTRA0_41            53 min (stopped)
+extra0   front end (NW, PWB, NBL, Act and    not ended, stopped   not ended, stopped
+         more, 179 outputs)                  after 5 h 22 min     after 53 min
 extra1   latch-up LU.a                       0 markers, 815 s     0 markers, 1,054 s
 extra2   latch-up LU.d                       0 markers, 707 s     0 markers, 839 s
 extra3   latch-up LU.d1                      0 markers, 591 s     0 markers, 761 s
-extra4   latch-up LU.c and LU.c1             not ended after      not ended after
-                                             EXTRA0_41            53 min (stopped)
+extra4   latch-up LU.c and LU.c1             not ended, stopped   not ended, stopped
+                                             after 5 h 22 min     after 53 min
 extra5   metal, fill and slot rules (88)     0 markers, 372 s     0 markers, 466 s
 =======  ==================================  ===================  ===================
 
@@ -223,8 +231,9 @@ No deck that ended found a marker, so nothing was fixed. Run 41's main
 decks ended as in sign-off's own runs: front, wells and density with no
 marker, and the back deck with its 1,020 Pad.fR markers inside the kit's
 black boxes, which sign-off does not count. extra0 and extra4 did not end
-in either run. Sign-off's own time-out at a patience of 40 was not reached
-in run 41, which was stopped at the end of the session. The chip's DRC
+in either run. In run 41 they ran from 14:00 to 19:22 UTC, 5 h 22 min,
+without reaching sign-off's own time-out at a patience of 40, and were then
+stopped so that the release records could be written. The chip's DRC
 therefore rests on the main decks and on the four extra decks that ended.
 
 7. Trials and what they found

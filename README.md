@@ -38,7 +38,7 @@ the three databases (runs/spares.rst).
 | `signoff run signoff/gfr_chip.toml` (release 1.1's database) | SIGNOFF OPEN, 24 checks passed, record 18 of 18 | rx_ready and the four `tool:` rows |
 | `signoff run signoff/gfr_chip_eco1.toml` (release 1.2's database) | SIGNOFF OPEN, 25 checks passed, record 18 of 18 | rx_ready and the four `tool:` rows |
 | `signoff run signoff/gfr_chip_spares.toml --record` (release 1.3's database) | SIGNOFF OPEN, 24 checks passed | rx_ready and the four `tool:` rows |
-| `signoff run signoff/gfr_chip_spares.toml --release` | RELEASE_VERDICT | the same five items, which a release does not let stand |
+| `signoff run signoff/gfr_chip_spares.toml --release` | SIGNOFF FAIL, 25 checks passed, the record check (18 of 18) among them | the same five items, which a release does not let stand |
 
 Run 40 rebuilt releases 1.1 and 1.2 identical to the byte to run 38's
 rebuild, and every one of the project's own checks passed on all three
@@ -108,7 +108,7 @@ extra1, extra2, extra3 (latch-up LU.a, LU.d, LU.d1) and extra5 (metal,
 fill and slot rules) ended with no marker on the GDS of both release 1.2
 and release 1.3, in 6 to 18 minutes each. **extra0 (front-end rules) and
 extra4 (latch-up LU.c and LU.c1) did not finish**: on release 1.2's GDS
-they ran EXTRA_HOURS without ending, with sign-off's drc check at a
+they ran 5 h 22 min (14:00 to 19:22 UTC) without ending and were then stopped, with sign-off's drc check at a
 patience of 40, and on release 1.3's they were stopped after 53 minutes to
 free the cores for run 40.
 
