@@ -100,13 +100,13 @@ eco1-synth: $(ECO1_DIR)/1_synth.v
 
 # The patch is computed from the start database's netlist and the patched
 # RTL's synthesized netlist (eco_patch.py), applied and legalized with every
-# start cell locked (eco1.tcl), and routed, extracted and reported by the
+# start cell locked (eco_functional.tcl), and routed, extracted and reported by the
 # release's own sessions (eco.tcl). The stages read the start's SPEF for the
 # nets that they keep.
 ECO1_START   := $(CHIP_DIR)/final.odb
 ECO1_REPORTS := $(ECO1_DIR)/reports
 ECO1_LOGS    := $(ECO1_DIR)/logs
-ECO1_ENV      = REPORTS=$(ECO1_REPORTS) ECO_THREADS=8
+ECO1_ENV      = REPORTS=$(ECO1_REPORTS) ECO_THREADS=8 FUNCTIONAL_NAME=eco1
 ECO1_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                 $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -114,7 +114,7 @@ ECO1_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 ECO1_PATCH_ARGS = --start $(ECO1_DIR)/start.v --new $(ECO1_DIR)/1_synth.v --places $(ECO1_DIR)/start.places \
                   --lib $(ECO1_LIBS) --hold scan_en=0 test_mode=0 --prefix eco1
 
-STAMP_INPUTS_eco1_stage := flow/scripts/eco1.tcl flow/scripts/eco_patch.py flow/scripts/eco.tcl \
+STAMP_INPUTS_eco1_stage := flow/scripts/eco_functional.tcl flow/scripts/eco_patch.py flow/scripts/eco.tcl \
                            flow/scripts/extraction.tcl flow/scripts/route_stop.tcl $(TIMING_INPUTS) \
                            $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -128,8 +128,8 @@ endef
 $(ECO1_DIR)/patch.tcl $(ECO1_DIR)/scan_chains.txt &: $(ECO1_START) $(ECO1_DIR)/1_synth.v $(CHAIN_REPORT) \
                                                  $(STAMPS)/eco1_stage.sha
 	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
-	$(call eco1_session,ECO1_PHASE=netlist INPUT_ODB=$(ECO1_START) OUTPUT_NETLIST=$(ECO1_DIR)/start.v \
-	  OUTPUT_PLACES=$(ECO1_DIR)/start.places,flow/scripts/eco1.tcl,0_netlist)
+	$(call eco1_session,FUNCTIONAL_PHASE=netlist INPUT_ODB=$(ECO1_START) OUTPUT_NETLIST=$(ECO1_DIR)/start.v \
+	  OUTPUT_PLACES=$(ECO1_DIR)/start.places FUNCTIONAL_NAME=eco1,flow/scripts/eco_functional.tcl,0_netlist)
 	$(PYTHON) flow/scripts/eco_patch.py $(ECO1_PATCH_ARGS) --tcl $(ECO1_DIR)/patch.tcl.partial --report $(ECO1_REPORTS)/eco1_patch.rpt \
 	  --registers $(ECO1_DIR)/registers.txt --chains $(CHAIN_REPORT) --chains-out $(ECO1_DIR)/scan_chains.txt \
 	  > $(ECO1_LOGS)/0_patch.log 2>&1 || { tail -n 40 $(ECO1_LOGS)/0_patch.log; exit 1; }
@@ -148,14 +148,14 @@ eco1-patch-fault: $(ECO1_DIR)/patch.tcl
 $(ECO1_DIR)/2_shift.odb: $(ECO1_DIR)/patch.tcl $(SRAM_LIBS)
 	$(call eco1_session,ECO_PHASE=extract INPUT_ODB=$(ECO1_START) ECO_SPEF=$(ECO1_REPORTS)/start.spef $(ECO1_ENV),\
 	  flow/scripts/eco.tcl,1_extract_start)
-	$(call eco1_session,ECO1_PHASE=patch INPUT_ODB=$(ECO1_START) OUTPUT_ODB=$(ECO1_DIR)/1_patch.odb \
-	  ECO1_SPEF=$(ECO1_REPORTS)/start.spef ECO1_PATCH=$(ECO1_DIR)/patch.tcl STAGE_SDC=$(FLOW_SDC) $(ECO1_ENV),\
-	  flow/scripts/eco1.tcl,1_patch)
+	$(call eco1_session,FUNCTIONAL_PHASE=patch INPUT_ODB=$(ECO1_START) OUTPUT_ODB=$(ECO1_DIR)/1_patch.odb \
+	  FUNCTIONAL_SPEF=$(ECO1_REPORTS)/start.spef FUNCTIONAL_PATCH=$(ECO1_DIR)/patch.tcl STAGE_SDC=$(FLOW_SDC) $(ECO1_ENV),\
+	  flow/scripts/eco_functional.tcl,1_patch)
 	$(call eco1_session,ECO_PHASE=extract INPUT_ODB=$(ECO1_DIR)/1_patch.odb ECO_SPEF=$(ECO1_REPORTS)/patch.spef \
 	  $(ECO1_ENV),flow/scripts/eco.tcl,2_extract_patch)
-	$(call eco1_session,ECO1_PHASE=shift INPUT_ODB=$(ECO1_DIR)/1_patch.odb OUTPUT_ODB=$@ \
-	  ECO1_SPEF=$(ECO1_REPORTS)/patch.spef ECO1_REGISTERS=$(ECO1_DIR)/registers.txt STAGE_SDC=$(SHIFT_SDC) \
-	  $(ECO1_ENV),flow/scripts/eco1.tcl,2_shift)
+	$(call eco1_session,FUNCTIONAL_PHASE=shift INPUT_ODB=$(ECO1_DIR)/1_patch.odb OUTPUT_ODB=$@ \
+	  FUNCTIONAL_SPEF=$(ECO1_REPORTS)/patch.spef FUNCTIONAL_REGISTERS=$(ECO1_DIR)/registers.txt STAGE_SDC=$(SHIFT_SDC) \
+	  $(ECO1_ENV),flow/scripts/eco_functional.tcl,2_shift)
 
 $(ECO1_DIR)/3_route.odb: $(ECO1_DIR)/2_shift.odb
 	$(call eco1_session,ECO_PHASE=route ECO_PASS=eco1 INPUT_ODB=$< OUTPUT_ODB=$@ $(ECO1_ENV),\

@@ -8,7 +8,8 @@
     eco_patch.py --start START.v --new NEW.v --places START.places
                  --lib LIB ... --tcl PATCH.tcl --report PATCH.rpt
                  --registers REGISTERS.txt [--chains REPORT --chains-out REPORT]
-                 [--hold NET=VALUE ...] [--prefix eco1] [--fault wrong_gate]
+                 [--hold NET=VALUE ...] [--keep PATTERN ...] [--prefix eco1]
+                 [--fault wrong_gate]
 
 START.v is the netlist of the start database (written by OpenROAD), NEW.v
 the synthesized netlist of the patched RTL. Both are flat. Registers, latches,
@@ -44,10 +45,13 @@ rewrites the start's scan chain report for the new registers. The script
 stops on anything it cannot map: a cell with no match, a clock that differs,
 added registers without one removed register's chain place, a point that
 differs after the patch. --fault wrong_gate changes one added gate's function,
-which the check must catch.
+which the check must catch. Start cells whose names match a --keep pattern
+(spare cells and their ties) are left out of the comparison and stay as
+they are.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -480,6 +484,7 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--chains", help="the start's scan chain report")
     parser.add_argument("--chains-out", help="the chain report after the patch")
+    parser.add_argument("--keep", nargs="*", default=[])
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--fault", default="")
@@ -500,6 +505,12 @@ def main():
         for name in netlist.physical:
             del netlist.insts[name]
         netlist.unknown = unknown
+    kept = [name for name in start.insts if any(fnmatch.fnmatchcase(name, p) for p in args.keep)]
+    for name in kept:
+        del start.insts[name]
+    if args.keep:
+        print(f"eco_patch: {len(kept)} start cells kept out by {' '.join(args.keep)}")
+    for netlist in (start, new):
         netlist.connect(cells)
     places = {}
     with open(args.places) as handle:

@@ -1,16 +1,18 @@
 # ============================================================================
-# eco1.tcl
-# Functional ECO 1 on the released database
+# eco_functional.tcl
+# Functional ECO on a routed database
 # ============================================================================
 
-# ECO1_PHASE selects the session:
+# FUNCTIONAL_PHASE selects the session, and FUNCTIONAL_NAME (eco1, eco2)
+# names the ECO's figures, reports and hold cells:
 #   netlist  the start database's netlist and cell places, for eco_patch.py
-#   patch    the patch (ECO1_PATCH, written by eco_patch.py), the new cells
+#   patch    the patch (FUNCTIONAL_PATCH, written by eco_patch.py), the new cells
 #            placed beside their pins, hold on the changed endpoints in the
 #            functional mode, legalization of the new cells alone
 #   shift    hold on the changed scan endpoints in the shift mode
 # Extraction, routing and the reports are eco.tcl's sessions.
-set phase $::env(ECO1_PHASE)
+set phase $::env(FUNCTIONAL_PHASE)
+set eco_name $::env(FUNCTIONAL_NAME)
 set start_time [clock seconds]
 
 read_db $::env(INPUT_ODB)
@@ -72,12 +74,12 @@ proc signal_nets {} {
   return $nets
 }
 
-# Routed nets take the extraction of the session's input (ECO1_SPEF, one
+# Routed nets take the extraction of the session's input (FUNCTIONAL_SPEF, one
 # file a corner); nets without wires are estimated from placement
 proc load_parasitics {} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $::env(ECO1_SPEF)]_$corner.spef
+    read_spef -corner $corner [file rootname $::env(FUNCTIONAL_SPEF)]_$corner.spef
   }
   set estimated 0
   foreach net [signal_nets] {
@@ -211,8 +213,8 @@ proc legalize_changes {} {
     }
     lappend destroyed $name
   }
-  puts "FIGURE eco1 $::phase: $moved start cells moved or resized, [llength $destroyed] nets to route"
-  set out [open $::env(REPORTS)/eco1_${::phase}_nets.txt w]
+  puts "FIGURE $::eco_name $::phase: $moved start cells moved or resized, [llength $destroyed] nets to route"
+  set out [open $::env(REPORTS)/${::eco_name}_${::phase}_nets.txt w]
   puts $out [join [lsort $destroyed] "\n"]
   close $out
 }
@@ -254,7 +256,7 @@ proc report_endpoints {pins label} {
     foreach {side name} {max setup min hold} {
       set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
       if {![llength $paths]} continue
-      puts [format "FIGURE eco1 %-6s %-5s %-60s %7.3f ns" $label $name $pin_name \
+      puts [format "FIGURE %s %-6s %-5s %-60s %7.3f ns" $::eco_name $label $name $pin_name \
               [sta::time_sta_ui [[lindex $paths 0] slack]]]
     }
   }
@@ -283,7 +285,7 @@ set hold_margin 0.1
 # ----------------------------------------------------------------------------
 
 if {$phase eq "patch"} {
-  source $::env(ECO1_PATCH)
+  source $::env(FUNCTIONAL_PATCH)
   puts "ECO: [llength $::eco_new_cells] cells added, [llength $::eco_removed_cells] removed, [llength $::eco_removed_nets] nets removed"
   place_new_cells $::eco_new_cells
   foreach name [lsort -unique $::eco_touched_nets] {
@@ -294,7 +296,7 @@ if {$phase eq "patch"} {
   }
   set endpoints [changed_endpoints {D}]
   report_endpoints $endpoints before
-  puts "Hold cells, functional mode: [repair_endpoint_hold $endpoints $hold_margin eco1_hold_func]"
+  puts "Hold cells, functional mode: [repair_endpoint_hold $endpoints $hold_margin ${eco_name}_hold_func]"
   report_endpoints $endpoints after
 }
 
@@ -303,15 +305,15 @@ if {$phase eq "patch"} {
 # ----------------------------------------------------------------------------
 
 if {$phase eq "shift"} {
-  set ::eco_changed_registers [split [string trim [read [open $::env(ECO1_REGISTERS)]]] "\n"]
+  set ::eco_changed_registers [split [string trim [read [open $::env(FUNCTIONAL_REGISTERS)]]] "\n"]
   set endpoints [changed_endpoints {SCD}]
   report_endpoints $endpoints before
-  puts "Hold cells, shift mode: [repair_endpoint_hold $endpoints $hold_margin eco1_hold_shift]"
+  puts "Hold cells, shift mode: [repair_endpoint_hold $endpoints $hold_margin ${eco_name}_hold_shift]"
   report_endpoints $endpoints after
 }
 
 legalize_changes
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco1_congestion_$phase.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/${eco_name}_congestion_$phase.rpt
 check_placement -verbose
 write_db $::env(OUTPUT_ODB)
 puts "Run time: [elapsed]"

@@ -199,7 +199,7 @@ release 1.1's final database as the frozen start and goals on the change's
 size. `make eco1` synthesizes the patched RTL with the release's settings,
 computes the netlist patch against the start database
 (flow/scripts/eco_patch.py), applies and legalizes it with every start
-cell locked (flow/scripts/eco1.tcl), and routes, extracts and reports it
+cell locked (flow/scripts/eco_functional.tcl), and routes, extracts and reports it
 with the release's own repair sessions; `make eco1-gds` streams it and
 keeps release 1.1's fill away from the change (flow/scripts/eco_fill.py).
 `make eco1-own-checks` runs the project's own checks on the ECO's
