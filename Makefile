@@ -113,6 +113,7 @@ include flow/checks.mk
 include flow/gds.mk
 include flow/eco1.mk
 include flow/spares.mk
+include flow/eco2.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
