@@ -198,6 +198,12 @@ AVSS                 ground      Metal2,    x 200 to 230, y 255 to 260
                                  Metal3
 ===================  ==========  =========  ===================================
 
+A conversion starts at a rising CLK edge at which START is high and the monitor
+is idle, for the channel on SEL (0 temperature, 1 supply). DONE is high for one
+cycle, with VALUE, from the 40th edge after it. RST_N low ends a conversion
+without a result. The chip raises START for one cycle and takes the
+conversion's limits at the edge at which it raises it.
+
 6.2 Halo, fill and rails
 ------------------------
 

@@ -84,25 +84,30 @@ resume at the first edge at which it sees ready high again.
 3.2 Receive link
 ----------------
 
-The chip holds a 32-word receive FIFO. ``rx_ready`` is low while eight or fewer
-words of room remain, as seen from the receive side, so the four words allowed
-after ready falls always fit. A word that arrives while the FIFO is full is lost
-and sets the link error flag (section 7.3).
+The receive side holds up to 33 words (a 32-word FIFO and one head word on the
+core side). ``rx_ready`` falls at the second ``rx_clk`` edge after the receive
+side sees eight or fewer words of room, so at least six words of room remain at
+the first edge at which the sender sees it low, and the four words allowed
+after that always fit. A word that arrives while 33 words are held is lost and
+sets the link error flag (section 7.3).
 
 After a reset, ``rx_ready`` is low until the receive and core domains have both
-left reset. Words that arrive before ``rx_ready`` has been high once since the
-reset are ignored, are not stored and set no error flag.
+left reset, and it rises within four ``rx_clk`` cycles after that. Words that
+arrive before ``rx_ready`` has been high once since the reset are ignored, are
+not stored and set no error flag.
 
 3.3 Transmit link
 -----------------
 
 ``tx_clk`` is ``tx_ref_clk`` forwarded through a fixed delay. It runs whenever
-``tx_ref_clk`` runs, also during reset. Transmit words change only in the middle half
-of the ``tx_clk`` period, never within a quarter period of its rising edge, so
-the receiver samples them at the rising edge of ``tx_clk``. The chip stops presenting words within four ``tx_clk`` cycles of the
-first rising edge at which ``tx_ready`` is low at its pin, and resumes after it
-is high again. ``tx_valid`` is low between words and while the transmit or core
-domain is in reset.
+``tx_ref_clk`` runs, also during reset. ``tx_data``, ``tx_sol`` and ``tx_valid``
+are launched at falling edges of ``tx_ref_clk`` only, also when ``rst_n`` falls,
+so they change only in the middle half of the ``tx_clk`` period, never within a
+quarter period of its rising edge, and the receiver samples them at the rising
+edge of ``tx_clk``. The chip stops presenting words within four ``tx_clk``
+cycles of the first rising edge at which ``tx_ready`` is low at its pin, and
+resumes after it is high again. ``tx_valid`` is low between words. Its level
+around a reset is given in sections 8.1 and 8.2.
 
 4. Packets
 ==========
@@ -215,6 +220,11 @@ line gives exactly one output line, in order. Tap k of window j (k = 0 to 7) is
 line j - 7 + k, so tap 7 is the newest line. The output line has the newest
 line's length N and takes its stagger phase.
 
+A build with the design parameter ``TAPS`` below 8 (design specification,
+section 2) holds taps 8 - ``TAPS`` to 7, the ``TAPS`` newest lines, each with its
+own weight. The window mask, the gap-pattern table and the weight packet are as
+for eight taps.
+
 5.2 Blind taps
 --------------
 
@@ -277,7 +287,8 @@ Word  Bits     Field
 1     [14:10]  stagger phase
 1     [9:0]    block index of the newest line, modulo 1,024
 2     [15]     channel of the reading in bits [11:0] (0 temperature, 1 supply)
-2     [14]     a reading has been made since reset
+2     [14]     a reading has been made since reset, and until the first
+               reading after a reset [15] and [11:0] are 0
 2     [13:12]  reserved, 0
 2     [11:0]   the latest monitor reading when the line started
 ====  =======  =============================================================
@@ -296,15 +307,20 @@ show in that line's header or in the next one.
 6.2 Throughput and latency
 --------------------------
 
-The core computes one output sample in every core cycle while the transmit FIFO
-has room, and spends three cycles on each line's header. At equal line rates the
-transmit link therefore keeps pace with the receive link. With lines of 2,048
-bins arriving back to back at 100 MHz, 2,048 samples leave for every 2,052
-receive words, which is 99.8 million samples per second.
+The core issues one output word in every core cycle while the transmit FIFO has
+room. Windows that follow back to back take 3 + N core cycles each (three header
+slots and N bins), with no idle cycle between them, and a window that starts from
+idle takes one start cycle more. A line of 2,048 bins therefore takes 2,051
+core cycles, and the transmit link keeps pace with the receive link for every N
+from 1 to 2,048. With lines of 2,048 bins arriving back to back at 100 MHz,
+2,048 samples leave for every 2,052 receive words, which is 99.8 million samples
+per second.
 
 The issue of an output line starts when its newest line has been received in full
 and the previous output line has been issued. The first sample of a line reaches
-the transmit FIFO eight core cycles after its read is issued.
+the transmit FIFO eight core cycles after its read is issued. With the pipeline
+idle and ``tx_ready`` high, an output line's first word leaves at most 40 core
+clock and 6 transmit clock cycles after the last word of its echo line.
 
 7. Registers and status
 =======================
@@ -320,7 +336,9 @@ after a reset take effect from window 0. The effect point depends only on the
 receive stream and never on ``tx_ready``.
 
 While the parser holds such a packet until window j has issued its last read, it
-takes no further words from the receive FIFO, so ``rx_ready`` can fall.
+takes no further words from the receive FIFO, so ``rx_ready`` can fall. A
+register write that is not held takes effect within 40 core clock cycles after its
+last word at the pins.
 
 7.2 Register map
 ----------------
@@ -332,8 +350,9 @@ write packet and cannot be read back. Reset values are given in hexadecimal.
 Address  Register               Reset   Function
 =======  =====================  ======  =======================================
 0x00     CLEAR                  --      bit 0 clears the monitor alarm, bit 1
-                                        the link error flag, bit 2 the gap-miss
-                                        flag; no storage
+                                        the link error flag and bit 2 the
+                                        gap-miss flag. Its bits act at one
+                                        core clock edge and are not stored.
 0x01     MONITOR_CONTROL        0x0000  bit 0 enables conversions; bit 1 = 1
                                         alternates temperature and supply,
                                         0 converts temperature only
@@ -344,6 +363,8 @@ Address  Register               Reset   Function
 0x05     SUPPLY_HIGH            0x0FFF  alarm limit, bits [11:0]
 0x06     SUPPLY_LOW             0x0000  alarm limit, bits [11:0]
 =======  =====================  ======  =======================================
+
+Bits that the table does not list are ignored.
 
 7.3 Status pins
 ---------------
@@ -361,10 +382,12 @@ as static levels.
 While MONITOR_CONTROL bit 0 is 1, the chip starts a conversion, waits for its
 result, compares it with the channel's limits and records it for the output
 header, then waits MONITOR_INTERVAL core cycles and starts the next one. With bit
-1 set the channels alternate, temperature first. A conversion takes 40 core
-cycles in the monitor, and the chip adds at most eight core cycles to each
-conversion beyond those and the interval. A change of MONITOR_CONTROL lets a running conversion
-finish and applies from the next start.
+1 set the channels alternate. The first conversion after a reset is temperature.
+After a pause or a temperature-only stretch, either channel may come first. A
+conversion takes 40 core cycles in the monitor, and the chip adds at most eight
+core cycles to each conversion beyond those and the interval. A change of
+MONITOR_CONTROL lets a running conversion finish and applies from the next start.
+A MONITOR_INTERVAL write applies from the next wait.
 
 8. Reset
 ========
@@ -372,16 +395,24 @@ finish and applies from the next start.
 8.1 Chip reset
 --------------
 
-``rst_n`` is asynchronous. It must be held low for at least eight cycles of the
-slowest running clock, and a pulse of 15 ns or more resets every domain. The core
-and receive domains enter reset at once and leave it two of their own clock edges
-after ``rst_n`` rises. The transmit domain (the transmit FIFO's read side and the
-output registers) enters reset at the second ``tx_ref_clk`` edge after ``rst_n``
-falls and leaves it at the third edge after ``rst_n`` rises, so ``tx_valid`` falls
-at a launch edge and never inside the receiver's sampling window. If
-``tx_ref_clk`` is stopped for the whole pulse, the transmit domain is reset at the
-second and third edges after the clock starts again. The status flags and the
-gap-miss flag are 0 after a reset.
+``rst_n`` is asynchronous and must be held low for at least 15 ns. It puts every
+domain into reset at once, whether its clock runs or not. In the transmit domain
+it clears the transmit FIFO's read side, the send stage and the transmit ready
+registers. Each domain leaves reset at edges of its own clock after ``rst_n``
+rises, or after the clock starts again if it is stopped (section 8.2). The core
+and receive domains leave it at the second edge, and the transmit domain at the
+third rising edge of ``tx_ref_clk``. The status flags and the gap-miss flag are 0
+after a reset.
+
+When ``rst_n`` falls, a word may still leave at the first two rising edges of
+``tx_clk`` after it, and only a word of the stream before the reset. From the
+third rising edge of ``tx_clk`` after ``rst_n`` falls, ``tx_valid`` is low until
+the transmit domain has left reset. If ``tx_ref_clk`` is stopped, these edges
+are counted from its restart. After power-on, ``tx_valid``, ``tx_sol`` and
+``tx_data`` are undefined until the first falling edge of ``tx_ref_clk``, and
+the receiver must ignore them at every ``tx_clk`` edge before the one forwarded
+from the first rising edge of ``tx_ref_clk`` after that falling edge. With
+``rst_n`` low from power-on, no word leaves after that.
 
 A reset discards every word in the FIFOs and in the pipeline. An output line that
 is being sent when the reset arrives is cut short. The sender must start again
@@ -511,11 +542,13 @@ which a second outside reading completes    is set and cleared in the same cycle
                                             clears the other channel's bit.
 limit register write in that cycle, or at   The reading is compared with the
 any time during a conversion, its first     limits taken at the start of its
-cycle included                              conversion, as a running conversion
-                                            finishes with the old settings. A
-                                            limit write never changes a channel's
-                                            bit, and an earlier reading is not
-                                            judged again with the new limits.
+cycle included                              conversion (integration notes,
+                                            section 6.1), as a running
+                                            conversion finishes with the old
+                                            settings. A limit write never
+                                            changes a channel's bit, and an
+                                            earlier reading is not judged again
+                                            with the new limits.
 reset during a conversion                   The reset clears both bits and the
                                             alarm. The interrupted conversion
                                             yields no reading, so the first

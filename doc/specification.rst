@@ -55,11 +55,12 @@ Clocks and resets    clk_rst and wrappers        all                 reset synch
 
 The SRAMs, clock gates, synchronizers and delay lines are used only through the
 wrappers ``sram_512x64``, ``clock_gate``, ``synchronizer``,
-``reset_synchronizer``, ``reset_synchronizer_sync_assert`` and ``delay_line``.
+``reset_synchronizer``, ``reset_synchronizer_three_stage`` and ``delay_line``.
 
-The parameter ``TAPS`` sets the number of taps in the tap array (8 planned, 6 to
-8 accepted). Its value and the cell counts of the first synthesis are given in
-section 12.
+The parameter ``TAPS`` sets the number of taps in the tap array (6 to 8
+accepted). With ``TAPS`` below 8 the array holds the ``TAPS`` newest lines of each
+window (interface specification, section 5.1). Its value and the cell counts of
+the first synthesis are given in section 10.
 
 3. Memories
 ===========
@@ -125,11 +126,11 @@ after the read. A bin or header slot is issued only while the transmit FIFO,
 seen from the core side, has room for it and for every word already in flight,
 so no stall crosses the die.
 
-Each window starts with three idle issue slots, one for each output header word.
-The framer writes the header words into the FIFO in those slots eight cycles
-later, so headers and samples share the FIFO's one write port on a fixed
-schedule. A line of 2,048 bins takes 2,051 core cycles (17.5 us) against 20.5 us
-for its 2,052 receive words at 100 MHz.
+Each window starts with three header slots, one for each output header word, in
+which no line is read. The framer writes the header words into the FIFO in those
+slots eight cycles later, so headers and samples share the FIFO's one write port
+on a fixed schedule. The issue rate that results is given in the interface
+specification, section 6.2.
 
 One input line is written while the eight before it are read. A line SRAM is
 written again only after the last window that reads it has issued its last read.
@@ -162,12 +163,13 @@ and level flags through synchronizers.
 5.2 Resets
 ----------
 
-``rst_n`` asserts asynchronously in the core and receive domains and is released
-by one synchronizer per domain. The transmit FIFO read side and output registers
-take a reset that a synchronizer on ``tx_ref_clk`` applies at a clock edge on
-assertion as well as release. ``rx_ready`` stays low until the receive and core
-domains are both out of reset, and ``tx_valid`` stays low until the transmit and
-core domains are.
+``rst_n`` asserts the reset of every domain asynchronously, whether its clock
+runs or not, and one synchronizer per domain releases it (interface
+specification, section 8.1). The transmit output registers take no reset of
+their own. They are launched at falling edges of ``tx_ref_clk`` from the send
+stage, which the reset clears, so ``tx_valid`` changes only at those edges.
+``rx_ready`` stays low until the receive and core domains are both out of reset,
+and ``tx_valid`` stays low until the transmit and core domains are.
 
 5.3 Modes
 ---------
@@ -759,7 +761,7 @@ make eco1 (flow/eco1.mk):
    (make eco1-patch-fault plants a wrong gate to see it fail). It writes the
    patch as a Tcl script of database edits and the scan chain report with the
    new registers in the removed one's place.
-3. flow/scripts/eco1.tcl applies the patch with release 1.1's extracted
+3. flow/scripts/eco_functional.tcl applies the patch with release 1.1's extracted
    parasitics on the kept nets, places each new cell at the mean of the cells
    on its nets, legalizes the new cells with every start cell locked, checks
    hold on the changed endpoints in the functional mode (data inputs) and in
