@@ -185,7 +185,8 @@ SIGNOFF_OUT := build/signoff/gfr_chip
 
 # The chip to GDS, the whole sign-off run and the project's own checks, then
 # functional ECO 1 on that database with its sign-off run and own checks,
-# then the spare cells on ECO 1's database with theirs. Every step runs,
+# the spare cells on ECO 1's database with theirs, and functional ECO 2 on
+# the spares' database with its own. Every step runs,
 # and the target fails unless all pass. Each level's sign-off run (four
 # cores) and own checks (four threads) run beside the next level's stages
 # (eight threads in routing); the last level's two run side by side.
@@ -202,16 +203,23 @@ signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
 	scripts/ci_steps.sh eco1-own-checks > build/signoff/eco1_own_checks.log 2>&1 & eco_own=$$!; \
 	scripts/ci_steps.sh spares-gds; spares=$$?; \
 	scripts/ci_steps.sh spares-signoff-run > build/signoff/spares_signoff_step.log 2>&1 & spares_run=$$!; \
-	scripts/ci_steps.sh spares-own-checks; spares_own=$$?; \
+	scripts/ci_steps.sh spares-own-checks > build/signoff/spares_own_checks.log 2>&1 & spares_own=$$!; \
+	scripts/ci_steps.sh eco2-gds; eco2=$$?; \
+	scripts/ci_steps.sh eco2-signoff-run > build/signoff/eco2_signoff_step.log 2>&1 & eco2_run=$$!; \
+	scripts/ci_steps.sh eco2-own-checks; eco2_own=$$?; \
 	wait $$own; own=$$?; cat build/signoff/own_checks.log; \
 	wait $$run; status=$$?; cat build/signoff/signoff_step.log; \
 	wait $$eco_own; eco_own=$$?; cat build/signoff/eco1_own_checks.log; \
 	wait $$eco_run; eco_status=$$?; cat build/signoff/eco1_signoff_step.log; \
+	wait $$spares_own; spares_own=$$?; cat build/signoff/spares_own_checks.log; \
 	wait $$spares_run; spares_status=$$?; cat build/signoff/spares_signoff_step.log; \
+	wait $$eco2_run; eco2_status=$$?; cat build/signoff/eco2_signoff_step.log; \
 	echo "release 1.1: own checks $$own, sign-off $$status; ECO 1: stages $$eco, own checks $$eco_own, sign-off $$eco_status;" \
-	  "spares: stages $$spares, own checks $$spares_own, sign-off $$spares_status"; \
+	  "spares: stages $$spares, own checks $$spares_own, sign-off $$spares_status;" \
+	  "ECO 2: stages $$eco2, own checks $$eco2_own, sign-off $$eco2_status"; \
 	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ] && [ $$eco_status -eq 0 ] && \
-	  [ $$spares -eq 0 ] && [ $$spares_own -eq 0 ] && [ $$spares_status -eq 0 ]
+	  [ $$spares -eq 0 ] && [ $$spares_own -eq 0 ] && [ $$spares_status -eq 0 ] && \
+	  [ $$eco2 -eq 0 ] && [ $$eco2_own -eq 0 ] && [ $$eco2_status -eq 0 ]
 
 # signoff run exits 0 on OPEN, so the verdict is read from its last line
 .PHONY: signoff-run scan-sim-final reset-x-sim-final
@@ -256,7 +264,7 @@ extra-drc:
 
 CI_STEPS := model check-cases bench coverage placed check-floorplan check-floorplan-faults scan-sim \
             reset-x-sim reset-x-sim-faults sram-access-check check-bonding-list early eco1-model eco1-bench eco1-bench-unpatched \
-            spares-bench
+            spares-bench eco2-bench eco2-bench-unpatched eco2-xsim eco2-xsim-unpatched
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

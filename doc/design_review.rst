@@ -54,9 +54,11 @@ DR-9   moderate  A 15 ns reset in mid-line let the four      The input stage wri
                  before rx_ready rose again, so the parser   parser discards words until a
                  saw a line tail without start-of-line.      start-of-line, and rst_n has a
                                                              minimum low time.
-DR-10  minor     An asynchronous clear of the transmit       The transmit output registers use   bench run ``reset_pulses``
-                 output registers falls inside the           a reset asserted at a tx_ref_clk    (tx_valid edges against tx_clk)
-                 receiver's sampling window.                 edge.
+DR-10  minor     An asynchronous clear of the transmit       The transmit output registers take  bench runs ``reset_pulses``
+                 output registers falls inside the           no reset and are launched only at   (tx_valid edges against tx_clk),
+                 receiver's sampling window.                 falling edges of tx_ref_clk, from   ``tx_restart`` and
+                                                             a send stage that rst_n clears at   ``tx_power_on``
+                                                             once.
 DR-11  minor     A reset during a weight write can move the  SRAM address, data and mask         interface specification 5.4,
                  SRAM address within its hold time.          registers have no reset. Tables     every bench run reloads after
                                                              and weights are reloaded.           reset
@@ -93,10 +95,13 @@ DR-16  moderate  The outcome of a gap-table miss or a        Each entry has a va
                  entries can match.                          index wins, and a miss gives a
                                                              zero sample and sets the gap-miss
                                                              flag in the output header.
-DR-17  moderate  The transmit FIFO read side is cleared      The FIFO read side uses the same    bench run ``reset_pulses``
-                 asynchronously while the output registers   reset, asserted at a tx_ref_clk
-                 take a synchronized reset, so they can      edge, as the output registers.
-                 sample changing inputs.
+DR-17  moderate  The transmit FIFO read side is cleared      rst_n clears the FIFO read side,    bench runs ``reset_pulses``,
+                 asynchronously while the output registers   the send stage and the ready        ``tx_restart`` and
+                 take a synchronized reset, so they can      registers at once. The output       ``tx_power_on``
+                 sample changing inputs.                     registers take the send stage at
+                                                             falling edges only, so a reset
+                                                             just before such an edge launches
+                                                             either the old word or none.
 =====  ========  ==========================================  ==================================  ===============================
 
 3. Review of functional ECO 1

@@ -210,6 +210,82 @@ diff -ruN base/rtl/reset_synchronizer_three_stage.sv work/rtl/reset_synchronizer
 +  );
 +
 +endmodule
+diff -ruN base/rtl/rx_parser.sv work/rtl/rx_parser.sv
+--- base/rtl/rx_parser.sv	2026-12-26 01:07:03.021922533 +0000
++++ work/rtl/rx_parser.sv	2026-12-26 02:43:21.109933091 +0000
+@@ -62,8 +62,6 @@
+     IDLE,
+     ECHO_HEADER,
+     SAMPLES,
+-    CLOSE,
+-    SETTLE,
+     COLLECT,
+     HOLD
+   } state_t;
+@@ -124,14 +122,15 @@
+   // Packet state
+   // --------------------------------------------------------------------------
+ 
+-  // No word is taken in CLOSE, the line_end cycle, or in SETTLE, which gives
+-  // slot_free and windows_caught_up two cycles to count the line before they
+-  // are used again.
++  // The next packet's first word can be taken in the line_end cycle, so a
++  // line costs one core cycle a word. lines_started has counted the line
++  // since its line_start, so slot_free and windows_caught_up already hold it.
+   always_ff @(posedge core_clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+       state        <= DISCARD;
+       first_line   <= 1'b1;
+       line_start   <= 1'b0;
++      line_end     <= 1'b0;
+       sample_valid <= 1'b0;
+       table_write  <= 1'b0;
+       weight_write <= 1'b0;
+@@ -139,6 +138,7 @@
+       link_error   <= 1'b0;
+     end else begin
+       line_start   <= 1'b0;
++      line_end     <= 1'b0;
+       sample_valid <= 1'b0;
+       table_write  <= 1'b0;
+       weight_write <= 1'b0;
+@@ -179,24 +179,18 @@
+ 
+         SAMPLES: begin
+           if (head_sol) begin
+-            state      <= CLOSE;
++            state      <= IDLE;
++            line_end   <= 1'b1;
+             link_error <= 1'b1;
+           end else if (head_body) begin
+             sample_valid <= 1'b1;
+             if (last_sample) begin
+-              state <= CLOSE;
++              state    <= IDLE;
++              line_end <= 1'b1;
+             end
+           end
+         end
+ 
+-        CLOSE: begin
+-          state <= SETTLE;
+-        end
+-
+-        SETTLE: begin
+-          state <= IDLE;
+-        end
+-
+         COLLECT: begin
+           if (head_sol) begin
+             state      <= IDLE;
+@@ -292,7 +286,6 @@
+   // Output fields
+   // --------------------------------------------------------------------------
+ 
+-  assign line_end         = (state == CLOSE);
+   assign line_phase       = header_field[4:0];
+   assign line_block_start = header_block | first_line;
+   assign line_length_m1   = payload[0][10:0];
 diff -ruN base/rtl/tap_array.sv work/rtl/tap_array.sv
 --- base/rtl/tap_array.sv	2026-12-26 01:07:03.022210533 +0000
 +++ work/rtl/tap_array.sv	2026-12-26 01:09:17.773862719 +0000
@@ -280,7 +356,7 @@ diff -ruN base/rtl/tx_link.sv work/rtl/tx_link.sv
      tx_sol   <= send_valid & send_sol;
 diff -ruN base/rtl/window_control.sv work/rtl/window_control.sv
 --- base/rtl/window_control.sv	2026-12-26 01:07:03.022563926 +0000
-+++ work/rtl/window_control.sv	2026-12-26 01:08:51.827005831 +0000
++++ work/rtl/window_control.sv	2026-12-26 02:45:28.607584477 +0000
 @@ -37,20 +37,26 @@
    // ==========================================================================
  
@@ -314,7 +390,7 @@ diff -ruN base/rtl/window_control.sv work/rtl/window_control.sv
      end else begin
        if (line_start)
          lines_started <= lines_started + 4'd1;
-@@ -58,10 +64,12 @@
+@@ -58,18 +64,15 @@
          lines_complete <= lines_complete + 4'd1;
          write_slot     <= next_slot(write_slot);
        end
@@ -330,7 +406,15 @@ diff -ruN base/rtl/window_control.sv work/rtl/window_control.sv
      end
    end
  
-@@ -89,29 +97,26 @@
+-  // The slot of line L was last read by window L - 2
+-  assign lines_ahead       = lines_started - windows_done;
+-  assign slot_free         = lines_ahead <= 4'd1;
+-  assign windows_caught_up = lines_ahead == 4'd0;
+-
+   // ==========================================================================
+   // Transmit credit
+   // ==========================================================================
+@@ -89,29 +92,26 @@
    // Window sequence
    // ==========================================================================
  
@@ -365,7 +449,7 @@ diff -ruN base/rtl/window_control.sv work/rtl/window_control.sv
          active       <= 1'b1;
          in_header    <= 1'b1;
          header_count <= '0;
-@@ -125,13 +130,13 @@
+@@ -125,13 +125,25 @@
            active <= ~last_bin;
          end
        end
@@ -374,6 +458,18 @@ diff -ruN base/rtl/window_control.sv work/rtl/window_control.sv
      end
    end
  
++  // The slot of line L was last read by window L - 2, whose reads are all
++  // issued two cycles after its last bin. The line's first sample write
++  // comes at least five cycles after the parser sees the slot free, so the
++  // slot is free from the cycle after that last bin. Held packets wait for
++  // the window to be done.
++  logic [3:0] windows_ended;
++
++  assign windows_ended     = windows_started - 4'(active);
++  assign slot_free         = (lines_started - windows_ended) <= 4'd1;
++  assign lines_ahead       = lines_started - windows_done;
++  assign windows_caught_up = lines_ahead == 4'd0;
++
 +  // window_slot moves on after the last bin, so the length is taken in the
 +  // header slots
    always_ff @(posedge clk) begin
@@ -382,7 +478,7 @@ diff -ruN base/rtl/window_control.sv work/rtl/window_control.sv
        length_m1 <= newest_length_m1;
    end
  
-@@ -167,8 +172,7 @@
+@@ -167,8 +179,7 @@
    // ==========================================================================
  
    // A window is done once its last bin has loaded the weight request

@@ -24,16 +24,16 @@ $(ECO2_COPY)/design.json: $(STAMPS)/eco2_copy.sha
 	done
 	$(PYTHON) scripts/eco_design.py $(ECO2_COPY)
 
-.PHONY: eco2-copy eco2-bench eco2-bench-unpatched eco2-taps eco2-taps-unpatched
+.PHONY: eco2-copy eco2-bench eco2-bench-unpatched
 eco2-copy: $(ECO2_COPY)/design.json
 
 eco2-bench: $(ECO2_COPY)/design.json
 	$(ECO2_SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff/eco2_bench
 
 # Release 1.3's RTL with the ECO's bench: ECO 1's copy with the bench patch
-# alone. Every new test must fail there.
+# alone. Every new bench test must fail there.
 ECO2_UNPATCHED := build/eco2_unpatched
-ECO2_NEW_TESTS := tx_reset_stopped tx_reset_power_on line_rate
+ECO2_NEW_RUNS  := blocks+issue_rate reset_domains+tx_restart
 
 $(ECO2_UNPATCHED)/design.json: $(ECO1_COPY)/design.json $(ECO2_COPY)/design.json
 	rm -rf $(ECO2_UNPATCHED)
@@ -47,26 +47,31 @@ eco2-bench-unpatched: $(ECO2_UNPATCHED)/design.json
 	     --out build/signoff/eco2_unpatched > $(ECO2_UNPATCHED)/signoff.log 2>&1; then \
 	  echo "the ECO's bench passed on release 1.3's RTL"; exit 1; \
 	fi
-	for test in $(ECO2_NEW_TESTS); do \
-	  grep "fail run/test=$$test" $(ECO2_UNPATCHED)/signoff.log || \
-	    { tail -n 20 $(ECO2_UNPATCHED)/signoff.log; echo "$$test did not fail on release 1.3's RTL"; exit 1; }; \
+	for run in $(ECO2_NEW_RUNS); do \
+	  grep "fail run/test=$$run" $(ECO2_UNPATCHED)/signoff.log || \
+	    { tail -n 20 $(ECO2_UNPATCHED)/signoff.log; echo "$$run did not fail on release 1.3's RTL"; exit 1; }; \
 	done
-	echo "every new test fails on release 1.3's RTL"
+	echo "every new bench test fails on release 1.3's RTL"
 
-# TAPS = 6 needs a build of its own, outside sign-off's bench
-ECO2_TAPS_RUN = tests/taps_run.sh
+# Four-state runs outside sign-off's bench: the transmit pins from one
+# power-up state, and builds with TAPS below 8, which sign-off's bench
+# cannot make. Each must pass on the ECO's copy and fail on release 1.3's RTL.
+ECO2_XSIM = bash $(1)/tests/xsim/run_xsim.sh $(2) --monitor $(abspath views/ts_monitor/ts_monitor.v) \
+            --work $(abspath $(1))/xsim_checks
 
-eco2-taps: $(ECO2_COPY)/design.json
-	$(ECO2_TAPS_RUN) --tree $(ECO2_COPY) --taps 6 --work $(ECO2_DIR)/taps6
-	$(ECO2_TAPS_RUN) --tree $(ECO2_COPY) --taps 7 --work $(ECO2_DIR)/taps7
+.PHONY: eco2-xsim eco2-xsim-unpatched
+eco2-xsim: $(ECO2_COPY)/design.json
+	$(call ECO2_XSIM,$(ECO2_COPY),tx_power_on)
+	for taps in 6 7 8; do $(call ECO2_XSIM,$(ECO2_COPY),taps --taps $$taps) || exit 1; done
 
-eco2-taps-unpatched: $(ECO2_UNPATCHED)/design.json
-	if $(ECO2_TAPS_RUN) --tree $(ECO2_UNPATCHED) --taps 6 --work $(ECO2_UNPATCHED)/taps6 \
-	     > $(ECO2_UNPATCHED)/taps6.log 2>&1; then \
-	  echo "the TAPS = 6 run passed on release 1.3's RTL"; exit 1; \
-	fi
-	grep '^FAIL' $(ECO2_UNPATCHED)/taps6.log | head -n 5
-	echo "the TAPS = 6 run fails on release 1.3's RTL"
+eco2-xsim-unpatched: $(ECO2_UNPATCHED)/design.json
+	for check in tx_power_on "taps --taps 6"; do \
+	  if $(call ECO2_XSIM,$(ECO2_UNPATCHED),$$check) > $(ECO2_UNPATCHED)/xsim.log 2>&1; then \
+	    echo "$$check passed on release 1.3's RTL"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(ECO2_UNPATCHED)/xsim.log | head -n 3; \
+	done
+	echo "both four-state checks fail on release 1.3's RTL"
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -209,7 +214,7 @@ eco2-spare-list: $(ECO2_DIR)/final.odb
 	INPUT_ODB=$< OUTPUT_LIST=$(ECO2_DIR)/gfr_chip_spares.csv $(SPARE_LIST_RUN)
 	diff $(SPARES_LIST) $(ECO2_DIR)/gfr_chip_spares.csv
 
-ECO2_OWN_CHECK_STEPS := eco2-patch-fault eco2-taps eco2-taps-unpatched eco2-scan-sim eco2-reset-x-sim \
+ECO2_OWN_CHECK_STEPS := eco2-patch-fault eco2-scan-sim eco2-reset-x-sim \
                         check-utilization check-clock-tree check-analog-rail check-ir-drop check-signal-layers \
                         eco2-gds-keepout eco2-fill-check eco2-spare-list
 eco2-own-checks: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.gds
