@@ -983,3 +983,81 @@ cells_moved        0      every start cell is locked
 nets_rerouted      250    169 tie nets and a few routed neighbours near each
                           of the 29 clusters
 =================  =====  =====================================================
+
+13. Functional ECO 2
+====================
+
+Functional ECO 2 mends three faults of the released RTL as one late change on
+release 1.3. As for ECO 1, the released RTL and bench stay as they are, and
+the change is the patches eco/eco2_rtl.patch and eco/eco2_tb.patch, which make
+applies after ECO 1's to a copy in build/eco2/copy (flow/eco2.mk). The
+following table lists the changes.
+
+==================  ==========================================================
+Unit                Change
+==================  ==========================================================
+clk_rst             The transmit domain's three-stage reset synchronizer
+                    (``reset_synchronizer_three_stage``) has every stage
+                    cleared by ``rst_n``, so the transmit FIFO's read side, the
+                    send stage and the transmit ready registers are cleared
+                    while ``rst_n`` is low, whether ``tx_ref_clk`` runs or not.
+                    The output registers keep no reset (section 5.2).
+window_control      A window starts in the cycle after the last bin of the
+                    window before, or one start cycle after the line is
+                    complete when the sequencer is idle, so windows that follow
+                    back to back take 3 + N core cycles. The slot of line L is
+                    free from the cycle after window L - 2 has issued its last
+                    bin, since all its line reads are then issued and the
+                    line's first write comes at least five cycles later. Held
+                    packets still wait until the window is done.
+framer              A second set of header field registers, loaded four slot
+                    stages after the first, because windows can follow four
+                    cycles apart.
+rx_parser           The first word of the next packet can be taken in the
+                    ``line_end`` cycle, which is registered, and the two
+                    states after a line are gone, so a line costs one core
+                    cycle a word.
+gfr_core,           With ``TAPS`` below 8, the array holds taps 8 - ``TAPS``
+tap_array           to 7, each with its own weight (interface specification,
+                    section 5.1). ``TAPS`` = 8 gives the same netlist as before.
+==================  ==========================================================
+
+The ECO is made on release 1.3's final database, build/spares/final.odb, by
+make eco2, with the steps of section 11.1 and these differences:
+
+- The spare cells and their ties are left out of the patch
+  (``eco_patch.py --keep``), so it neither uses nor removes them.
+- Synthesis encodes the parser's state one-hot, and the two states that go
+  renumber the state register, so every reader of the state is built again.
+  A start net stands in for a new net only where both carry the same values
+  on 4,096 random patterns and depend on the same registers, macros and ports
+  (``--exact --same-support --patterns 4096``). With 1,024 patterns, or with
+  nets taken where they are equal only where seen, the script's own check
+  found rebuilt points that differed.
+- Three registers are removed. The 47 new ones take the busy register's
+  place in its scan chain, and the chains close over the two parser state
+  registers (``--chain-place``).
+- Where a register output that the patch needs is at the fanout limit, a
+  buffer takes two of its loads, scan inputs first.
+
+Its sign-off configuration is signoff/gfr_chip_eco2.toml, with the chip's
+limits (signoff/gfr_chip_eco2.limits.toml), the patched copy as its design,
+ECO 2's synthesized RTL for the equivalence check, and release 1.3's final
+database as the frozen start, with ports, pins, pin order and outline kept.
+The removed cells are the old cones, so placement is not kept as a whole, and
+the goal on cells moved holds every remaining start cell in place. The goals
+were first set from a synthesis of window_control and framer alone, and then
+from the patch computed on release 1.3's database, before placement and
+routing ran, as given in the following table.
+
+=================  =====  =====================================================
+Figure             Goal   Reason
+=================  =====  =====================================================
+cells_added        1,100  1,010 cells of the patch (47 scan flip-flops, the
+                          rebuilt cones, buffers on full nets) and hold cells
+cells_removed      800    772 cells of the patch: three registers and the old
+                          cones
+cells_moved        0      every start cell is locked
+nets_rerouted      2,500  the new cells' nets, the reconnected pins' nets and
+                          the neighbours that the router moves
+=================  =====  =====================================================

@@ -98,13 +98,19 @@ eco2-synth: $(ECO2_DIR)/1_synth.v
 # As ECO 1: the patch from the start's netlist and the new synthesized one,
 # applied with every start cell locked, then routed, extracted and reported
 # by the release's own sessions. The spares and their ties are left out of
-# the comparison, so the patch neither uses nor removes them.
+# the comparison, so the patch neither uses nor removes them. The parser's
+# one-hot state register is renumbered by synthesis, so its readers are
+# rebuilt, and a start net stands in for a new one only where both carry
+# the same values on 4,096 random patterns and depend on the same
+# registers: at 1,024 patterns, or with nets equal only where seen, the
+# patch's own check found rebuilt points that differ.
 ECO2_START   := $(SPARES_DIR)/final.odb
 ECO2_REPORTS := $(ECO2_DIR)/reports
 ECO2_LOGS    := $(ECO2_DIR)/logs
 ECO2_ENV      = REPORTS=$(ECO2_REPORTS) ECO_THREADS=8 FUNCTIONAL_NAME=eco2
 ECO2_PATCH_ARGS = --start $(ECO2_DIR)/start.v --new $(ECO2_DIR)/1_synth.v --places $(ECO2_DIR)/start.places \
-                  --lib $(ECO1_LIBS) --hold scan_en=0 test_mode=0 --keep 'spare_c*' --prefix eco2
+                  --lib $(ECO1_LIBS) --hold scan_en=0 test_mode=0 --keep 'spare_c*' --prefix eco2 \
+                  --chain-place 'u_core.u_window_control.busy$$_DFFE_PN0P_' --exact --same-support --patterns 4096
 
 STAMP_INPUTS_eco2_stage := $(STAMP_INPUTS_eco1_stage)
 
@@ -119,9 +125,9 @@ $(ECO2_DIR)/patch.tcl $(ECO2_DIR)/scan_chains.txt &: $(ECO2_START) $(ECO2_DIR)/1
 	  OUTPUT_PLACES=$(ECO2_DIR)/start.places FUNCTIONAL_NAME=eco2,flow/scripts/eco_functional.tcl,0_netlist)
 	$(PYTHON) flow/scripts/eco_patch.py $(ECO2_PATCH_ARGS) --tcl $(ECO2_DIR)/patch.tcl.partial \
 	  --report $(ECO2_REPORTS)/eco2_patch.rpt --registers $(ECO2_DIR)/registers.txt \
-	  --chains $(ECO1_DIR)/scan_chains.txt --chains-out $(ECO2_DIR)/scan_chains.txt \
+	  --chains $(ECO1_DIR)/scan_chains.txt --chains-out $(ECO2_DIR)/scan_chains.txt.partial \
 	  > $(ECO2_LOGS)/0_patch.log 2>&1 || { tail -n 40 $(ECO2_LOGS)/0_patch.log; exit 1; }
-	mv $(ECO2_DIR)/patch.tcl.partial $(ECO2_DIR)/patch.tcl
+	$(call MOVE_IF_CHANGED,$(ECO2_DIR)/patch.tcl $(ECO2_DIR)/scan_chains.txt)
 
 .PHONY: eco2-patch eco2-patch-fault
 eco2-patch: $(ECO2_DIR)/patch.tcl

@@ -17,27 +17,33 @@ gds   = "build/eco2/final.gds"
 # ---------------------------------------------------------------------------
 
 # The ECO changes window_control (a count of started windows in place of
-# the busy register), framer (a second set of header fields) and the
+# the busy register), framer (a second set of header fields), rx_parser (a
+# registered line_end, and words taken in the line_end cycle) and the
 # transmit reset synchronizer (its second and third stages cleared by
-# rst_n). Synthesized alone with the kit's typical Liberty, window_control
-# goes from 316 cells and 89 flip-flops to 310 and 92, and framer from 192
-# and 85 to 278 and 127. The goals allow the 46 new scan flip-flops, their
-# enable multiplexers and next-state logic, the rebuilt cones of the changed
-# registers, and buffers and hold cells on the new nets; the spares are
-# kept out of the patch.
+# rst_n). Synthesis encodes the parser's state one-hot, so dropping its two
+# states after a line renumbers the state register, and every reader of the
+# state is built again. The goals were first set from a synthesis of
+# window_control and framer alone (250 cells added, 80 removed), and then
+# from the patch of run 44 (build/eco2/reports/eco2_patch.rpt: 1,010 cells
+# added, 772 removed, 47 registers added and 3 removed), before placement
+# and routing ran. The goals allow hold cells on top, and nets_rerouted
+# counts the new cells' nets, the reconnected pins' nets and the neighbours
+# that the router moves.
+#
+# The removed cells are the old cones, named by number, so placement is not
+# kept as a whole: the goal cells_moved holds every remaining start cell in
+# its place, and cells_removed bounds the removal.
 [frozen]
 start  = "build/spares/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_core.u_window_control.busy$_DFF_PN0_"]
-reason = "a late functional change on the released chip, made as a placement and routing ECO; the cells under except are removed by the change: the window sequencer's busy register, which the count of started windows replaces, and the gates of the old cones that the patch builds again from the new logic"
+keep   = ["ports", "pins", "pin_order", "outline"]
 
 [[goal]]
 figure = "cells_added"
-max    = 250
+max    = 1100
 
 [[goal]]
 figure = "cells_removed"
-max    = 80
+max    = 800
 
 [[goal]]
 figure = "cells_moved"
@@ -45,7 +51,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 2500
 
 # ---------------------------------------------------------------------------
 # Modes and corners

@@ -9,7 +9,7 @@
                  --lib LIB ... --tcl PATCH.tcl --report PATCH.rpt
                  --registers REGISTERS.txt [--chains REPORT --chains-out REPORT]
                  [--hold NET=VALUE ...] [--keep PATTERN ...] [--prefix eco1]
-                 [--fault wrong_gate]
+                 [--chain-place REGISTER] [--fault wrong_gate]
 
 START.v is the netlist of the start database (written by OpenROAD), NEW.v
 the synthesized netlist of the patched RTL. Both are flat. Registers, latches,
@@ -34,7 +34,9 @@ is seen at a point (observability don't-cares); one whose values are a start
 net's complement gets an inverter. Any other net gets a copy of its driving
 cell, whose inputs are built the same way; synthesis buffers are passed
 through, not copied. New registers take the scan version of their cell and
-the removed register's place in its scan chain, clock leaf and scan enable.
+the removed register's place in its scan chain, clock leaf and scan enable;
+with several removed registers, --chain-place names the one whose place they
+take, and the chains close over the others.
 Cells that drive nothing once the patch is in are removed. The patched start
 netlist is then simulated against NEW.v on other random values than those
 that chose the patch, and any point that differs fails the script.
@@ -428,51 +430,69 @@ def report_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def write_chains(path, out_path, chain, added):
-    """The chain report with the removed register's place given to the added
-    ones, in the order of the patch's stitching; positions and lengths are
-    counted again."""
+def write_chains(path, out_path, chain, added, bypassed=()):
+    """The chain report with the chain place given to the added registers, in
+    the order of the patch's stitching, and the bypassed removed registers
+    left out; positions and lengths are counted again."""
     if not chain:
         raise SystemExit("eco_patch: no chain place to write")
     old = report_name(chain["old"])
+    gone = {report_name(name) for name in bypassed}
     with open(path) as handle:
         lines = handle.read().splitlines()
-    found = [line for line in lines if line.startswith("cell ") and line.split()[-1] == old]
+    cells = [line.split() for line in lines if line.startswith("cell ")]
+    found = [fields for fields in cells if fields[-1] == old]
     if len(found) != 1:
         raise SystemExit(f"eco_patch: {old} is {len(found)} times in {path}")
-    number, _, domain, _ = found[0].split()[1:5]
-    out = [f"# {path} after the ECO patch (flow/scripts/eco_patch.py): {old} replaced by "
-           + ", ".join(report_name(n) for n in added)]
-    position = 0
+    missing = gone - {fields[-1] for fields in cells}
+    if missing:
+        raise SystemExit(f"eco_patch: {sorted(missing)} not in {path}")
+    number, _, domain, _ = found[0][1:5]
+    change = defaultdict(int)
+    change[(number, domain)] += len(added) - 1
+    for fields in cells:
+        if fields[-1] in gone:
+            change[(fields[1], fields[3])] -= 1
+    changed_chains = {key[0] for key in change}
+    names = ", ".join(report_name(n) for n in added)
+    header = f"# {path} after the ECO patch (flow/scripts/eco_patch.py): {old} replaced by {names}"
+    if gone:
+        header += "; left out: " + ", ".join(sorted(gone))
+    out = [header]
+    positions = defaultdict(int)
     for line in lines:
         fields = line.split()
-        if line.startswith("cell ") and fields[1] == number:
+        if line.startswith("cell ") and fields[1] in changed_chains:
+            if fields[-1] in gone:
+                continue
             names = [report_name(n) for n in added] if fields[-1] == old else [fields[-1]]
             for name in names:
-                position += 1
-                out.append(f"cell {number:>4} {position:>6}  {fields[3]:<29} {name}")
+                positions[fields[1]] += 1
+                out.append(f"cell {fields[1]:>4} {positions[fields[1]]:>6}  {fields[3]:<29} {name}")
             continue
         out.append(line)
-    grown = len(added) - 1
     final = []
-    segments = 0
+    segments = defaultdict(int)
     for line in out:
         fields = line.split()
-        if line.startswith("chain ") and fields[1] == number:
-            line = line.replace(f"length  {fields[3]}", f"length  {int(fields[3]) + grown}")
-            if fields[-3] == old or fields[-1] == old:
-                raise SystemExit("eco_patch: the removed register heads or ends its chain")
-        if line.startswith("segment ") and fields[1] == number and fields[2] == domain:
-            line = f"segment {number}  {domain:<30} {int(fields[-1]) + grown:>4}"
-            segments += 1
+        if line.startswith("chain ") and fields[1] in changed_chains:
+            delta = sum(count for key, count in change.items() if key[0] == fields[1])
+            line = line.replace(f"length  {fields[3]}", f"length  {int(fields[3]) + delta}")
+            if fields[-3] in gone | {old} or fields[-1] in gone | {old}:
+                raise SystemExit("eco_patch: a removed register heads or ends its chain")
+        if line.startswith("segment ") and (fields[1], fields[2]) in change:
+            line = f"segment {fields[1]}  {fields[2]:<30} {int(fields[-1]) + change[(fields[1], fields[2])]:>4}"
+            segments[(fields[1], fields[2])] += 1
         final.append(line)
-    if segments != 1:
-        raise SystemExit(f"eco_patch: chain {number} has {segments} segments of {domain}")
+    for key in change:
+        if segments[key] != 1:
+            raise SystemExit(f"eco_patch: chain {key[0]} has {segments[key]} segments of {key[1]}")
     with open(out_path, "w") as handle:
         handle.write("\n".join(final) + "\n")
 
 
 def main():
+    global WIDTH, MASK, GROUP
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--start", required=True)
     parser.add_argument("--new", required=True)
@@ -485,10 +505,20 @@ def main():
     parser.add_argument("--chains", help="the start's scan chain report")
     parser.add_argument("--chains-out", help="the chain report after the patch")
     parser.add_argument("--keep", nargs="*", default=[])
+    parser.add_argument("--chain-place", help="the removed register whose chain place the added ones take")
+    parser.add_argument("--exact", action="store_true", help="take start nets only where their values are equal")
+    parser.add_argument("--same-support", action="store_true",
+                        help="take start nets only for nets of the same registers, macros and ports")
+    parser.add_argument("--patterns", type=int, default=WIDTH, help="random patterns a simulation, a multiple of 8")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--fault", default="")
     args = parser.parse_args()
+    if args.patterns % len(BIASES):
+        raise SystemExit(f"eco_patch: --patterns must be a multiple of {len(BIASES)}")
+    WIDTH = args.patterns
+    MASK = (1 << WIDTH) - 1
+    GROUP = WIDTH // len(BIASES)
 
     cells = read_liberty(args.lib)
     held = {}
@@ -619,6 +649,22 @@ def main():
                 continue
             master, pins = start.insts[name]
             stack += [pins[p][0] for p in cells[master].outputs() if p in pins]
+
+    # A kept point that still reads a removed register through logic, where
+    # the random values found its input unchanged, is built again as well
+    changed_set = set(changed)
+    kept_points = sorted(set(new_points) & start_points_set - removed_set)
+    for name in kept_points:
+        master, pins = start.insts[name]
+        for pin, nets in sorted(pins.items()):
+            if cells[master].direction.get(pin) != "input" or pin in SCAN_PINS:
+                continue
+            for position, net in enumerate(nets):
+                key = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - position}]"
+                if net in fed and (name, key) not in changed_set:
+                    changed.append((name, key))
+                    changed_set.add((name, key))
+                    report.append(f"  change {name}/{key} (reads a removed register)")
     index = {}
     for net, (name, pin) in sorted(start.driver.items(), key=lambda item: (distance(item[1][0]), item[0])):
         if name in removed_set or net in fed:
@@ -732,6 +778,76 @@ def main():
         reused.append((start_net, target, f"gate {name} cloned, its net full"))
         return target
 
+    def split(start_net):
+        """A buffer on a full start net that takes two of its loads, scan
+        inputs first, where its driver cannot be cloned: the net and the
+        buffer's output then both have room."""
+        movable = sorted((load for load in start.loads.get(start_net, []) if load not in leaving),
+                         key=lambda load: (load[1] != "SCD", load))
+        if len(movable) < 2:
+            return None
+        target = fresh("net")
+        new_nets.append(target)
+        connections = {"A": take(start_net), "X": target}
+        for load in movable[:2]:
+            leaving.add(load)
+            edits.append(("connect", load[0], load[1], target))
+            added_loads[target] += 1
+        new_cells.append((fresh("split"), "sg13g2_buf_1", connections))
+        reused.append((start_net, target, "buffered, its net full"))
+        return target
+
+    # Support of a net: the registers, macros and ports it depends on, as a
+    # 256-bit signature. With --same-support a start net stands in only for a
+    # net of the same support, so that a rare term that the random values
+    # never set does not pass for equal.
+    def signature(netlist):
+        memo = {}
+
+        def sig(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                driver = netlist.driver.get(current)
+                if driver is None:
+                    base = current.split("[")[0]
+                    held_net = current in held or base in held
+                    memo[current] = 0 if held_net or current.startswith("1'b") else \
+                        1 << (int(hashlib.sha256(current.encode()).hexdigest(), 16) % 256)
+                    stack.pop()
+                    continue
+                name, pin = driver
+                master, pins = netlist.insts[name]
+                cell = cells[master]
+                if cell.sequential or not cell.function:
+                    memo[current] = 1 << (int(hashlib.sha256(name.encode()).hexdigest(), 16) % 256)
+                    stack.pop()
+                    continue
+                inputs = [n for p, nets in pins.items() if cell.direction.get(p) == "input" for n in nets]
+                pending = [n for n in inputs if n not in memo]
+                if pending:
+                    stack += pending
+                    continue
+                value = 0
+                for n in inputs:
+                    value |= memo[n]
+                memo[current] = value
+                stack.pop()
+            return memo[net]
+        return sig
+
+    start_support = signature(start)
+    new_support = signature(new)
+
+    def same_support(candidates, net):
+        if not args.same_support:
+            return candidates
+        return [candidate for candidate in candidates
+                if candidate not in start.driver or start_support(candidate) == new_support(net)]
+
     def realize(net):
         """A start net that carries NEW.v's net, built where needed; each
         call is one more load on it."""
@@ -740,15 +856,21 @@ def main():
         if net in made:
             return made[net]
         value = sim_new.value(net)
-        if value in index:
-            chosen = pick(index[value])
+        candidates = same_support(index.get(value, []), net)
+        if candidates:
+            chosen = pick(candidates)
             if chosen is not None:
                 reused.append((net, chosen, "equal"))
                 return take(chosen)
-            cloned = clone(index[value][0])
+            cloned = clone(candidates[0])
             if cloned is not None:
                 made[net] = cloned
                 return take(cloned)
+            buffered = split(candidates[0])
+            if buffered is not None:
+                index[value].append(buffered)
+                made[net] = buffered
+                return take(buffered)
         driver = new.driver.get(net)
         if driver is None:
             raise SystemExit(f"eco_patch: {net} of the new netlist has no driver")
@@ -759,8 +881,8 @@ def main():
         # placed nets need them
         if re.match(r"sg13g2_buf_\d+$", master):
             return realize(pins["A"][0])
-        # Equal where it is seen: the start net stands in
-        if not cell.sequential:
+        # Equal where it is seen: the start net stands in, unless --exact
+        if not cell.sequential and not args.exact:
             seen = care(net)
             if seen:
                 for candidate_value, candidates in index_items:
@@ -775,7 +897,7 @@ def main():
         new_nets.append(target)
         made[net] = target
         complement = (~value) & MASK
-        chosen = pick(index.get(complement, []))
+        chosen = pick(same_support(index.get(complement, []), net))
         if chosen is not None:
             new_cells.append((fresh("inv"), "sg13g2_inv_1", {"A": take(chosen), "Y": target}))
             return target
@@ -796,18 +918,41 @@ def main():
                 nets[net] = distance(start.driver[net][0]) if net in start.driver else 1e9
         return sorted(nets, key=lambda net: (nets[net], net))
 
-    # Scan chain: the removed register's place goes to the added ones
+    # Scan chain: one removed register's place goes to the added ones, and
+    # the chains close over any other removed register
     chain = {}
+    bypassed = []
     if added_registers:
-        if len(removed) != 1:
+        if args.chain_place:
+            if args.chain_place not in removed:
+                raise SystemExit(f"eco_patch: chain place {args.chain_place} is not a removed register; "
+                                 f"removed: {removed}")
+            old = args.chain_place
+        elif len(removed) == 1:
+            old = removed[0]
+        else:
             raise SystemExit(f"eco_patch: {len(added_registers)} added registers need the chain place "
                              f"of one removed register; removed: {removed}")
-        old = removed[0]
+        bypassed = [name for name in removed if name != old]
         old_pins = start.insts[old][1]
         old_q = old_pins["Q"][0]
         chain = {"old": old, "scan_in": old_pins["SCD"][0],
-                 "scan_out": [(n, p) for n, p in start.loads[old_q] if p == "SCD"]}
-        report.append(f"chain place of {old}: scan in {chain['scan_in']}, "
+                 "scan_out": [(n, p) for n, p in start.loads[old_q] if p == "SCD" and n not in removed_set]}
+    elif removed:
+        raise SystemExit(f"eco_patch: removed registers without added ones: {removed}")
+
+    # The scan input that reaches a register past removed ones; None where
+    # that is the chain place, whose output the last added register takes
+    def scan_source(name):
+        net = start.insts[name][1]["SCD"][0]
+        while net in start.driver and start.driver[net][0] in removed_set:
+            if start.driver[net][0] == chain["old"]:
+                return None
+            net = start.insts[start.driver[net][0]][1]["SCD"][0]
+        return net
+    if chain:
+        chain["scan_in"] = scan_source(chain["old"])
+        report.append(f"chain place of {chain['old']}: scan in {chain['scan_in']}, "
                       f"scan out to {', '.join(n + '/' + p for n, p in chain['scan_out'])}")
 
     # Build: added registers first, then the changed points
@@ -819,8 +964,10 @@ def main():
         if twin is None:
             raise SystemExit(f"eco_patch: {master} has no scan version here")
         q_net = pins["Q"][0]
-        made[q_net] = q_net
-        new_nets.append(q_net)
+        # A start net of the same name is another signal
+        target = q_net if q_net not in start.driver and q_net not in start.loads else fresh("net")
+        made[q_net] = target
+        new_nets.append(target)
     for name in added_registers:
         master, pins = new.insts[name]
         cell = cells[master]
@@ -841,7 +988,7 @@ def main():
             elif way == "input":
                 connections[pin] = realize(nets[0])
             elif way == "output":
-                connections[pin] = nets[0]
+                connections[pin] = made.get(nets[0], nets[0])
         connections["SCD"] = take(previous) if previous in start.driver else previous
         enable = pick(peer_nets("SCE", scan_registers))
         if enable is None:
@@ -860,6 +1007,12 @@ def main():
         edits.append(("connect", name, pin, realize(net)))
     for load, pin in chain.get("scan_out", []):
         edits.append(("connect", load, pin, previous))
+    for name in bypassed:
+        source = scan_source(name)
+        for load, pin in start.loads[start.insts[name][1]["Q"][0]]:
+            if pin == "SCD" and load not in removed_set:
+                edits.append(("connect", load, pin, previous if source is None else take(source)))
+                report.append(f"chain closed over {name}: {load}/{pin}")
 
     # No start net that the patch loads may exceed the fanout limit
     over = [(net, fanout(net)) for net in added_loads if net in start.driver and fanout(net) > args.max_fanout]
@@ -913,6 +1066,9 @@ def main():
                 for net in nets:
                     loads[net].discard((name, pin))
                     queue.append(net)
+    # Pins of swept cells need no new net
+    edits = [edit for edit in edits if edit[1] not in gone]
+
     # A removed register's output still read elsewhere is an error
     for name in removed:
         master, pins = start.insts[name]
@@ -1044,7 +1200,7 @@ def main():
               "  }",
               "}"]
     if args.chains:
-        write_chains(args.chains, args.chains_out, chain, added_registers)
+        write_chains(args.chains, args.chains_out, chain, added_registers, bypassed)
     registers = sorted(set(added_registers) | {name for name, _ in changed})
     lines.append("set ::eco_changed_registers {" + " ".join("{" + n + "}" for n in registers) + "}")
     with open(args.tcl, "w") as handle:
