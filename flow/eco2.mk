@@ -107,12 +107,14 @@ eco2-synth: $(ECO2_DIR)/1_synth.v
 ECO2_START   := $(SPARES_DIR)/final.odb
 ECO2_REPORTS := $(ECO2_DIR)/reports
 ECO2_LOGS    := $(ECO2_DIR)/logs
-ECO2_ENV      = REPORTS=$(ECO2_REPORTS) ECO_THREADS=8 FUNCTIONAL_NAME=eco2
+ECO2_ENV      = REPORTS=$(ECO2_REPORTS) ECO_THREADS=8 FUNCTIONAL_NAME=eco2 FUNCTIONAL_REPAIR=1
 ECO2_PATCH_ARGS = --start $(ECO2_DIR)/start.v --new $(ECO2_DIR)/1_synth.v --places $(ECO2_DIR)/start.places \
                   --lib $(ECO1_LIBS) --hold scan_en=0 test_mode=0 --keep 'spare_c*' --prefix eco2 \
                   --chain-place 'u_core.u_window_control.busy$$_DFFE_PN0P_' --exact --same-support --patterns 4096
 
-STAMP_INPUTS_eco2_stage := $(STAMP_INPUTS_eco1_stage)
+STAMP_INPUTS_eco2_stage  := $(STAMP_INPUTS_eco1_stage)
+STAMP_INPUTS_eco2_layout := flow/scripts/eco_functional.tcl flow/scripts/eco.tcl flow/scripts/extraction.tcl \
+                            flow/scripts/route_stop.tcl $(TIMING_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SDC)
 
 define eco2_session
 	$(1) $(OPENROAD_RUN) $(2) > $(ECO2_LOGS)/$(3).log 2>&1 || { tail -n 40 $(ECO2_LOGS)/$(3).log; exit 1; }
@@ -140,8 +142,8 @@ eco2-patch-fault: $(ECO2_DIR)/patch.tcl
 	fi
 	grep '^FAIL eco_patch' $(ECO2_LOGS)/0_patch_fault.log
 
-# Patch and functional hold, shift hold, routing
-$(ECO2_DIR)/2_shift.odb: $(ECO2_DIR)/patch.tcl $(SRAM_LIBS)
+# Patch, repair of the new nets and functional hold, shift hold, routing
+$(ECO2_DIR)/2_shift.odb: $(ECO2_DIR)/patch.tcl $(STAMPS)/eco2_layout.sha $(SRAM_LIBS)
 	$(call eco2_session,ECO_PHASE=extract INPUT_ODB=$(ECO2_START) ECO_SPEF=$(ECO2_REPORTS)/start.spef $(ECO2_ENV),\
 	  flow/scripts/eco.tcl,1_extract_start)
 	$(call eco2_session,FUNCTIONAL_PHASE=patch INPUT_ODB=$(ECO2_START) OUTPUT_ODB=$(ECO2_DIR)/1_patch.odb \

@@ -296,6 +296,29 @@ if {$phase eq "patch"} {
   }
   set endpoints [changed_endpoints {D}]
   report_endpoints $endpoints before
+
+  # A patch of whole cones keeps synthesis's unbuffered nets, whose fanout
+  # and wires break slew and setup. With FUNCTIONAL_REPAIR set, slew,
+  # capacitance and setup are repaired while every start cell is
+  # dont_touch, so that only the new cells are sized and only buffers are
+  # added.
+  if {[info exists ::env(FUNCTIONAL_REPAIR)] && $::env(FUNCTIONAL_REPAIR)} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -verbose
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    puts "FIGURE $eco_name repair: [llength [$block getInsts]] cells after slew, capacitance and setup repair"
+    report_endpoints $endpoints repaired
+  }
+
   puts "Hold cells, functional mode: [repair_endpoint_hold $endpoints $hold_margin ${eco_name}_hold_func]"
   report_endpoints $endpoints after
 }
