@@ -310,6 +310,9 @@ if {$phase eq "patch"} {
         lappend held $inst
       }
     }
+    # Parasitics are loaded afresh after the new cells' moves, or the
+    # resizer stops at its first buffer (EST-0104)
+    load_parasitics
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -verbose
     foreach inst $held {
