@@ -299,15 +299,24 @@ if {$phase eq "patch"} {
 
   # A patch of whole cones keeps synthesis's unbuffered nets, whose fanout
   # and wires break slew and setup. With FUNCTIONAL_REPAIR set, slew,
-  # capacitance and setup are repaired while every start cell is
-  # dont_touch, so that only the new cells are sized and only buffers are
-  # added.
+  # capacitance and setup are repaired while every start cell and start net
+  # is dont_touch, so that only the new cells are sized and only the new
+  # nets are buffered. Antenna diodes stay free: the resizer stops on a
+  # dont_touch load pin (RSZ-3006).
   if {[info exists ::env(FUNCTIONAL_REPAIR)] && $::env(FUNCTIONAL_REPAIR)} {
     set held {}
     foreach inst [$block getInsts] {
-      if {[dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+      if {[dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch] &&
+          [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
         $inst setDoNotTouch 1
         lappend held $inst
+      }
+    }
+    set held_nets {}
+    foreach net [signal_nets] {
+      if {[dict exists $::nets_before [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
       }
     }
     # Parasitics are loaded afresh after the new cells' moves, or the
@@ -317,6 +326,9 @@ if {$phase eq "patch"} {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -verbose
     foreach inst $held {
       $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+      $net setDoNotTouch 0
     }
     puts "FIGURE $eco_name repair: [llength [$block getInsts]] cells after slew, capacitance and setup repair"
     report_endpoints $endpoints repaired
