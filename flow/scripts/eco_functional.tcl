@@ -298,20 +298,12 @@ if {$phase eq "patch"} {
   report_endpoints $endpoints before
 
   # A patch of whole cones keeps synthesis's unbuffered nets, whose fanout
-  # and wires break slew and setup. With FUNCTIONAL_REPAIR set, slew,
-  # capacitance and setup are repaired while every start cell and start net
-  # is dont_touch, so that only the new cells are sized and only the new
-  # nets are buffered. Antenna diodes stay free: the resizer stops on a
-  # dont_touch load pin (RSZ-3006).
+  # and wires break slew and setup. With FUNCTIONAL_REPAIR set, the new nets
+  # get buffers while every start net is dont_touch, and then the new cells
+  # are sized for setup while every start cell is dont_touch too. Buffering
+  # is left out of the setup repair, because the resizer stops on a new net
+  # whose load is a dont_touch start cell (RSZ-3006).
   if {[info exists ::env(FUNCTIONAL_REPAIR)] && $::env(FUNCTIONAL_REPAIR)} {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch] &&
-          [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
-    }
     set held_nets {}
     foreach net [signal_nets] {
       if {[dict exists $::nets_before [$net getName]] && ![$net isDoNotTouch]} {
@@ -319,11 +311,16 @@ if {$phase eq "patch"} {
         lappend held_nets $net
       }
     }
-    # Parasitics are loaded afresh after the new cells' moves, or the
-    # resizer stops at its first buffer (EST-0104)
     load_parasitics
     repair_design -slew_margin 20 -cap_margin 20 -verbose
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -verbose
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
     foreach inst $held {
       $inst setDoNotTouch 0
     }
