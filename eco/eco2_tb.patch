@@ -1,6 +1,6 @@
 diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 --- base/tb/gfr_chip_tb.sv	2026-12-26 01:07:03.039590342 +0000
-+++ work/tb/gfr_chip_tb.sv	2026-12-26 02:48:57.588962775 +0000
++++ work/tb/gfr_chip_tb.sv	2026-12-26 03:57:16.052273223 +0000
 @@ -19,10 +19,12 @@
    localparam real QUIET_NS         = 1500.0;
    localparam int  REPORT_LIMIT     = 12;
@@ -50,7 +50,85 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    bit          checks_armed = 1'b0;
    int          stall_mode = 0;
    int          stall_left = 0;
-@@ -655,7 +663,7 @@
+@@ -610,11 +618,59 @@
+   int          stall_longest = 0;
+   bit          tx_hold = 1'b0;
+   bit          tx_force = 1'b0;
++  bit          reading_timed = 1'b0;
++  int          header_edge = 0;
++  int          reading_taken = -1;
++  bit          reading_channel = 1'b0;
++  int          reading_youngest = -1;
+ 
+   function automatic logic [15:0] reading_word(input bit channel);
+     return {channel, 1'b1, 2'b00, channel ? supply_reading : temperature_reading};
+   endfunction
+ 
++  // With the monitor feed following the core edge count, a reading names
++  // the core edge after which the monitor took it. The header fields can
++  // take it from the fourth edge after that one: the monitor takes the
++  // feed at the next edge, the chip registers the value at the second and
++  // records it at the third. Word 0 enters the transmit FIFO seven edges
++  // after the header fields are taken, and the FIFO's synchronizer, send
++  // stage and output register take over three tx_ref_clk periods more, so
++  // at least three core edges. A reading is thus at least 14 edges old at
++  // the edge count where tx_clk samples word 0; the bound leaves two edges
++  // of margin for the clock crossing.
++  localparam int READING_AGE_CYCLES = 12;
++
++  task automatic check_reading_age(input logic [16:0] word);
++    int age;
++    int taken;
++    if (word[16] || word[13:12] != 2'b00 || (!word[14] && word[15:0] != 16'h0000)) begin
++      fail($sformatf("output line %0d word 2: got %05h, not a reading word", expect_line, word));
++      return;
++    end
++    if (!word[14]) begin
++      if (reading_taken >= 0)
++        fail($sformatf("output line %0d word 2: no reading, after a line carried the one taken at core edge %0d",
++                       expect_line, reading_taken));
++      return;
++    end
++
++    age = int'(12'(12'(header_edge) - word[11:0]));
++    taken = header_edge - age;
++    if (reading_youngest < 0 || age < reading_youngest) reading_youngest = age;
++    if (age < READING_AGE_CYCLES)
++      fail($sformatf("output line %0d word 2: reading %03h taken at core edge %0d, %0d edges before its first word at edge %0d, %s %0d",
++                     expect_line, word[11:0], taken, age, header_edge, "after the header fields were taken, at least",
++                     READING_AGE_CYCLES));
++    else if (taken < reading_taken)
++      fail($sformatf("output line %0d word 2: reading taken at core edge %0d, older than the previous line's at %0d",
++                     expect_line, taken, reading_taken));
++    else if (taken > reading_taken && word[15] != (reading_taken >= 0 && !reading_channel))
++      fail($sformatf("output line %0d word 2: new reading of channel %0d, expected the channels to alternate from temperature",
++                     expect_line, word[15]));
++    reading_taken = taken;
++    reading_channel = word[15];
++  endtask
++
+   task automatic check_word(input logic [16:0] word);
+     logic [16:0] expected;
+     bit          good;
+@@ -631,6 +687,7 @@
+       line_bins.push_back(int'(expected[10:0]) + 1);
+     end else expect_position++;
+ 
++    if (expect_position == 0) header_edge = core_edges;
+     good = (word == expected);
+ 
+     // Monitor reading in header word 2
+@@ -640,7 +697,8 @@
+     end
+     if (expect_position == 2 && word[14] && !word[16]) reading_seen = 1;
+ 
+-    if (!good)
++    if (reading_timed && expect_position == 2) check_reading_age(word);
++    else if (!good)
+       fail($sformatf("output line %0d word %0d: got %05h, expected %05h", expect_line, expect_position, word, expected));
+     words_checked++;
+     expect_index++;
+@@ -655,7 +713,7 @@
  
        // Words that left before the transmit domain entered reset still
        // belong to the stream before the reset.
@@ -59,7 +137,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
          expect_words = pending_words;
          expect_index = 0;
          expect_line = -1;
-@@ -667,8 +675,9 @@
+@@ -667,8 +725,9 @@
        end
  
        if (checks_armed) begin
@@ -71,7 +149,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
          // Words may still leave at the edge where tx_ready is first low
          // and at the four edges after it.
          if (tx_valid && tx_low_edges > 5)
-@@ -683,6 +692,10 @@
+@@ -683,6 +742,10 @@
            fail("tx_valid high at the third tx_clk edge after the transmit clock restarted");
          if (tx_edges - restart_edge > 3 && tx_valid && restart_word_edge < 0)
            restart_word_edge = tx_edges - restart_edge;
@@ -82,7 +160,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
        end
  
        if (tx_valid && checks_armed) begin
-@@ -764,6 +777,23 @@
+@@ -764,6 +827,23 @@
      data_change_time = $realtime;
    end
  
@@ -106,7 +184,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    // ==========================================================================
    // Status pins and reset bookkeeping
    // ==========================================================================
-@@ -790,6 +820,7 @@
+@@ -790,6 +870,7 @@
    end
  
    always @(posedge rst_n) begin
@@ -114,7 +192,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
      rst_rise_time = $realtime;
      rx_edge_at_rise = rx_edges;
      tx_edge_at_rise = tx_edges;
-@@ -936,6 +967,13 @@
+@@ -936,6 +1017,13 @@
      made_tx.delete();
    endtask
  
@@ -128,7 +206,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    task automatic make_register(input logic [7:0] address, input logic [15:0] value);
      made_rx.push_back({1'b1, 4'h2, 4'h0, address});
      made_rx.push_back({1'b0, value});
-@@ -965,6 +1003,81 @@
+@@ -965,6 +1053,81 @@
      make_clear();
    endtask
  
@@ -210,7 +288,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
    // ==========================================================================
    // Monitor schedule
    // ==========================================================================
-@@ -2021,24 +2134,185 @@
+@@ -2021,24 +2184,228 @@
      reset_transmit_stopped(15.0, 1'b0);
    endtask
  
@@ -385,8 +463,7 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +    end
 +    finish_stream();
 +  endtask
- 
--    case (test_name)
++
 +  // Twelve lines of four bins with 1.0 on tap 7 alone in every weight set,
 +  // so each output line repeats its newest line. Built with fewer than
 +  // eight taps, the array must still hold the newest lines.
@@ -406,19 +483,64 @@ diff -ruN base/tb/gfr_chip_tb.sv work/tb/gfr_chip_tb.sv
 +    start_stream(words);
 +    finish_stream();
 +  endtask
+ 
+-    case (test_name)
++  // One-bin echo lines at the full receive rate start their windows five
++  // or six core cycles apart, within the framer's slot delay, while the
++  // monitor converts every 60 core cycles or so, alternating channels. Each
++  // header is checked exactly except word 2, which must carry a reading
++  // taken before the line started, no older than the previous line's.
++  localparam int AGE_LINES          = 320;
++  localparam int AGE_INTERVAL       = 16;
++
++  bit feed_counts = 1'b0;
++
++  always @(negedge core_clk) if (feed_counts) feed(12'(core_edges), 12'(core_edges));
++
++  task automatic run_reading_age();
++    logic [16:0] words [$];
++    set_traffic(0, 1, 0, 0, 1, 1);
++    reset_chip(100.0);
++    #200.0;
++
++    // Monitor enabled ahead of the lines
++    feed_counts = 1;
++    make_clear();
++    make_clear_lines();
++    make_register(8'h02, 16'(AGE_INTERVAL));
++    make_register(8'h01, 16'h0003);
++    for (int line = 0; line < AGE_LINES; line++) make_line(line % 32, 1, line % 16 == 0, 16'h0000);
++    expect_stream(made_tx, 1'b0);
++    words = made_rx;
++    make_clear();
++
++    reading_timed = 1;
++    reading_taken = -1;
++    reading_youngest = -1;
++    start_stream(words);
++    finish_stream();
++    reading_timed = 0;
++    feed_counts = 0;
++    feed(temperature_reading, supply_reading);
++
++    if (reading_taken < 0) fail("no output line carried a monitor reading");
++    $display("monitor readings in headers: the youngest was taken %0d core edges before its line's first word, %s %0d",
++             reading_youngest, "the bound is", READING_AGE_CYCLES);
++  endtask
 +
 +  task automatic run_test(input string name);
 +    case (name)
        "workload":      run_workload();
        "backpressure":  begin set_traffic(20, 8, 1, 30, 1, 60); run_case("backpressure", 1, 0); end
        "midstream":     begin set_traffic(10, 4, 0, 0, 1, 1); run_case("midstream", 1, 0); end
-@@ -2050,12 +2324,44 @@
+@@ -2050,12 +2417,45 @@
        "monitor_pairs": run_monitor_pairs();
        "reset_pulses":  run_reset_pulses();
        "reset_domains": run_reset_domains();
 +      "tx_restart":    run_tx_restart();
 +      "issue_rate":    run_issue_rate();
 +      "taps_newest":   run_taps_newest();
++      "reading_age":   run_reading_age();
        "random": begin
          set_traffic($urandom_range(40, 0), $urandom_range(12, 1), 1, $urandom_range(60, 1), 1, $urandom_range(200, 2));
          run_case(random_case, 1, 0);
@@ -920,7 +1042,7 @@ diff -ruN base/tests/xsim/tx_power_on_tb.sv work/tests/xsim/tx_power_on_tb.sv
 +
 +endmodule
 --- base/design.json	2026-12-26 01:07:03.041070758 +0000
-+++ work/design.json	2026-12-26 02:48:57.588491060 +0000
++++ work/design.json	2026-12-26 03:57:16.057320367 +0000
 @@ -65,13 +65,13 @@
        "+test=backpressure",
        "+test=midstream",
@@ -931,7 +1053,8 @@ diff -ruN base/tests/xsim/tx_power_on_tb.sv work/tests/xsim/tx_power_on_tb.sv
 -      "+test=blocks",
 +      "+test=blocks+issue_rate",
        "+test=monitor",
-       "+test=monitor_pairs",
+-      "+test=monitor_pairs",
++      "+test=monitor_pairs+reading_age",
        "+test=reset_pulses",
 -      "+test=reset_domains",
 +      "+test=reset_domains+tx_restart",
