@@ -26,20 +26,26 @@ gds   = "build/eco2/final.gds"
 # window_control and framer alone (250 cells added, 80 removed), and then
 # from the patch of run 44 (build/eco2/reports/eco2_patch.rpt: 1,010 cells
 # added, 772 removed, 47 registers added and 3 removed), before placement
-# and routing ran. The goals allow hold cells on top, and nets_rerouted
-# counts the new cells' nets, the reconnected pins' nets and the neighbours
-# that the router moves.
+# and routing ran. The first routing of the patch missed setup by 4.69 ns
+# at slow, where start nets drive new loads far away, so the stage now
+# repairs slew, capacitance and setup before routing, with start cells
+# sized and start nets buffered where needed, and repairs the routed
+# result once more (sizing, hold). The goals were raised for that before
+# the repaired stage ran: repair buffers and hold cells on top of the
+# patch, and start cells that a larger size no longer fits in place moved
+# to the nearest free site. nets_rerouted counts the new cells' nets, the
+# reconnected pins' nets and the neighbours that the router moves.
 #
 # The removed cells are the old cones, named by number, so placement is not
-# kept as a whole: the goal cells_moved holds every remaining start cell in
-# its place, and cells_removed bounds the removal.
+# kept as a whole: the goal cells_moved bounds the start cells that move,
+# and cells_removed bounds the removal.
 [frozen]
 start  = "build/spares/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline"]
 
 [[goal]]
 figure = "cells_added"
-max    = 1100
+max    = 1400
 
 [[goal]]
 figure = "cells_removed"
@@ -47,11 +53,11 @@ max    = 800
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2500
+max    = 3500
 
 # ---------------------------------------------------------------------------
 # Modes and corners

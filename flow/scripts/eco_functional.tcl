@@ -10,6 +10,7 @@
 #            placed beside their pins, hold on the changed endpoints in the
 #            functional mode, legalization of the new cells alone
 #   shift    hold on the changed scan endpoints in the shift mode
+#   repair   slew, capacitance, setup and hold on the routed database
 # Extraction, routing and the reports are eco.tcl's sessions.
 set phase $::env(FUNCTIONAL_PHASE)
 set eco_name $::env(FUNCTIONAL_NAME)
@@ -276,6 +277,26 @@ proc changed_endpoints {pin_names} {
   return $pins
 }
 
+# A patch of whole cones keeps synthesis's unbuffered nets, and takes start
+# nets to new loads far from their drivers, which break slew and setup
+# (run 44: -4.69 ns at slow on a start nor3_1 driving 0.29 pF). Slew,
+# capacitance and setup are repaired as in the release's first repair
+# pass, without its clock balancing: the resizer may size start cells and
+# buffer start nets, and legalization then moves only new and resized
+# cells. With SIZING_ONLY, on routed nets, setup is repaired by sizing
+# alone, which keeps every routed net.
+proc repair_new_logic {sizing_only} {
+  load_parasitics
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  if {$sizing_only} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  } else {
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+  }
+  puts "FIGURE $::eco_name repair: [llength [$::block getInsts]] cells after slew, capacitance and setup repair"
+}
+
 # The hold margin of the release's repair sessions (eco.tcl): 100 ps beyond
 # the constraints' uncertainty
 set hold_margin 0.1
@@ -297,37 +318,8 @@ if {$phase eq "patch"} {
   set endpoints [changed_endpoints {D}]
   report_endpoints $endpoints before
 
-  # A patch of whole cones keeps synthesis's unbuffered nets, whose fanout
-  # and wires break slew and setup. With FUNCTIONAL_REPAIR set, the new nets
-  # get buffers while every start net is dont_touch, and then the new cells
-  # are sized for setup while every start cell is dont_touch too. Buffering
-  # is left out of the setup repair, because the resizer stops on a new net
-  # whose load is a dont_touch start cell (RSZ-3006).
   if {[info exists ::env(FUNCTIONAL_REPAIR)] && $::env(FUNCTIONAL_REPAIR)} {
-    set held_nets {}
-    foreach net [signal_nets] {
-      if {[dict exists $::nets_before [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-      }
-    }
-    load_parasitics
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
-    }
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
-    foreach inst $held {
-      $inst setDoNotTouch 0
-    }
-    foreach net $held_nets {
-      $net setDoNotTouch 0
-    }
-    puts "FIGURE $eco_name repair: [llength [$block getInsts]] cells after slew, capacitance and setup repair"
+    repair_new_logic 0
     report_endpoints $endpoints repaired
   }
 
@@ -345,6 +337,17 @@ if {$phase eq "shift"} {
   report_endpoints $endpoints before
   puts "Hold cells, shift mode: [repair_endpoint_hold $endpoints $hold_margin ${eco_name}_hold_shift]"
   report_endpoints $endpoints after
+}
+
+# ----------------------------------------------------------------------------
+# Repair session on the routed database
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance and setup by sizing on the routed and extracted nets,
+# then hold at every endpoint in the functional mode
+if {$phase eq "repair"} {
+  repair_new_logic 1
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 legalize_changes
