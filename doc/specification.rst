@@ -1039,25 +1039,35 @@ make eco2, with the steps of section 11.1 and these differences:
   registers (``--chain-place``).
 - Where a register output that the patch needs is at the fanout limit, a
   buffer takes two of its loads, scan inputs first.
+- The patch keeps synthesis's unbuffered nets and takes start nets to new
+  loads far from their drivers, so the patch session repairs slew,
+  capacitance and setup as the release's first repair pass does, without its
+  clock balancing (start cells may be sized and start nets buffered), before
+  the hold cells are added. After routing, a repair session on the extracted
+  nets sizes cells for setup, repairs slew and capacitance and adds hold
+  cells at every endpoint, and the changed nets are routed again.
 
 Its sign-off configuration is signoff/gfr_chip_eco2.toml, with the chip's
 limits (signoff/gfr_chip_eco2.limits.toml), the patched copy as its design,
 ECO 2's synthesized RTL for the equivalence check, and release 1.3's final
 database as the frozen start, with ports, pins, pin order and outline kept.
 The removed cells are the old cones, so placement is not kept as a whole, and
-the goal on cells moved holds every remaining start cell in place. The goals
-were first set from a synthesis of window_control and framer alone, and then
-from the patch computed on release 1.3's database, before placement and
-routing ran, as given in the following table.
+the goal on cells moved bounds the start cells that move. The goals were
+first set from a synthesis of window_control and framer alone, then from the
+patch computed on release 1.3's database, and raised for the repairs before
+the repaired stage ran, as given in the following table.
 
 =================  =====  =====================================================
 Figure             Goal   Reason
 =================  =====  =====================================================
-cells_added        1,100  1,010 cells of the patch (47 scan flip-flops, the
-                          rebuilt cones, buffers on full nets) and hold cells
+cells_added        1,400  1,010 cells of the patch (47 scan flip-flops, the
+                          rebuilt cones, buffers on full nets), repair buffers
+                          and hold cells
 cells_removed      800    772 cells of the patch: three registers and the old
                           cones
-cells_moved        0      every start cell is locked
-nets_rerouted      2,500  the new cells' nets, the reconnected pins' nets and
-                          the neighbours that the router moves
+cells_moved        50     unchanged start cells are locked; a start cell that
+                          the repair sizes up may move to the nearest free site
+nets_rerouted      3,500  the new cells' nets, the reconnected pins' nets, the
+                          repaired nets and the neighbours that the router
+                          moves
 =================  =====  =====================================================

@@ -126,10 +126,11 @@ endef
 # check (the patched netlist against the new one, on other random values
 # than those that chose it) must pass; FAULT=wrong_gate must fail it. The
 # patch and chain report are replaced only when their content changes, so
-# that an edit of the script that leaves them as they were reruns no layout.
+# that an edit of the script that leaves them as they were reruns no layout,
+# and patch.stamp marks the run.
 MOVE_IF_CHANGED = for file in $(1); do cmp -s $$file.partial $$file && rm $$file.partial || mv $$file.partial $$file; done
 
-$(ECO1_DIR)/patch.tcl $(ECO1_DIR)/scan_chains.txt &: $(ECO1_START) $(ECO1_DIR)/1_synth.v $(CHAIN_REPORT) \
+$(ECO1_DIR)/patch.stamp: $(ECO1_START) $(ECO1_DIR)/1_synth.v $(CHAIN_REPORT) \
                                                  $(STAMPS)/eco1_stage.sha
 	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
 	$(call eco1_session,FUNCTIONAL_PHASE=netlist INPUT_ODB=$(ECO1_START) OUTPUT_NETLIST=$(ECO1_DIR)/start.v \
@@ -138,6 +139,9 @@ $(ECO1_DIR)/patch.tcl $(ECO1_DIR)/scan_chains.txt &: $(ECO1_START) $(ECO1_DIR)/1
 	  --registers $(ECO1_DIR)/registers.txt --chains $(CHAIN_REPORT) --chains-out $(ECO1_DIR)/scan_chains.txt.partial \
 	  > $(ECO1_LOGS)/0_patch.log 2>&1 || { tail -n 40 $(ECO1_LOGS)/0_patch.log; exit 1; }
 	$(call MOVE_IF_CHANGED,$(ECO1_DIR)/patch.tcl $(ECO1_DIR)/scan_chains.txt)
+	touch $@
+
+$(ECO1_DIR)/patch.tcl $(ECO1_DIR)/scan_chains.txt: $(ECO1_DIR)/patch.stamp ;
 
 .PHONY: eco1-patch-fault
 eco1-patch-fault: $(ECO1_DIR)/patch.tcl

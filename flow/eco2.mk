@@ -120,7 +120,7 @@ define eco2_session
 	$(1) $(OPENROAD_RUN) $(2) > $(ECO2_LOGS)/$(3).log 2>&1 || { tail -n 40 $(ECO2_LOGS)/$(3).log; exit 1; }
 endef
 
-$(ECO2_DIR)/patch.tcl $(ECO2_DIR)/scan_chains.txt &: $(ECO2_START) $(ECO2_DIR)/1_synth.v $(ECO1_DIR)/scan_chains.txt \
+$(ECO2_DIR)/patch.stamp: $(ECO2_START) $(ECO2_DIR)/1_synth.v $(ECO1_DIR)/scan_chains.txt \
                                                  $(STAMPS)/eco2_stage.sha
 	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS)
 	$(call eco2_session,FUNCTIONAL_PHASE=netlist INPUT_ODB=$(ECO2_START) OUTPUT_NETLIST=$(ECO2_DIR)/start.v \
@@ -130,6 +130,9 @@ $(ECO2_DIR)/patch.tcl $(ECO2_DIR)/scan_chains.txt &: $(ECO2_START) $(ECO2_DIR)/1
 	  --chains $(ECO1_DIR)/scan_chains.txt --chains-out $(ECO2_DIR)/scan_chains.txt.partial \
 	  > $(ECO2_LOGS)/0_patch.log 2>&1 || { tail -n 40 $(ECO2_LOGS)/0_patch.log; exit 1; }
 	$(call MOVE_IF_CHANGED,$(ECO2_DIR)/patch.tcl $(ECO2_DIR)/scan_chains.txt)
+	touch $@
+
+$(ECO2_DIR)/patch.tcl $(ECO2_DIR)/scan_chains.txt: $(ECO2_DIR)/patch.stamp ;
 
 .PHONY: eco2-patch eco2-patch-fault
 eco2-patch: $(ECO2_DIR)/patch.tcl
