@@ -174,15 +174,28 @@ $(ECO2_DIR)/5_route.odb: $(ECO2_DIR)/4_repair.odb
 	$(call eco2_session,ECO_PHASE=route ECO_PASS=eco2 INPUT_ODB=$< OUTPUT_ODB=$@ $(ECO2_ENV),\
 	  flow/scripts/eco.tcl,5_route)
 
+# A second round on the first one's routed result: in run 44e the first left
+# long new nets on _1 drivers with slews near 3 ns (setup -1.77 ns at slow)
+$(ECO2_DIR)/6_repair.odb: $(ECO2_DIR)/5_route.odb
+	$(call eco2_session,ECO_PHASE=extract INPUT_ODB=$< ECO_SPEF=$(ECO2_REPORTS)/route2.spef $(ECO2_ENV),\
+	  flow/scripts/eco.tcl,6_extract_route)
+	$(call eco2_session,FUNCTIONAL_PHASE=repair INPUT_ODB=$< OUTPUT_ODB=$@ FUNCTIONAL_SPEF=$(ECO2_REPORTS)/route2.spef \
+	  STAGE_SDC=$(FLOW_SDC) $(ECO2_ENV),flow/scripts/eco_functional.tcl,6_repair)
+
+$(ECO2_DIR)/7_route.odb: $(ECO2_DIR)/6_repair.odb
+	$(call eco2_session,ECO_PHASE=route ECO_PASS=eco2 INPUT_ODB=$< OUTPUT_ODB=$@ $(ECO2_ENV),\
+	  flow/scripts/eco.tcl,7_route)
+
 # Each mode at each corner in a session of its own, as sign-off times them
-$(ECO2_DIR)/final.odb: $(ECO2_DIR)/5_route.odb
+$(ECO2_DIR)/final.odb: $(ECO2_DIR)/7_route.odb
 	pids=""; for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
 	  ECO_PHASE=report ECO_LABEL=eco2_$${mode%%:*} ECO_CORNER=$$corner STAGE_SDC=$${mode#*:} \
 	  INPUT_ODB=$< $(ECO2_ENV) openroad -exit -no_init -threads 1 flow/scripts/eco.tcl \
-	  > $(ECO2_LOGS)/6_report_$${mode%%:*}_$$corner.log 2>&1 & pids="$$pids $$!"; done; done; \
+	  > $(ECO2_LOGS)/8_report_$${mode%%:*}_$$corner.log 2>&1 & pids="$$pids $$!"; done; done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	grep -h '^FIGURE' $(ECO2_LOGS)/1_patch.log $(ECO2_LOGS)/2_shift.log $(ECO2_LOGS)/3_route.log \
-	  $(ECO2_LOGS)/4_repair.log $(ECO2_LOGS)/5_route.log $(ECO2_LOGS)/6_report_*.log
+	  $(ECO2_LOGS)/4_repair.log $(ECO2_LOGS)/5_route.log $(ECO2_LOGS)/6_repair.log $(ECO2_LOGS)/7_route.log \
+	  $(ECO2_LOGS)/8_report_*.log
 	cp $< $@
 
 # As for ECO 1: a full layout, whose fill then keeps release 1.3's wherever
