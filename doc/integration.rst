@@ -17,6 +17,12 @@ ceramic flat pack. Its 77 pads are 55 signal pads, the monitor's analog supply
 pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
+The interface specification describes the design with functional ECO 2
+(design specification, section 13), whose transmit reset, window issue rate
+and taps below eight differ from release 1.3. ECO 2's layout (run 44) does
+not yet meet timing, so the layout figures of this document are release
+1.3's.
+
 The figures come from run 40, release 1.3 (commit f2bcef7,
 runs/spares.rst), whose final database is release 1.2's with 432 spare
 cells added in free sites: the port slacks of section 3.1 from its sign-off

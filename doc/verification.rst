@@ -317,3 +317,88 @@ The ECO's database is checked as follows (``make signoff``):
   filler cells to differ from release 1.1's only within 20 um of the drawn
   change (its planted faults, a fill square and a filler cell 200 um away,
   must fail it).
+
+8. Functional ECO 2
+===================
+
+The ECO's RTL and bench are patches applied after ECO 1's (specification,
+section 13). ``make eco2-bench`` runs the whole bench and the mutants through
+the ECO's sign-off configuration. ``make eco2-bench-unpatched`` runs the ECO's
+bench on release 1.3's RTL and requires the runs ``blocks+issue_rate`` and
+``reset_domains+tx_restart`` to fail. ``make eco2-xsim`` runs the four-state
+benches of tests/xsim on the ECO's copy, and ``make eco2-xsim-unpatched``
+requires ``tx_power_on`` and the TAPS = 6 run to fail on release 1.3's RTL.
+All four run in CI. The twelve sign-off runs are kept by chaining the new
+tests onto existing runs with ``+``, each test after a reset of its own.
+
+The new tests are listed in the following table. Section numbers refer to
+the interface specification.
+
+=======================  ===================================================  =========
+Test                     Stimulus and checks                                  Section
+=======================  ===================================================  =========
+``tx_restart``           a 200-bin line, tx_ref_clk stopped after 63 output   3.3, 6.1,
+(run ``reset_domains+``  words (the read pointer at 64), rst_n low for        8.1, 8.2
+``tx_restart``)          100 ns with tx_ref_clk stopped, a table, weights
+                         and three 16-bin lines, tx_ref_clk started 30 us
+                         later. Only old-stream words at the first two
+                         tx_clk edges, tx_valid low from the third, then
+                         the three lines once, complete and in order.
+``tx_power_on``          four-state, Icarus with the kit's cell models: one   3.3, 8.1
+(tests/xsim)             legal power-up state set at time 0 (the transmit
+                         reset stages, ready, send and pin registers at 1,
+                         the read pointer at 0, the synchronized write
+                         pointer at 1), rst_n low from power-on, every clock
+                         running. tx_valid must be 0 at every tx_clk edge
+                         from the first after the first falling edge of
+                         tx_ref_clk.
+``issue_rate``           64 lines each of 1, 2, 3, 8 and 16 bins back to      6.2
+(run ``blocks+``         back at 100 MHz, tx_ready high. rx_ready must be
+``issue_rate``)          high at every rx_clk edge, the output line period
+                         over lines 8 to 63 within 30 ns of 55 input
+                         periods, and every word as computed by the bench.
+``taps_newest``          TAPS = 8 with 1.0 on tap 7: every output line        5.1
+(run ``gapmiss+``        repeats its echo line.
+``taps_newest``)
+TAPS = 6, 7 and 8        twelve 4-bin lines with 1.0 on tap 7, gfr_core       5.1
+(tests/xsim)             built with the TAPS given: every output line
+                         repeats its echo line.
+``reading_age``          320 one-bin lines back to back with the monitor      6.1, 7.4
+(run ``monitor_pairs+``  converting about every 60 core cycles, readings
+``reading_age``)         set to the core cycle that takes them. Word 2 of
+                         every header must carry a reading at least 12 core
+                         cycles old when the line's first word leaves (the
+                         design's latency is 14), never older than the line
+                         before's, with alternating channels.
+=======================  ===================================================  =========
+
+Every run of the ECO's bench also requires tx_valid to be low from the third
+tx_clk edge after rst_n falls (the released bench allows four), the transmit
+pins to change only at falling edges of tx_ref_clk, and tx_valid to be 0 from
+the first tx_clk edge after the first falling edge of tx_ref_clk while rst_n
+has been low since power-on. The two-state runs start from one power-up state,
+so this last check cannot reproduce the power-on case, which ``tx_power_on``
+covers.
+
+On release 1.3's RTL, ``issue_rate`` fails with rx_ready low at 184 receive
+edges while 1-bin lines were sent, ``tx_restart`` with the new stream's first
+header word 0xA80F at the second tx_clk edge after the restart,
+``tx_power_on`` with tx_valid at 1 at tx_clk edge 2 and TAPS = 6 with output
+line 0 differing from echo line 0 (CI of 22b3526). On the ECO's RTL the
+1-, 2-, 3-, 8- and 16-bin lines leave every 50.13, 59.94, 69.93, 120.06 and
+199.98 ns against input periods of 50, 60, 70, 120 and 200 ns, with rx_ready
+never low.
+
+Sign-off's mutants check on the ECO's bench (make eco2-bench of 7b3de8f)
+leaves two survivors of 20 in control logic, the two of section 6, which the
+SRAM access check catches on the released RTL. The modules that they change
+are the same in the ECO. The framer's handover with its header condition
+stuck at 1 survived the bench before ``reading_age`` was added.
+
+The following are not checked. The issue rate of 3 + N core cycles a window
+is checked only at the pins, through the line rate and rx_ready, and not by
+counting core cycles. ``tx_power_on`` starts from one power-up state, and
+``tx_restart`` stops the clock with the read pointer at one multiple of 64.
+``issue_rate`` covers lines of up to 16 bins back to back. ``reading_age``
+rests on the design's latency from a reading to the line's first word, not
+on a figure of the specification.

@@ -105,7 +105,24 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                  release 1.2
 42   --          extra DRC,      --                   --        --       --         --        --     --            spares
                  release 1.3
+43   37fb49a     releases 1.1    as run 40            --        --       --         0         --     --            eco2
+                 to 1.3
+44a  d0b576e     ECO 2 patch     --                   --        --       --         --        --     --            eco2
+44b  22b3526     ECO 2 routed    -5.399 (rx_parser)   -73.1     -0.200   --         0         --     --            eco2
+44d  2c29895     ECO 2 routed    -4.694 (rx_parser)   -23.4     -0.177   --         0         --     --            eco2
+44e  ad4a4fb     ECO 2 routed    -1.768 (rx_parser)   -4.1      -0.082   --         0         --     --            eco2
+44f  a5de630     ECO 2 routed    -1.409 (rx_parser)   -2.9      -0.081   --         0         --     --            eco2
+45   a5de630     ECO 2           -1.409 (rx_parser),  -2.8      -0.081   --         0         --     --            eco2
+                 sign-off        -0.072 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
+
+Runs 43 to 45 are functional ECO 2 on release 1.3's database
+(runs/eco2.rst): run 43 the rebuild of releases 1.1 to 1.3 from an empty
+build folder, identical to the byte to run 40's, the attempts 44a to 44f of
+the ECO stage on it (44c stopped in its repair session and is not listed),
+timed by the stage's own reports, one mode and corner a session, and run
+45 sign-off's whole run and the own checks on 44f's database. Hold is the
+worst over slow and fast.
 
 Runs 38 to 42 are the spare cells on release 1.2's database
 (runs/spares.rst): run 38 the rebuild of releases 1.1 and 1.2 in the

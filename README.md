@@ -24,10 +24,69 @@ The spare clusters of release 1.3 (red) over release 1.2's standard cells
 (light blue), with the registers of the five control units in dark blue;
 drawn by scripts/spares_image.py from the spare list (`make spares-image`).
 
-## State of main: release 1.3
+## State of main: functional ECO 2, layout not closed
 
-**The chip is not signed off.** Release 1.3 is release 1.2 with 432 spare
-cells in its base layers, commit f2bcef7, built by run 40: `make signoff`
+**The chip is not signed off, and ECO 2's layout misses timing.** Main
+holds functional ECO 2, which mends the transmit reset, the window issue
+rate and the taps below eight (doc/specification.rst, section 13). Its RTL
+and bench are verified, and each new check fails on release 1.3's RTL. The
+ECO was made as a placement and routing ECO on release 1.3's final
+database (run 44, runs/eco2.rst), but its routed result misses setup by
+1.41 ns at slow on four endpoints (the parser's kind register, through long
+new nets on weak drivers, and the window sequencer's bin counter by
+0.20 ns) and hold by 0.081 ns at fast on one endpoint, and three new pins
+exceed the slew limit. Release 1.3 stays the latest layout that meets
+timing apart from rx_ready.
+
+Run 45 ran `signoff run signoff/gfr_chip_eco2.toml` and `make
+eco2-own-checks` on that database (runs/eco2.rst, section 4):
+
+| Check | Result |
+|---|---|
+| equiv | passed, 6 of 6: the ECO's netlist equals ECO 2's synthesized RTL |
+| frozen | passed (ports, pins, pin order, outline) |
+| slack | failed: setup -1.409 ns at slow (three endpoints), hold -0.081 ns at fast (one scan input); rx_ready -0.072 ns as before |
+| electrical, clocks | failed: three slew and five capacitance pins at slow; clock slew up to 355.6 ps at 35 new registers' clock pins |
+| parasitics | failed: 124 nets with no or partial parasitics, not traced |
+| own checks | 9 of 11 passed; the clock tree at slow (skew 0.845 ns, insertion 5.488 ns) and the fill check failed |
+| goals | cells added 1,133 (at most 1,400), removed 772 (800), moved 6 (50), resized 8; nets routed again 3,524, over the goal of 3,500 |
+| drc, lvs | passed (3 of 3, 25 of 25) |
+| verdict | SIGNOFF FAIL, 20 checks passed (drc and lvs among them); failed: parasitics, slack, clocks, electrical, goals (nets_rerouted 3,524 against 3,500), record (no row, run without --record); open: gatesim, routing, power, ir |
+
+What ECO 2 changes from release 1.3:
+
+- rst_n resets the transmit domain at once, whether tx_ref_clk runs or
+  not, so no word of a new stream can leave before the transmit FIFO's read
+  side has been cleared, and the transmit pins still change only at falling
+  edges of tx_ref_clk. After power-on they are undefined until the first
+  falling edge of tx_ref_clk (doc/interface.rst, section 8.1).
+- A window starts in the cycle after the last bin of the one before, the
+  parser takes the next packet's first word in the line_end cycle, and a
+  line slot is free as soon as the window two lines back has issued its last
+  bin, so lines of every length from 1 bin keep pace with the receive link
+  (doc/interface.rst, section 6.2).
+- With TAPS below 8 the tap array holds the TAPS newest lines.
+- The ECO's bench adds tx_restart, issue_rate, taps_newest and reading_age to
+  sign-off's runs, and four-state runs of a power-up state and of TAPS 6 to 8
+  (doc/verification.rst, section 8). Each new check fails on release 1.3's
+  RTL (make eco2-bench-unpatched, make eco2-xsim-unpatched, in CI).
+- The interface and integration documents state rx_ready's fall, the reset
+  minimum of 15 ns, one rule for tx_valid around a reset, the monitor's
+  conversion protocol and the bounds that a test must assume.
+
+The ECO's repair sessions size cells and add buffers judged by placement
+estimates, and the routed result kept new nets of 0.23 to 0.27 pF on _1
+drivers, which their sessions' own timing no longer showed (runs/eco2.rst,
+section 6). Closing it needs the release's repair of the extracted slew and
+capacitance misses (a buffer beside the driver of each net over its limit
+on the extracted wires, flow/scripts/eco.tcl) in the ECO's routed repair,
+or a new run of the whole flow from ECO 2's RTL.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with 432 spare cells in its base layers, commit
+f2bcef7, rebuilt identical to the byte by run 43. It was built by run 40:
+`make signoff`
 from a clean checkout in one piece (15:55 to 18:43 UTC, 25 December, empty
 HOME), which rebuilt releases 1.1 and 1.2, added the spares to release
 1.2's database, and ran the three sign-offs and the project's own checks on
@@ -206,6 +265,20 @@ keeps release 1.1's fill away from the change (flow/scripts/eco_fill.py).
 database, and `make eco1-handoff` writes and reads back its hand-off views.
 doc/specification.rst, section 11, describes the stage.
 
+## Functional ECO 2
+
+ECO 2's RTL and bench changes are eco/eco2_rtl.patch and eco/eco2_tb.patch,
+which `make eco2-copy` applies after ECO 1's to a copy in build/eco2/copy;
+its sign-off configuration is signoff/gfr_chip_eco2.toml, with the chip's
+locked limits, release 1.3's final database as the frozen start and goals on
+the change's size. `make eco2` synthesizes the patched RTL, computes the
+patch with the spares left out, applies it with slew, capacitance, setup
+and hold repair of the new logic, routes it, repairs the routed result once
+more and routes again; `make eco2-gds` streams it and keeps release 1.3's
+fill away from the change. ECO 2 builds on ECO 1 and the spares, so their
+patches and stages stay in the build. doc/specification.rst, section 13,
+describes the stage.
+
 ## Release 1.0
 
 Release 1.0 is commit 60530f6. Run 23, `make signoff` from a clean checkout
@@ -311,7 +384,7 @@ is derived from the synthesis of that RTL.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, verification plan, design review, integration notes, bonding list |
 | runs/ | table and records of the flow runs, sign-off figures |
-| eco/ | patches of functional ECO 1 to the released RTL, model and bench, and the RTL fault of review case ECO1-R6 (the ECO's stages are in flow/) |
+| eco/ | patches of functional ECOs 1 and 2 to the released RTL, model and bench, and the RTL fault of review case ECO1-R6 (the ECOs' stages are in flow/) |
 
 ## Tools and commands
 
@@ -329,11 +402,13 @@ mutants that it must catch (`make sram-access-check`), the bonding-list
 check, `signoff run --early` on the placed database, for ECO 1 the model
 checks, `signoff run signoff/gfr_chip_eco1.toml --only
 lock,design,bench,mutants` on the patched copy and the ECO bench's expected
-failure on the released RTL, and `signoff run signoff/gfr_chip_spares.toml
---only lock,design,bench`. It passed 17 of 17 steps in 20 minutes in a
-clean clone with an empty HOME at commit eb7d247 (15:09 to 15:29 UTC, 25
-December, beside run 40 and two DRC runs); the commits after it change the
-spare placement, the spare list and the records, which CI does not run.
+failure on the released RTL, `signoff run signoff/gfr_chip_spares.toml
+--only lock,design,bench`, and for ECO 2 its bench and mutants, the four-state
+power-up and TAPS runs, and the expected failures of each new check on
+release 1.3's RTL. It passed 21 of 21 steps in 27 minutes in a clean
+clone with an empty HOME at commit a5de630 (05:57 to 06:24 UTC, 26
+December, beside run 45); the commits after it change only records and
+documents.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the repair
 after routing, runs the whole sign-off and the project's own checks on the
@@ -346,8 +421,12 @@ check's, the review case ECO1-R6's and the fill check's planted faults and
 the changed endpoints' slack (`make eco1-paths`). Last it adds the spare
 cells to ECO 1's database (`make spares-gds`) and runs their sign-off and
 own checks, the fill check, the spare list check and the clock-reach check
-among them (`make spares-own-checks`). Each level's sign-off and own checks
-run beside the next level's stages. `make extra-drc
+among them (`make spares-own-checks`), and last makes functional ECO 2 on
+the spares' database (`make eco2-gds`) and runs its sign-off and own checks
+(`make eco2-own-checks`: the patch check's planted fault, scan shift and
+reset simulations, the release's checks, the fill check and the spare list,
+which must be unchanged). Each level's sign-off and own checks run beside
+the next level's stages. `make extra-drc
 EXTRA_DRC_LEVEL=NAME` runs sign-off's drc check with the kit's extra rules on
 one level's layout.
 Detailed routing and each routing round of the repair stop the target when
