@@ -3,7 +3,7 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
-    "rtl/reset_synchronizer_sync_assert.sv",
+    "rtl/reset_synchronizer_three_stage.sv",
     "rtl/clock_gate.sv",
     "rtl/delay_line.sv",
     "rtl/sram_512x64.sv",
@@ -65,12 +65,13 @@
       "+test=backpressure",
       "+test=midstream",
       "+test=midstream_bp",
-      "+test=gapmiss",
+      "+test=gapmiss+taps_newest",
       "+test=malformed",
-      "+test=blocks",
+      "+test=blocks+issue_rate",
       "+test=monitor",
+      "+test=monitor_pairs+reading_age",
       "+test=reset_pulses",
-      "+test=reset_domains",
+      "+test=reset_domains+tx_restart",
       "+test=random +seed=7"
     ]
   },

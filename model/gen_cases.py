@@ -478,6 +478,7 @@ def case_monitor():
     length = 64
     interval = 0x0010
     settle = 3 * (CONVERSION_CYCLES + interval + SEQUENCE_MARGIN) + FIFO_SLACK_WORDS
+    pairs = 5 * (CONVERSION_CYCLES + interval + SEQUENCE_MARGIN) + FIFO_SLACK_WORDS
 
     for _ in range(2):
         build.line(phase, length, 10, 6)
@@ -491,10 +492,12 @@ def case_monitor():
     for _ in range(3):
         build.line(phase, length, 20, 6)
 
-    # Alternating long enough for a supply reading, which is above its
+    # Alternating long enough for two supply readings, which are above its
     # high limit, then back to temperature until that reading is the latest.
+    # The second supply reading can end the fifth conversion after the
+    # change, counting the one that was running.
     build.register(REG_MONITOR_CONTROL, 0x0003)
-    build.padding(settle + 8)
+    build.padding(pairs + 8)
     build.register(REG_MONITOR_CONTROL, 0x0001)
     build.padding(settle + 8)
     for _ in range(2):

@@ -227,6 +227,64 @@ def test_monitor_word():
     assert result.monitor_alarm is True
 
 
+def monitor_padding(count):
+    words = []
+    for n in range(count):
+        words += register_packet(0x80 + (n & 0x7F), n)
+    return words
+
+
+def test_monitor_alarm():
+    # 200 packets stand for three conversions, 300 for five
+    short = monitor_padding(200)
+    long = monitor_padding(300)
+    clear = register_packet(0x00, 0x0001)
+    stop = register_packet(0x01, 0x0000)
+    alternate = register_packet(0x01, 0x0003)
+    supply = register_packet(0x06, 0x0500) + alternate
+
+    # Two successive temperature readings below the low limit
+    words = register_packet(0x04, 0x0200) + register_packet(0x01, 0x0001) + short + clear
+    model = GfrModel(temperature_code=0x123, supply_code=0x456)
+    result = model.run(words)
+    assert result.alarm_at_clears[0][1] == {True}
+
+    # A reading that completes with the CLEAR keeps its bit and may keep the alarm
+    assert model.monitor.alarm == {False, True}
+    assert model.monitor.outside == [{False, True}, {False}]
+
+    # Alternating, one supply reading is certain and leaves the alarm open
+    words = supply + short + stop + short + clear
+    result = GfrModel(temperature_code=0x123, supply_code=0x456).run(words)
+    assert result.alarm_at_clears[0][1] == {False, True}
+
+    # Two supply readings with temperature readings between them
+    words = supply + long + stop + short
+    model = GfrModel(temperature_code=0x123, supply_code=0x456)
+    result = model.run(words)
+    assert result.monitor_alarm is True
+    assert model.monitor.outside == [{False}, {True}]
+
+    # A limit write keeps the bits, a CLEAR clears them with the alarm
+    words += register_packet(0x06, 0x0000)
+    model = GfrModel(temperature_code=0x123, supply_code=0x456)
+    model.run(words)
+    assert model.monitor.outside == [{False}, {True}]
+    words += clear
+    model = GfrModel(temperature_code=0x123, supply_code=0x456)
+    result = model.run(words)
+    assert model.monitor.outside == [{False}, {False}]
+    assert result.monitor_alarm is False
+
+    # The supply bit holds while the monitor is stopped, unless cleared
+    words = supply + short + stop + short + alternate + short + clear
+    result = GfrModel(temperature_code=0x123, supply_code=0x456).run(words)
+    assert result.alarm_at_clears[0][1] == {True}
+    words = supply + short + stop + short + clear + alternate + short + clear
+    result = GfrModel(temperature_code=0x123, supply_code=0x456).run(words)
+    assert result.alarm_at_clears[1][1] == {False, True}
+
+
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------

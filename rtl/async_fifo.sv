@@ -59,9 +59,9 @@ module async_fifo #(
   assign read_bin_seen  = from_gray(read_gray_sync);
 
   // The free count includes this cycle's write and uses the synchronized
-  // read pointer, so it can only understate the room. A read pointer left
-  // over from before a reset of this side alone reads as more than full and
-  // gives no room until the read side has been reset too.
+  // read pointer, so it can only understate the room. Both sides are
+  // cleared by rst_n at once, because a stale read pointer at a multiple of
+  // twice the depth reads as an empty FIFO.
   logic [ADDR:0] write_used;
 
   assign write_used = write_bin_next - read_bin_seen;

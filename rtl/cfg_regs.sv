@@ -21,6 +21,7 @@ module cfg_regs (
 
   // Status and settings
   output logic [1:0]  status,
+  output logic        alarm_clear,
   output logic        gap_miss_flag,
   output logic        monitor_enable,
   output logic        monitor_alternate,
@@ -58,7 +59,8 @@ module cfg_regs (
     end
   end
 
-  assign status = {link_error_flag, alarm_flag};
+  assign status      = {link_error_flag, alarm_flag};
+  assign alarm_clear = clear[0];
 
   // Monitor control
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -44,7 +44,7 @@ module clk_rst (
     .rst_n_sync (rx_rst_n)
   );
 
-  reset_synchronizer_sync_assert u_tx_reset (
+  reset_synchronizer_three_stage u_tx_reset (
     .clk        (tx_ref_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),

@@ -22,7 +22,8 @@ module framer (
   output logic [16:0] fifo_data
 );
 
-  localparam int DELAY = 6;
+  localparam int DELAY    = 6;
+  localparam int HANDOVER = 4;
 
   localparam logic [3:0] OUTPUT_TYPE = 4'hA;
 
@@ -81,6 +82,30 @@ module framer (
     end
   end
 
+  // Windows can follow four cycles apart, less than the slot delay, so the
+  // fields move to a second set halfway, before the next window takes them
+  logic [10:0] word_length_m1;
+  logic [4:0]  word_phase;
+  logic [9:0]  word_block_index;
+  logic        word_block_first;
+  logic        word_miss_flag;
+  logic [11:0] word_reading;
+  logic        word_channel;
+  logic        word_present;
+
+  always_ff @(posedge clk) begin
+    if (valid_stage[HANDOVER] && header_stage[HANDOVER] && index_stage[HANDOVER] == 2'd0) begin
+      word_length_m1   <= length_m1;
+      word_phase       <= phase;
+      word_block_index <= block_index;
+      word_block_first <= block_first;
+      word_miss_flag   <= miss_flag;
+      word_reading     <= reading;
+      word_channel     <= channel;
+      word_present     <= present;
+    end
+  end
+
   // ==========================================================================
   // FIFO write
   // ==========================================================================
@@ -92,9 +117,9 @@ module framer (
 
   always_comb begin
     case (index_stage[DELAY])
-      2'd0:    header_word = {OUTPUT_TYPE, block_first, length_m1};
-      2'd1:    header_word = {miss_flag, phase, block_index};
-      default: header_word = {channel, present, 2'b00, reading};
+      2'd0:    header_word = {OUTPUT_TYPE, word_block_first, word_length_m1};
+      2'd1:    header_word = {word_miss_flag, word_phase, word_block_index};
+      default: header_word = {word_channel, word_present, 2'b00, word_reading};
     endcase
   end
 

@@ -34,8 +34,9 @@ module gfr_core #(
   input  logic [11:0] monitor_value
 );
 
-  // Taps from TAPS up are absent, and their lines are never read
-  localparam logic [7:0] TAP_PRESENT = 8'((9'd1 << TAPS) - 9'd1);
+  // With fewer than eight taps the oldest are absent, and their lines are
+  // never read
+  localparam logic [7:0] TAP_PRESENT = 8'(8'hFF << (8 - TAPS));
 
   assign scan_out = '0;
 
@@ -158,6 +159,7 @@ module gfr_core #(
 
   logic        gap_miss;
   logic        alarm;
+  logic        alarm_clear;
   logic        gap_miss_flag;
   logic        monitor_enable;
   logic        monitor_alternate;
@@ -179,6 +181,7 @@ module gfr_core #(
     .alarm             (alarm),
     .gap_miss          (gap_miss),
     .status            (status),
+    .alarm_clear       (alarm_clear),
     .gap_miss_flag     (gap_miss_flag),
     .monitor_enable    (monitor_enable),
     .monitor_alternate (monitor_alternate),
@@ -204,6 +207,7 @@ module gfr_core #(
     .temperature_low   (temperature_low),
     .supply_high       (supply_high),
     .supply_low        (supply_low),
+    .alarm_clear       (alarm_clear),
     .monitor_rst_n     (monitor_rst_n),
     .monitor_start     (monitor_start),
     .monitor_sel       (monitor_sel),

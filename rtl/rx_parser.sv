@@ -62,8 +62,6 @@ module rx_parser (
     IDLE,
     ECHO_HEADER,
     SAMPLES,
-    CLOSE,
-    SETTLE,
     COLLECT,
     HOLD
   } state_t;
@@ -124,14 +122,15 @@ module rx_parser (
   // Packet state
   // --------------------------------------------------------------------------
 
-  // No word is taken in CLOSE, the line_end cycle, or in SETTLE, which gives
-  // slot_free and windows_caught_up two cycles to count the line before they
-  // are used again.
+  // The next packet's first word can be taken in the line_end cycle, so a
+  // line costs one core cycle a word. lines_started has counted the line
+  // since its line_start, so slot_free and windows_caught_up already hold it.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state        <= DISCARD;
       first_line   <= 1'b1;
       line_start   <= 1'b0;
+      line_end     <= 1'b0;
       sample_valid <= 1'b0;
       table_write  <= 1'b0;
       weight_write <= 1'b0;
@@ -139,6 +138,7 @@ module rx_parser (
       link_error   <= 1'b0;
     end else begin
       line_start   <= 1'b0;
+      line_end     <= 1'b0;
       sample_valid <= 1'b0;
       table_write  <= 1'b0;
       weight_write <= 1'b0;
@@ -179,22 +179,16 @@ module rx_parser (
 
         SAMPLES: begin
           if (head_sol) begin
-            state      <= CLOSE;
+            state      <= IDLE;
+            line_end   <= 1'b1;
             link_error <= 1'b1;
           end else if (head_body) begin
             sample_valid <= 1'b1;
             if (last_sample) begin
-              state <= CLOSE;
+              state    <= IDLE;
+              line_end <= 1'b1;
             end
           end
-        end
-
-        CLOSE: begin
-          state <= SETTLE;
-        end
-
-        SETTLE: begin
-          state <= IDLE;
         end
 
         COLLECT: begin
@@ -292,7 +286,6 @@ module rx_parser (
   // Output fields
   // --------------------------------------------------------------------------
 
-  assign line_end         = (state == CLOSE);
   assign line_phase       = header_field[4:0];
   assign line_block_start = header_block | first_line;
   assign line_length_m1   = payload[0][10:0];

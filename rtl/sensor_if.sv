@@ -17,6 +17,9 @@ module sensor_if (
   input  logic [11:0] supply_high,
   input  logic [11:0] supply_low,
 
+  // CLEAR of the alarm
+  input  logic        alarm_clear,
+
   // Monitor macro
   output logic        monitor_rst_n,
   output logic        monitor_start,
@@ -76,10 +79,8 @@ module sensor_if (
       monitor_sel     <= 1'b0;
       reading_channel <= 1'b0;
       reading_present <= 1'b0;
-      alarm           <= 1'b0;
     end else begin
       monitor_start <= start;
-      alarm         <= 1'b0;
 
       if (start) begin
         converting  <= 1'b1;
@@ -90,12 +91,39 @@ module sensor_if (
         wait_count      <= monitor_interval;
         reading_channel <= monitor_sel;
         reading_present <= 1'b1;
-        alarm           <= (value_capture > limit_high) | (value_capture < limit_low);
       end else if (wait_count != '0) begin
         wait_count <= wait_count - 16'd1;
       end else if (~converting & ~monitor_enable) begin
         next_channel <= 1'b0;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Alarm check
+  // --------------------------------------------------------------------------
+
+  // The alarm is left unregistered, so that it sets the alarm flag at the
+  // edge at which the reading updates its channel's bit. A CLEAR in that
+  // cycle then keeps both the alarm and the reading's own bit.
+  logic outside;
+  logic temperature_outside;
+  logic supply_outside;
+
+  assign outside = (value_capture > limit_high) | (value_capture < limit_low);
+  assign alarm   = finish & outside & (monitor_sel ? supply_outside : temperature_outside);
+
+  // Latest reading outside, per channel
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      temperature_outside <= 1'b0;
+      supply_outside      <= 1'b0;
+    end else begin
+      if (finish & ~monitor_sel) temperature_outside <= outside;
+      else if (alarm_clear)      temperature_outside <= 1'b0;
+
+      if (finish & monitor_sel) supply_outside <= outside;
+      else if (alarm_clear)     supply_outside <= 1'b0;
     end
   end
 

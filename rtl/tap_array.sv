@@ -18,6 +18,7 @@ module tap_array #(
   localparam int SLOTS        = 9;
   localparam int PRODUCT_BITS = 24;
   localparam int SUM_BITS     = 27;
+  localparam int FIRST_TAP    = 8 - TAPS;
 
   // Slot of tap k is (newest + 2 + k) mod 9, because tap k holds line w - 7 + k
   function automatic logic [3:0] tap_slot(input logic [3:0] newest, input int tap);
@@ -51,10 +52,12 @@ module tap_array #(
   // Line-to-tap select and blind taps
   // ==========================================================================
 
-  logic signed [7:0] operand_i [TAPS];
-  logic signed [7:0] operand_q [TAPS];
+  // With fewer than eight taps the array holds the newest lines, taps
+  // FIRST_TAP to 7
+  logic signed [7:0] operand_i [FIRST_TAP:7];
+  logic signed [7:0] operand_q [FIRST_TAP:7];
 
-  for (genvar tap = 0; tap < TAPS; tap++) begin : gen_operand
+  for (genvar tap = FIRST_TAP; tap < 8; tap++) begin : gen_operand
     logic [SLOTS-1:0] source;
     logic [15:0]      sample;
 
@@ -85,10 +88,10 @@ module tap_array #(
   // Products
   // ==========================================================================
 
-  logic signed [PRODUCT_BITS-1:0] product_i [TAPS];
-  logic signed [PRODUCT_BITS-1:0] product_q [TAPS];
+  logic signed [PRODUCT_BITS-1:0] product_i [FIRST_TAP:7];
+  logic signed [PRODUCT_BITS-1:0] product_q [FIRST_TAP:7];
 
-  for (genvar tap = 0; tap < TAPS; tap++) begin : gen_product
+  for (genvar tap = FIRST_TAP; tap < 8; tap++) begin : gen_product
     logic signed [15:0] weight;
 
     assign weight = weights[16 * tap +: 16];
@@ -111,7 +114,7 @@ module tap_array #(
   always_comb begin
     total_i = '0;
     total_q = '0;
-    for (int tap = 0; tap < TAPS; tap++) begin
+    for (int tap = FIRST_TAP; tap < 8; tap++) begin
       total_i = total_i + SUM_BITS'(product_i[tap]);
       total_q = total_q + SUM_BITS'(product_q[tap]);
     end

@@ -89,9 +89,11 @@ module tx_link (
     end
   end
 
-  // Launched on the falling edge beside the pads. They take no reset of their
-  // own: tx_rst_n clears send_valid at a rising edge, and tx_valid follows at
-  // the next falling edge, so it never changes inside the sampling window.
+  // Launched on the falling edge beside the pads, with no reset of their own
+  // because a clear at once would move tx_valid into the receiver's sampling
+  // window. tx_rst_n clears send_valid as soon as rst_n falls, and tx_valid
+  // follows at the next falling edge. They are undefined from power-on until
+  // the first falling edge of tx_ref_clk.
   always_ff @(negedge tx_ref_clk) begin
     tx_valid <= send_valid;
     tx_sol   <= send_valid & send_sol;

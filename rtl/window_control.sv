@@ -37,20 +37,26 @@ module window_control (
   // ==========================================================================
 
   // Counts wrap at 16. Lines run at most two ahead of the windows, so the
-  // differences below stay exact.
+  // differences below stay exact. A window is started at its first header
+  // slot and done once its last bin has left the issue pipeline, and the
+  // next window may start in the cycle after its last bin.
   logic [3:0] lines_started;
   logic [3:0] lines_complete;
+  logic [3:0] windows_started;
   logic [3:0] windows_done;
   logic [3:0] lines_ahead;
+  logic       window_start;
+  logic       window_end;
   logic       window_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lines_started  <= '0;
-      lines_complete <= '0;
-      windows_done   <= '0;
-      write_slot     <= '0;
-      window_slot    <= '0;
+      lines_started   <= '0;
+      lines_complete  <= '0;
+      windows_started <= '0;
+      windows_done    <= '0;
+      write_slot      <= '0;
+      window_slot     <= '0;
     end else begin
       if (line_start)
         lines_started <= lines_started + 4'd1;
@@ -58,17 +64,14 @@ module window_control (
         lines_complete <= lines_complete + 4'd1;
         write_slot     <= next_slot(write_slot);
       end
-      if (window_done) begin
+      if (window_start)
+        windows_started <= windows_started + 4'd1;
+      if (window_end)
+        window_slot <= next_slot(window_slot);
+      if (window_done)
         windows_done <= windows_done + 4'd1;
-        window_slot  <= next_slot(window_slot);
-      end
     end
   end
-
-  // The slot of line L was last read by window L - 2
-  assign lines_ahead       = lines_started - windows_done;
-  assign slot_free         = lines_ahead <= 4'd1;
-  assign windows_caught_up = lines_ahead == 4'd0;
 
   // ==========================================================================
   // Transmit credit
@@ -89,29 +92,26 @@ module window_control (
   // Window sequence
   // ==========================================================================
 
-  logic        busy;
   logic        active;
   logic        in_header;
   logic [1:0]  header_count;
   logic [10:0] bin;
   logic [10:0] length_m1;
-  logic        start;
   logic        last_bin;
 
-  assign start    = ~busy & (lines_complete != windows_done);
-  assign step     = active & (fifo_free > 6'(in_flight));
-  assign last_bin = ~in_header & (bin == length_m1);
+  assign step         = active & (fifo_free > 6'(in_flight));
+  assign last_bin     = ~in_header & (bin == length_m1);
+  assign window_end   = step & last_bin;
+  assign window_start = (lines_complete != windows_started) & (~active | window_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy         <= 1'b0;
       active       <= 1'b0;
       in_header    <= 1'b0;
       header_count <= '0;
       bin          <= '0;
     end else begin
-      if (start) begin
-        busy         <= 1'b1;
+      if (window_start) begin
         active       <= 1'b1;
         in_header    <= 1'b1;
         header_count <= '0;
@@ -125,13 +125,25 @@ module window_control (
           active <= ~last_bin;
         end
       end
-      if (window_done)
-        busy <= 1'b0;
     end
   end
 
+  // The slot of line L was last read by window L - 2, whose reads are all
+  // issued two cycles after its last bin. The line's first sample write
+  // comes at least five cycles after the parser sees the slot free, so the
+  // slot is free from the cycle after that last bin. Held packets wait for
+  // the window to be done.
+  logic [3:0] windows_ended;
+
+  assign windows_ended     = windows_started - 4'(active);
+  assign slot_free         = (lines_started - windows_ended) <= 4'd1;
+  assign lines_ahead       = lines_started - windows_done;
+  assign windows_caught_up = lines_ahead == 4'd0;
+
+  // window_slot moves on after the last bin, so the length is taken in the
+  // header slots
   always_ff @(posedge clk) begin
-    if (start)
+    if (step & in_header)
       length_m1 <= newest_length_m1;
   end
 
@@ -167,8 +179,7 @@ module window_control (
   // ==========================================================================
 
   // A window is done once its last bin has loaded the weight request
-  // registers, two cycles after its line read. The miss flag of its last bin
-  // is also set by then, which the next header samples.
+  // registers, two cycles after its line read. Its slot is free from then.
   logic [2:0] last_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin

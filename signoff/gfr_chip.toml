@@ -87,7 +87,8 @@ modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_core.u_clk_rst.u_core_reset.u_stage1", "u_core.u_clk_rst.u_core_reset.u_stage2",
           "u_core.u_clk_rst.u_rx_reset.u_stage1", "u_core.u_clk_rst.u_rx_reset.u_stage2",
-          "u_core.u_clk_rst.u_tx_reset.u_stage1"]
+          "u_core.u_clk_rst.u_tx_reset.u_stage1", "u_core.u_clk_rst.u_tx_reset.u_stage2",
+          "u_core.u_clk_rst.u_tx_reset.u_stage3"]
 reason = "the reset pin is asserted asynchronously and released through one reset synchronizer per domain"
 
 [[crossing]]

@@ -1,9 +1,9 @@
 // ============================================================================
-// reset_synchronizer_sync_assert.sv
-// Reset asserted and released at clock edges
+// reset_synchronizer_three_stage.sv
+// Asynchronous assert, release at the third edge
 // ============================================================================
 
-module reset_synchronizer_sync_assert (
+module reset_synchronizer_three_stage (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -14,10 +14,8 @@ module reset_synchronizer_sync_assert (
   logic stage2;
   logic stage3;
 
-  // The pin reset clears the first stage at once, so a pulse is remembered
-  // even while the clock is stopped. The domain sees it only through the two
-  // plain stages behind, at its clock edges. The kit has no flip-flop without
-  // reset, hence RESET_B tied on those.
+  // Every stage is cleared by the pin reset at once, so the domain is in
+  // reset while rst_n is low, with its clock running or stopped
   sg13g2_dfrbp_1 u_stage1 (
     .CLK     (clk),
     .D       (1'b1),
@@ -29,7 +27,7 @@ module reset_synchronizer_sync_assert (
   sg13g2_dfrbp_1 u_stage2 (
     .CLK     (clk),
     .D       (stage1),
-    .RESET_B (1'b1),
+    .RESET_B (rst_n),
     .Q       (stage2),
     .Q_N     ()
   );
@@ -37,7 +35,7 @@ module reset_synchronizer_sync_assert (
   sg13g2_dfrbp_1 u_stage3 (
     .CLK     (clk),
     .D       (stage2),
-    .RESET_B (1'b1),
+    .RESET_B (rst_n),
     .Q       (stage3),
     .Q_N     ()
   );
