@@ -111,9 +111,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/gds.mk
-include flow/eco1.mk
 include flow/spares.mk
-include flow/eco2.mk
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -178,48 +176,74 @@ sram-access-check:
 	done; echo "both mutants were caught"
 
 # ---------------------------------------------------------------------------
+# Four-state runs of the transmit pins and of taps below eight
+# ---------------------------------------------------------------------------
+
+# Outside sign-off's bench: the transmit pins from one legal power-up state,
+# and builds with TAPS of 6, 7 and 8, which the bench cannot make
+XSIM_CHECK = bash tests/xsim/run_xsim.sh $(1) --monitor $(abspath views/ts_monitor/ts_monitor.v) \
+             --work $(abspath build/xsim_checks)
+
+.PHONY: xsim-checks
+xsim-checks:
+	$(call XSIM_CHECK,tx_power_on)
+	for taps in 6 7 8; do $(call XSIM_CHECK,taps --taps $$taps) || exit 1; done
+
+# ---------------------------------------------------------------------------
+# Monitor reset fault
+# ---------------------------------------------------------------------------
+
+# A reset between two outside readings must clear the channel bit (review
+# case ECO1-R6): the bench must fail on a copy whose temperature bit is
+# kept through reset (eco/eco1_r6_fault.patch)
+R6_FAULT := build/r6_fault
+
+.PHONY: bench-r6-fault
+bench-r6-fault:
+	rm -rf $(R6_FAULT)
+	mkdir -p $(R6_FAULT)
+	cp -r rtl tb model tests design.json $(R6_FAULT)/
+	patch -p1 -d $(R6_FAULT) --no-backup-if-mismatch --quiet < eco/eco1_r6_fault.patch
+	$(PYTHON) scripts/eco_design.py $(R6_FAULT)
+	sed 's|^design *= "design.json"|design  = "$(R6_FAULT)/design.json"|' signoff/gfr_chip.toml > $(R6_FAULT)/r6_fault.toml
+	grep -q '^design  = "$(R6_FAULT)/design.json"' $(R6_FAULT)/r6_fault.toml
+	if signoff run $(R6_FAULT)/r6_fault.toml --only design,bench -j 4 \
+	     --out build/signoff/r6_fault > $(R6_FAULT)/signoff.log 2>&1; then \
+	  echo "the bench passed with the temperature bit kept through reset"; exit 1; \
+	fi
+	grep 'after a reset between two such readings' $(R6_FAULT)/signoff.log || \
+	  { tail -n 20 $(R6_FAULT)/signoff.log; echo "no reset check failed on the fault"; exit 1; }
+	echo "the reset check fails with the temperature bit kept through reset"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 SIGNOFF_OUT := build/signoff/gfr_chip
 
-# The chip to GDS, the whole sign-off run and the project's own checks, then
-# functional ECO 1 on that database with its sign-off run and own checks,
-# the spare cells on ECO 1's database with theirs, and functional ECO 2 on
-# the spares' database with its own. Every step runs,
-# and the target fails unless all pass. Each level's sign-off run (four
-# cores) and own checks (four threads) run beside the next level's stages
-# (eight threads in routing); the last level's two run side by side.
+# The chip to GDS with its sign-off run and own checks, then the spare cells
+# on that database with theirs. Every step runs, and the target fails
+# unless all pass. The chip's sign-off run (four cores) and own checks
+# (four threads) run beside the spares' stages; the spares' two run side
+# by side.
 OWN_CHECK_STEPS := scan-sim-final reset-x-sim-final check-utilization check-clock-tree \
                    check-analog-rail check-ir-drop check-signal-layers gds-keepout check-bonding-list \
-                   check-monitor-views
+                   check-monitor-views bench-r6-fault
 
 signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
 	@mkdir -p build/signoff
 	scripts/ci_steps.sh signoff-run > build/signoff/signoff_step.log 2>&1 & run=$$!; \
 	scripts/ci_steps.sh $(OWN_CHECK_STEPS) > build/signoff/own_checks.log 2>&1 & own=$$!; \
-	scripts/ci_steps.sh eco1-gds; eco=$$?; \
-	scripts/ci_steps.sh eco1-signoff-run > build/signoff/eco1_signoff_step.log 2>&1 & eco_run=$$!; \
-	scripts/ci_steps.sh eco1-own-checks > build/signoff/eco1_own_checks.log 2>&1 & eco_own=$$!; \
 	scripts/ci_steps.sh spares-gds; spares=$$?; \
 	scripts/ci_steps.sh spares-signoff-run > build/signoff/spares_signoff_step.log 2>&1 & spares_run=$$!; \
-	scripts/ci_steps.sh spares-own-checks > build/signoff/spares_own_checks.log 2>&1 & spares_own=$$!; \
-	scripts/ci_steps.sh eco2-gds; eco2=$$?; \
-	scripts/ci_steps.sh eco2-signoff-run > build/signoff/eco2_signoff_step.log 2>&1 & eco2_run=$$!; \
-	scripts/ci_steps.sh eco2-own-checks; eco2_own=$$?; \
+	scripts/ci_steps.sh spares-own-checks; spares_own=$$?; \
 	wait $$own; own=$$?; cat build/signoff/own_checks.log; \
 	wait $$run; status=$$?; cat build/signoff/signoff_step.log; \
-	wait $$eco_own; eco_own=$$?; cat build/signoff/eco1_own_checks.log; \
-	wait $$eco_run; eco_status=$$?; cat build/signoff/eco1_signoff_step.log; \
-	wait $$spares_own; spares_own=$$?; cat build/signoff/spares_own_checks.log; \
 	wait $$spares_run; spares_status=$$?; cat build/signoff/spares_signoff_step.log; \
-	wait $$eco2_run; eco2_status=$$?; cat build/signoff/eco2_signoff_step.log; \
-	echo "release 1.1: own checks $$own, sign-off $$status; ECO 1: stages $$eco, own checks $$eco_own, sign-off $$eco_status;" \
-	  "spares: stages $$spares, own checks $$spares_own, sign-off $$spares_status;" \
-	  "ECO 2: stages $$eco2, own checks $$eco2_own, sign-off $$eco2_status"; \
-	[ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco_own -eq 0 ] && [ $$eco_status -eq 0 ] && \
-	  [ $$spares -eq 0 ] && [ $$spares_own -eq 0 ] && [ $$spares_status -eq 0 ] && \
-	  [ $$eco2 -eq 0 ] && [ $$eco2_own -eq 0 ] && [ $$eco2_status -eq 0 ]
+	echo "chip: own checks $$own, sign-off $$status;" \
+	  "spares: stages $$spares, own checks $$spares_own, sign-off $$spares_status"; \
+	[ $$own -eq 0 ] && [ $$status -eq 0 ] && \
+	  [ $$spares -eq 0 ] && [ $$spares_own -eq 0 ] && [ $$spares_status -eq 0 ]
 
 # signoff run exits 0 on OPEN, so the verdict is read from its last line
 .PHONY: signoff-run scan-sim-final reset-x-sim-final
@@ -263,8 +287,7 @@ extra-drc:
 # ---------------------------------------------------------------------------
 
 CI_STEPS := model check-cases bench coverage placed check-floorplan check-floorplan-faults scan-sim \
-            reset-x-sim reset-x-sim-faults sram-access-check check-bonding-list early eco1-model eco1-bench eco1-bench-unpatched \
-            spares-bench eco2-bench eco2-bench-unpatched eco2-xsim eco2-xsim-unpatched
+            reset-x-sim reset-x-sim-faults sram-access-check xsim-checks check-bonding-list early spares-bench
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

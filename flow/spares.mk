@@ -1,13 +1,13 @@
 # ============================================================================
 # spares.mk
-# Spare cells on ECO 1's final database
+# Spare cells on the chip's final database
 # ============================================================================
 
-# Release 1.3 is release 1.2 with spare cells in free sites. Every start
-# cell is locked, the spares' inputs are tied in their clusters and their
-# outputs are open, so the stage routes only the tie nets.
+# The release is the chip's final database with spare cells in free sites.
+# Every start cell is locked, the spares' inputs are tied in their clusters
+# and their outputs are open, so the stage routes only the tie nets.
 SPARES_DIR     := build/spares
-SPARES_START   := $(ECO1_DIR)/final.odb
+SPARES_START   := $(CHIP_DIR)/final.odb
 SPARES_REPORTS := $(SPARES_DIR)/reports
 SPARES_LOGS    := $(SPARES_DIR)/logs
 SPARES_ENV      = REPORTS=$(SPARES_REPORTS) ECO_THREADS=8
@@ -71,16 +71,19 @@ $(SPARES_DIR)/final.odb: $(SPARES_DIR)/2_route.odb
 # Layout
 # ----------------------------------------------------------------------------
 
-# As for ECO 1: a full layout, whose fill then keeps release 1.2's wherever
-# the drawn layout is unchanged
+# A full layout, whose fill then keeps the chip's wherever the drawn layout
+# is unchanged. eco_fill.py keeps the start's fill outside 10 um of the
+# change and takes the new fill around it.
 SPARES_FILLED := $(SPARES_DIR)/gds/filled.gds
 
 $(SPARES_FILLED): $(SPARES_DIR)/final.odb $(MONITOR_GDS) $(GDS_SCRIPTS)
 	$(MAKE) --no-print-directory -f flow/gds.mk GDS_ODB=$< GDS_OUT=$@ GDS_WORK=$(SPARES_DIR)/gds \
 	  MONITOR_GDS=$(MONITOR_GDS)
 
-$(SPARES_DIR)/final.gds: $(SPARES_FILLED) $(ECO1_DIR)/final.gds $(STAMPS)/eco1_fill.sha
-	$(KLAYOUT_KIT) -r flow/scripts/eco_fill.py -rd start=$(ECO1_DIR)/final.gds -rd filled=$(SPARES_FILLED) \
+STAMP_INPUTS_spares_fill := flow/scripts/eco_fill.py
+
+$(SPARES_DIR)/final.gds: $(SPARES_FILLED) $(CHIP_DIR)/final.gds $(STAMPS)/spares_fill.sha
+	$(KLAYOUT_KIT) -r flow/scripts/eco_fill.py -rd start=$(CHIP_DIR)/final.gds -rd filled=$(SPARES_FILLED) \
 	  -rd output=$@.partial > $(SPARES_LOGS)/4_fill.log 2>&1 || { tail -n 20 $(SPARES_LOGS)/4_fill.log; exit 1; }
 	mv $@.partial $@
 	@grep '^gfr_fill' $(SPARES_LOGS)/4_fill.log
@@ -129,17 +132,17 @@ SPARES_SIGNOFF_OUT := build/signoff/gfr_chip_spares
 
 .PHONY: spares-bench spares-signoff-run spares-scan-sim spares-reset-x-sim spares-gds-keepout
 .PHONY: spares-fill-check spares-own-checks spares-handoff spares-compare
-spares-bench: $(ECO1_COPY)/design.json
+spares-bench:
 	$(SPARES_SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/spares_bench
 
 # signoff run exits 0 on OPEN, so the verdict is read from its last line
-spares-signoff-run: $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.gds $(ECO1_DIR)/1_synth.v $(MONITOR_GDS)
+spares-signoff-run: $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.gds $(CHIP_DIR)/1_synth.v $(MONITOR_GDS)
 	@mkdir -p build/signoff
 	$(SPARES_SIGNOFF) -j 4 --out $(SPARES_SIGNOFF_OUT) 2>&1 | tee build/signoff/gfr_chip_spares.log
 	tail -n 1 build/signoff/gfr_chip_spares.log | grep -q '^SIGNOFF PASS'
 
-spares-scan-sim: $(SPARES_DIR)/final.odb $(ECO1_DIR)/scan_chains.txt
-	scripts/scan_shift_sim.sh --odb $(SPARES_DIR)/final.odb --report $(ECO1_DIR)/scan_chains.txt \
+spares-scan-sim: $(SPARES_DIR)/final.odb $(CHAIN_REPORT)
+	scripts/scan_shift_sim.sh --odb $(SPARES_DIR)/final.odb --report $(CHAIN_REPORT) \
 	  --work $(SPARES_DIR)/scan_sim_final
 
 spares-reset-x-sim: $(SPARES_DIR)/final.odb
@@ -148,10 +151,19 @@ spares-reset-x-sim: $(SPARES_DIR)/final.odb
 spares-gds-keepout: $(SPARES_DIR)/final.gds
 	$(PYTHON_EXE) flow/scripts/check_fill_keepout.py $< --halo $(MONITOR_HALO)
 
-# Fill and filler cells may differ from release 1.2's only within 20 um of
-# the drawn change
-spares-fill-check: $(SPARES_DIR)/final.gds $(ECO1_DIR)/final.gds
-	$(PYTHON_EXE) scripts/check_eco_fill.py $(ECO1_DIR)/final.gds $(SPARES_DIR)/final.gds --margin 20
+# Fill and filler cells may differ from the chip's only within 20 um of the
+# drawn change: eco_fill.py's 10 um window and a tile's width. Each planted
+# fault must fail the check.
+CHECK_SPARES_FILL = $(PYTHON_EXE) scripts/check_eco_fill.py $(CHIP_DIR)/final.gds $(SPARES_DIR)/final.gds --margin 20
+
+spares-fill-check: $(SPARES_DIR)/final.gds $(CHIP_DIR)/final.gds
+	$(CHECK_SPARES_FILL)
+	@for fault in far_fill far_filler; do \
+	  if $(CHECK_SPARES_FILL) --fault $$fault > $(SPARES_LOGS)/fill_check_$$fault.log 2>&1; then \
+	    echo "the fill check passed with the planted fault $$fault"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(SPARES_LOGS)/fill_check_$$fault.log || { echo "no check failed for $$fault"; exit 1; }; \
+	done; echo "every planted fault was caught"
 
 SPARES_OWN_CHECK_STEPS := spares-scan-sim spares-reset-x-sim check-utilization check-clock-tree \
                           check-analog-rail check-ir-drop check-signal-layers spares-gds-keepout \
@@ -167,12 +179,12 @@ spares-handoff: $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.gds
 	INPUT_ODB=$(SPARES_DIR)/final.odb OUTPUT_LIST=$(SPARES_DIR)/handoff/gfr_chip_spares.csv $(SPARE_LIST_RUN)
 	diff $(SPARES_LIST) $(SPARES_DIR)/handoff/gfr_chip_spares.csv
 
-# Sign-off figures of release 1.2 and 1.3 side by side
+# Sign-off figures of the chip and the spares' database side by side
 spares-compare:
-	$(PYTHON) scripts/compare_levels.py $(ECO1_SIGNOFF_OUT)/report.json $(SPARES_SIGNOFF_OUT)/report.json \
+	$(PYTHON) scripts/compare_levels.py $(SIGNOFF_OUT)/report.json $(SPARES_SIGNOFF_OUT)/report.json \
 	  | tee $(SPARES_REPORTS)/spares_compare.txt
 
-# Picture of the clusters over release 1.2's cells, for the README
+# Picture of the clusters over the chip's cells, for the README
 .PHONY: spares-image
 spares-image: $(SPARES_DIR)/plan.tcl
 	$(PYTHON_EXE) scripts/spares_image.py $(SPARES_DIR)/places.txt $(SPARES_LIST) doc/figures/gfr_chip_spares.png

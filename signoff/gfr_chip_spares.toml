@@ -1,32 +1,32 @@
 # ===========================================================================
 # gfr_chip_spares.toml
-# Sign-off configuration of release 1.3, spare cells
+# Sign-off configuration of the chip with spare cells
 # ===========================================================================
 
 include = "signoff/gfr_chip_spares.limits.toml"
-design  = "build/eco1/copy/design.json"
+design  = "design.json"
 patience = 8
 
 [files]
-synth = "build/eco1/1_synth.v"
+synth = "build/chip/1_synth.v"
 odb   = "build/spares/final.odb"
 gds   = "build/spares/final.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen release 1.2 and the stage's goals
+# Frozen chip database and the stage's goals
 # ---------------------------------------------------------------------------
 
 # The spares go into free sites beside every start cell, which stays where
-# release 1.2 placed it. The plan (build/spares/reports/spares_plan.rpt)
+# the chip's flow placed it. The plan (build/spares/reports/spares_plan.rpt)
 # gives 432 spares and 169 tie cells in 29 clusters, and 169 tie nets to
 # route. Besides those nets the detailed router may move a few neighbours
-# near each cluster, as it did for ECO 1.
+# near each cluster.
 #
 # The logic and clock_tree keeps count every new register as a change, so the
 # spare flip-flops are listed under except. Their clock, reset and data pins
 # are tied low, so they are on no clock tree and drive nothing.
 [frozen]
-start  = "build/eco1/final.odb"
+start  = "build/chip/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
 except = ["spare_c*_sdfrbpq_1_*"]
 reason = "spare flip-flops added in free sites for later metal-only changes; every input, the clock and reset included, is tied low through a tie cell of its cluster and the output is open, so each is held in reset, on no clock tree and on no scan chain"
@@ -86,7 +86,7 @@ name  = "ts_monitor"
 lef   = "views/ts_monitor/ts_monitor.lef"
 gds   = "build/views/ts_monitor.gds"
 lib   = { slow = "views/ts_monitor/ts_monitor.lib", typical = "views/ts_monitor/ts_monitor.lib", fast = "views/ts_monitor/ts_monitor.lib" }
-model = ["build/eco1/copy/tb/ts_monitor_feed.sv", "views/ts_monitor/ts_monitor.v"]
+model = ["tb/ts_monitor_feed.sv", "views/ts_monitor/ts_monitor.v"]
 
 # ---------------------------------------------------------------------------
 # Scan, added after synthesis
@@ -122,7 +122,8 @@ modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_core.u_clk_rst.u_core_reset.u_stage1", "u_core.u_clk_rst.u_core_reset.u_stage2",
           "u_core.u_clk_rst.u_rx_reset.u_stage1", "u_core.u_clk_rst.u_rx_reset.u_stage2",
-          "u_core.u_clk_rst.u_tx_reset.u_stage1"]
+          "u_core.u_clk_rst.u_tx_reset.u_stage1", "u_core.u_clk_rst.u_tx_reset.u_stage2",
+          "u_core.u_clk_rst.u_tx_reset.u_stage3"]
 reason = "the reset pin is asserted asynchronously and released through one reset synchronizer per domain"
 
 [[crossing]]
