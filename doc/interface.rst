@@ -369,8 +369,8 @@ Bits that the table does not list are ignored.
 7.3 Status pins
 ---------------
 
-``status[0]`` is the monitor alarm. It is set by a reading above its channel's
-high limit or below its low limit. ``status[1]`` is the link error flag. It is set
+``status[0]`` is the monitor alarm. It is set by two successive readings of one
+channel outside its limits (section 10). ``status[1]`` is the link error flag. It is set
 by the cases of section 4.6 and by a lost word. Both are held until cleared
 through the CLEAR register. When a flag is set and cleared in the same core
 cycle, it stays set. Both pins change on core clock edges and are meant to be read
@@ -471,12 +471,10 @@ conversion ends while a line starts         the reading shows in that line's hea
                                             or the next one; the order is free
 ==========================================  ======================================
 
-10. ECO 1: monitor alarm on two successive readings
-===================================================
+10. Monitor alarm
+=================
 
-Functional ECO 1 replaces the rule of section 7.3 by which a single reading sets
-the monitor alarm. The pins, the register map, the conversion schedule of
-section 7.4 and the reading fields of the output header stay as in release 1.1.
+The alarm follows the readings of section 7.4 with the limits of section 7.2.
 
 10.1 Alarm
 ----------
@@ -484,7 +482,7 @@ section 7.4 and the reading fields of the output header stay as in release 1.1.
 ``status[0]`` is set by two successive readings of the same channel that are
 both outside the channel's limits. A reading is outside when it is above the
 channel's high limit or below its low limit. A single reading outside the
-limits no longer sets the alarm.
+limits does not set the alarm.
 
 Each channel, temperature and supply, keeps one bit that records whether its
 latest reading was outside its limits. A reading of the channel sets the bit
@@ -555,7 +553,3 @@ reset during a conversion                   The reset clears both bits and the
                                             reading after the reset can never set
                                             the alarm on its own.
 ==========================================  ======================================
-
-Compared with release 1.1, ``status[0]`` rises one core cycle earlier after the
-completing reading, at the edge at which the reading is recorded. The pin is
-meant to be read as a static level, as before.

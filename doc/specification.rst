@@ -129,13 +129,21 @@ so no stall crosses the die.
 Each window starts with three header slots, one for each output header word, in
 which no line is read. The framer writes the header words into the FIFO in those
 slots eight cycles later, so headers and samples share the FIFO's one write port
-on a fixed schedule. The issue rate that results is given in the interface
-specification, section 6.2.
+on a fixed schedule. A window starts in the cycle after the last bin of the
+window before, or one cycle after its line is complete when the sequencer is
+idle, so windows that follow back to back take 3 + N core cycles for N bins. The
+count of started windows against the count of complete lines decides the start.
+Windows can then follow four cycles apart, so the framer holds a second set of
+header fields, loaded four slot stages after the first. The issue rate that
+results is given in the interface specification, section 6.2.
 
-One input line is written while the eight before it are read. A line SRAM is
-written again only after the last window that reads it has issued its last read.
-If the output falls behind, the parser waits, the receive FIFO fills and
-``rx_ready`` falls.
+One input line is written while the eight before it are read. The slot of line L
+is free from the cycle after window L - 2 has issued its last bin, because all
+reads of the line are then issued and its first write comes at least five cycles
+later. Held configuration packets still wait until the windows are done. The
+parser registers ``line_end`` and takes the next packet's first word in that
+cycle, so a line costs one core cycle a word. If the output falls behind, the
+parser waits, the receive FIFO fills and ``rx_ready`` falls.
 
 5. Clocks, resets and modes
 ===========================
@@ -165,8 +173,10 @@ and level flags through synchronizers.
 
 ``rst_n`` asserts the reset of every domain asynchronously, whether its clock
 runs or not, and one synchronizer per domain releases it (interface
-specification, section 8.1). The transmit output registers take no reset of
-their own. They are launched at falling edges of ``tx_ref_clk`` from the send
+specification, section 8.1). The transmit domain's synchronizer has three
+stages, all cleared by ``rst_n``, so the transmit FIFO's read side, the send
+stage and the transmit ready registers are cleared while ``rst_n`` is low. The
+transmit output registers take no reset of their own. They are launched at falling edges of ``tx_ref_clk`` from the send
 stage, which the reset clears, so ``tx_valid`` changes only at those edges.
 ``rx_ready`` stays low until the receive and core domains are both out of reset,
 and ``tx_valid`` stays low until the transmit and core domains are.
@@ -722,26 +732,25 @@ TAPS = 6 and 7 give 19,936 and 21,991 cells in the core. The planned size of
 about 31,000 cells is reached with TAPS = 8 once scan, clock trees, tie cells and
 buffering are added, so TAPS is 8. Placement gives 41,098 standard cells (runs, trial placement).
 
-11. Functional ECO 1
-====================
+11. Functional ECO stage
+========================
 
-Functional ECO 1 sets the monitor alarm only on two successive readings of one
-channel outside its limits (interface specification, section 10). It is made on
-release 1.1 as a late change. The released RTL, model, testbench and flow stay
-as they are, so that make rebuilds release 1.1's database, and the ECO's RTL,
-model and bench changes are the patches eco/eco1_rtl.patch,
-eco/eco1_model.patch and eco/eco1_tb.patch, which make applies to a copy in
-build/eco1/copy (flow/eco1.mk). The RTL change adds two flip-flops in sensor_if,
-removes its alarm register, and adds one port to cfg_regs and to sensor_if.
+A functional change to a laid-out chip is made as an ECO on its final
+database. The RTL, model and bench changes are patches in eco/, which make
+applies to a copy of the source, and the stage keeps every start cell that the
+change does not touch. The stage was used twice: functional ECO 1 (the monitor
+alarm on two successive readings, on release 1.1) and functional ECO 2 (the
+transmit reset, the window issue rate and the taps below eight, on release
+1.3). Both changes are now part of the RTL, and the chip is laid out from it.
+Their make files (flow/eco1.mk, flow/eco2.mk), patches and sign-off
+configurations stay in the tree outside the build, and run on a checkout of
+commit 23ffb30 (make eco1-gds, make eco2-gds). The run records are
+runs/eco1.rst and runs/eco2.rst.
 
-11.1 The ECO stage
-------------------
+11.1 Steps
+----------
 
-The ECO is made on release 1.1's final database, build/chip/final.odb, by
-make eco1 (flow/eco1.mk):
-
-1. The patched RTL is synthesized with the release's ORFS settings
-   (build/eco1/1_synth.v).
+1. The patched RTL is synthesized with the chip's ORFS settings.
 2. flow/scripts/eco_patch.py computes the netlist patch from the start
    database's netlist and that synthesized netlist. Registers, latches, clock
    gates, macros and pads are matched by name. Both netlists are simulated on
@@ -751,48 +760,56 @@ make eco1 (flow/eco1.mk):
    changed point's logic is then built from the synthesized netlist's cone,
    taking a net of the start wherever it carries the same values, or the same
    values in every pattern in which the cone's net is seen at a point, and
-   copying a driving cell only where no start net serves. A start net is taken
-   only while it has room under the fanout limit of 8; where none has, its gate
-   is cloned. Synthesis buffers are not copied. New registers take the scan version of their cell, the removed
+   copying a driving cell only where no start net serves. A start net is taken only
+   while it has room under the fanout limit of 8; where none has, its gate is
+   cloned or a buffer takes two of its loads. Synthesis buffers are not
+   copied. New registers take the scan version of their cell, a removed
    register's place in its scan chain, its clock leaf and its scan enable.
    Cells that drive nothing afterwards are removed. The script checks the
    patched netlist against the synthesized one at every point on other random
-   values than those that chose the patch, and fails on any difference
-   (make eco1-patch-fault plants a wrong gate to see it fail). It writes the
-   patch as a Tcl script of database edits and the scan chain report with the
-   new registers in the removed one's place.
-3. flow/scripts/eco_functional.tcl applies the patch with release 1.1's extracted
-   parasitics on the kept nets, places each new cell at the mean of the cells
-   on its nets, legalizes the new cells with every start cell locked, checks
-   hold on the changed endpoints in the functional mode (data inputs) and in
-   the shift mode (scan inputs) and adds a delay cell where one is under
-   0.1 ns, and takes the wires off every net whose pins changed.
-4. The release's repair sessions (flow/scripts/eco.tcl) route those nets,
-   place the filler cells, check antennas and time each mode at each corner.
-   The GDS is streamed, sealed and filled by flow/gds.mk as the release's,
-   and flow/scripts/eco_fill.py then keeps release 1.1's fill tiles on every
-   layer outside 10 um of that layer's drawn change (scripts/check_eco_fill.py
-   checks that fill and filler cells differ only within 20 um of it).
+   values than those that chose the patch, and fails on any difference. It
+   writes the patch as a Tcl script of database edits and the scan chain
+   report with the new registers in place.
+3. flow/scripts/eco_functional.tcl applies the patch with the start's
+   extracted parasitics on the kept nets, places each new cell at the mean of
+   the cells on its nets, legalizes the new cells with every start cell
+   locked, checks hold on the changed endpoints in the functional and shift
+   modes, and takes the wires off every net whose pins changed. With
+   ``FUNCTIONAL_REPAIR`` set, it also repairs slew, capacitance and setup of
+   the new logic, and a repair phase on the routed, extracted database sizes
+   cells for setup and adds hold cells.
+4. The chip's repair sessions (flow/scripts/eco.tcl) route those nets, place
+   the filler cells, check antennas and time each mode at each corner. The
+   GDS is streamed, sealed and filled as the chip's, and
+   flow/scripts/eco_fill.py then keeps the start's fill tiles on every layer
+   outside 10 um of that layer's drawn change.
 
-Its sign-off configuration is signoff/gfr_chip_eco1.toml with the chip's limits
-(signoff/gfr_chip_eco1.limits.toml), the patched copy as its design, release
-1.1's final database as the frozen start (ports, pins, pin order, outline and
-placement kept; the removed cells are listed with their reason), and goals on
-the cells added, removed and moved and on the nets rerouted, set from the
-change's size before the stage was run. make signoff builds release 1.1, then
-the ECO, and runs both sign-offs and the own checks on both databases;
-make eco1-paths reports the changed endpoints' slack on both databases, and
-make eco1-handoff writes and reads back the ECO's hand-off views. The run
-record is runs/eco1.rst.
+The options that a change may need are given in the following table.
+
+=============================  ================================================
+Option of eco_patch.py         Use
+=============================  ================================================
+``--keep``                     cells left out of the patch, such as spares
+``--chain-place``              registers whose scan chain place the new
+                               registers take, the chain closed over the others
+``--exact --same-support``     a start net stands in only where it carries the
+                               same values and depends on the same registers,
+                               macros and ports
+``--patterns``                 random patterns of the match and the check
+=============================  ================================================
+
+Random simulation is no proof, so sign-off's ``equiv`` check compares the
+ECO's final netlist with the synthesized patched RTL formally.
 
 12. Spare cells
 ===============
 
-Release 1.3 is release 1.2 with spare cells in its base layers. Once the base
-layers are made, a late change is cheap only if it can be made in the metal
-layers alone, by wiring up cells that are already on the die. The spares are
-placed in sites that filler cells hold in release 1.2, so its placement,
-routing, clock trees and timing stay as they were signed.
+The released layout is the chip's final database with spare cells in its base
+layers. Once the base layers are made, a late change is cheap only if it can be
+made in the metal layers alone, by wiring up cells that are already on the die.
+The spares are placed in sites that filler cells hold in the chip's final
+database, so its placement, routing, clock trees and timing stay as they were
+signed.
 
 12.1 Changes provided for
 -------------------------
@@ -946,8 +963,8 @@ A spare flip-flop is connected to core_clk at a leaf of the tree:
 12.6 The stage
 --------------
 
-The spares are added to ECO 1's final database, build/eco1/final.odb, by make
-spares (flow/spares.mk):
+The spares are added to the chip's final database, build/chip/final.odb, by
+make spares (flow/spares.mk):
 
 1. scripts/spare_mix.py gives the mix, and a session of
    flow/scripts/spares.tcl lists the start database's filler cells, standard
@@ -962,13 +979,14 @@ spares (flow/spares.mk):
    a supply pin is left open or an output is connected.
 4. The release's repair sessions (flow/scripts/eco.tcl) route the tie nets,
    place the filler cells, check antennas and time each mode at each corner.
-   The GDS is made as for ECO 1, and flow/scripts/eco_fill.py keeps release
-   1.2's fill outside 10 um of each layer's drawn change.
+   The GDS is streamed, sealed and filled as the chip's, and
+   flow/scripts/eco_fill.py keeps the chip's fill outside 10 um of each
+   layer's drawn change.
 
 Its sign-off configuration is signoff/gfr_chip_spares.toml, with the chip's
-limits (signoff/gfr_chip_spares.limits.toml), ECO 1's patched copy as its
-design, ECO 1's synthesized patched RTL for the equivalence check, and ECO
-1's final database as the frozen start. Ports, pins, pin order, outline,
+limits (signoff/gfr_chip_spares.limits.toml), the chip's RTL as its design,
+its synthesized netlist for the equivalence check, and the chip's final
+database as the frozen start. Ports, pins, pin order, outline,
 placement, logic and the clock tree are kept, with the spare flip-flops
 listed as exceptions, because both checks count a new register as a change.
 The goals were set from the plan before the stage was run, as given in the
@@ -982,92 +1000,4 @@ cells_removed      0      no start cell is removed
 cells_moved        0      every start cell is locked
 nets_rerouted      250    169 tie nets and a few routed neighbours near each
                           of the 29 clusters
-=================  =====  =====================================================
-
-13. Functional ECO 2
-====================
-
-Functional ECO 2 mends three faults of the released RTL as one late change on
-release 1.3. As for ECO 1, the released RTL and bench stay as they are, and
-the change is the patches eco/eco2_rtl.patch and eco/eco2_tb.patch, which make
-applies after ECO 1's to a copy in build/eco2/copy (flow/eco2.mk). The
-following table lists the changes.
-
-==================  ==========================================================
-Unit                Change
-==================  ==========================================================
-clk_rst             The transmit domain's three-stage reset synchronizer
-                    (``reset_synchronizer_three_stage``) has every stage
-                    cleared by ``rst_n``, so the transmit FIFO's read side, the
-                    send stage and the transmit ready registers are cleared
-                    while ``rst_n`` is low, whether ``tx_ref_clk`` runs or not.
-                    The output registers keep no reset (section 5.2).
-window_control      A window starts in the cycle after the last bin of the
-                    window before, or one start cycle after the line is
-                    complete when the sequencer is idle, so windows that follow
-                    back to back take 3 + N core cycles. The slot of line L is
-                    free from the cycle after window L - 2 has issued its last
-                    bin, since all its line reads are then issued and the
-                    line's first write comes at least five cycles later. Held
-                    packets still wait until the window is done.
-framer              A second set of header field registers, loaded four slot
-                    stages after the first, because windows can follow four
-                    cycles apart.
-rx_parser           The first word of the next packet can be taken in the
-                    ``line_end`` cycle, which is registered, and the two
-                    states after a line are gone, so a line costs one core
-                    cycle a word.
-gfr_core,           With ``TAPS`` below 8, the array holds taps 8 - ``TAPS``
-tap_array           to 7, each with its own weight (interface specification,
-                    section 5.1). ``TAPS`` = 8 gives the same netlist as before.
-==================  ==========================================================
-
-The ECO is made on release 1.3's final database, build/spares/final.odb, by
-make eco2, with the steps of section 11.1 and these differences:
-
-- The spare cells and their ties are left out of the patch
-  (``eco_patch.py --keep``), so it neither uses nor removes them.
-- Synthesis encodes the parser's state one-hot, and the two states that go
-  renumber the state register, so every reader of the state is built again.
-  A start net stands in for a new net only where both carry the same values
-  on 4,096 random patterns and depend on the same registers, macros and ports
-  (``--exact --same-support --patterns 4096``). With 1,024 patterns, or with
-  nets taken where they are equal only where seen, the script's own check
-  found rebuilt points that differed.
-- Three registers are removed. The 47 new ones take the busy register's
-  place in its scan chain, and the chains close over the two parser state
-  registers (``--chain-place``).
-- Where a register output that the patch needs is at the fanout limit, a
-  buffer takes two of its loads, scan inputs first.
-- The patch keeps synthesis's unbuffered nets and takes start nets to new
-  loads far from their drivers, so the patch session repairs slew,
-  capacitance and setup as the release's first repair pass does, without its
-  clock balancing (start cells may be sized and start nets buffered), before
-  the hold cells are added. After routing, a repair session on the extracted
-  nets sizes cells for setup, repairs slew and capacitance and adds hold
-  cells at every endpoint, and the changed nets are routed again.
-
-Its sign-off configuration is signoff/gfr_chip_eco2.toml, with the chip's
-limits (signoff/gfr_chip_eco2.limits.toml), the patched copy as its design,
-ECO 2's synthesized RTL for the equivalence check, and release 1.3's final
-database as the frozen start, with ports, pins, pin order and outline kept.
-The removed cells are the old cones, so placement is not kept as a whole, and
-the goal on cells moved bounds the start cells that move. The goals were
-first set from a synthesis of window_control and framer alone, then from the
-patch computed on release 1.3's database, and raised for the repairs before
-the repaired stage ran, as given in the following table.
-
-=================  =====  =====================================================
-Figure             Goal   Reason
-=================  =====  =====================================================
-cells_added        1,400  1,010 cells of the patch (47 scan flip-flops, the
-                          rebuilt cones, buffers on full nets), repair buffers
-                          and hold cells
-cells_removed      800    772 cells of the patch: three registers and the old
-                          cones
-cells_moved        50     unchanged start cells are locked; a start cell that
-                          the repair sizes up may move to the nearest free site
-nets_rerouted      3,500  the new cells' nets, the reconnected pins' nets, the
-                          repaired nets and the neighbours that the router
-                          moves
 =================  =====  =====================================================

@@ -78,7 +78,13 @@ tx_data and tx_sol never change near that edge        as above, outside reset   
 rx_ready low while the receive domain is in reset     from the 4th rx_clk edge after    3.2, 8.1
                                                       rst_n falls to the 2nd after it
                                                       rises
-tx_valid low while the transmit domain is in reset    same edges of tx_clk              3.3, 8.1
+tx_valid low while the transmit domain is in reset    from the 3rd tx_clk edge after    3.3, 8.1
+                                                      rst_n falls to the 2nd after it
+                                                      rises
+tx_valid low while rst_n has been low since power-on  from the first tx_clk edge after  3.3, 8.1
+                                                      a falling edge of tx_ref_clk
+transmit pins change only at falling edges of         from the first falling edge       3.3, 8.1
+tx_ref_clk
 tx_clk runs during reset                              at most one edge missing          3.3
 status low during reset                               from 60 ns after rst_n falls      8.2
 status[1] high only after a malformed packet or a     polled every 20 ns                4.6, 7.3
@@ -91,13 +97,11 @@ watchdog                                              200 us without progress, 2
 ====================================================  ================================  =========
 
 The monitor alarm is read only where the stream fixes it. It must be high once a
-setting that puts a reading outside its limits has stood for two conversions and
-their interval, counted in receive words less a backlog of 40 words. Under
-functional ECO 1 (bench patch eco/eco1_tb.patch) the setting must have stood for
-three conversions, and five when the channels alternate, since two readings of
-one channel are needed. It must be low
-after a CLEAR when no such setting has stood since, and no conversion with an old
-setting can still end.
+setting that puts a reading outside its limits has stood for three conversions
+and their intervals, five when the channels alternate, since two readings of one
+channel are needed, counted in receive words less a backlog of 40 words. It
+must be low after a CLEAR when no such setting has stood since, and no
+conversion with an old setting can still end.
 
 4. Runs
 =======
@@ -119,15 +123,21 @@ Run                            Stimulus and checks                              
 ``+test=midstream_bp``         the same case with stalls of 1.5 to 6 us, at        7.1        DR-2
                                random and at every configuration packet, and the
                                same expected output
-``+test=gapmiss``              patterns with no valid entry, equal masks, invalid  5.3, 6.1   DR-16
-                               entries, CLEAR of the gap-miss flag
+``+test=gapmiss+taps_newest``  patterns with no valid entry, equal masks, invalid  5.1, 5.3,  DR-16
+                               entries, CLEAR of the gap-miss flag; then 1.0 on    6.1
+                               tap 7, where every output line must repeat its
+                               echo line
 ``+test=malformed``            every case of the length-error table, status[1]     3.2, 4.6,  DR-9, DR-14
                                around each malformed packet, then a lost word      7.3
                                with tx_ready held low and words sent past
                                rx_ready, then a reset and ``reset_b``
-``+test=blocks``               block starts, lines of 1 to 2,048 bins, the first   5.1, 5.2   DR-13
-                               windows after a block start and after reset, light
-                               stalls
+``+test=blocks+issue_rate``    block starts, lines of 1 to 2,048 bins, the first   5.1, 5.2,  DR-13
+                               windows after a block start and after reset, light  6.2
+                               stalls; then 64 lines each of 1, 2, 3, 8 and 16
+                               bins back to back at 100 MHz with tx_ready high,
+                               where rx_ready must stay high and the output line
+                               period over lines 8 to 63 must lie within 30 ns of
+                               55 input periods
 ``+test=monitor``              the ``monitor`` case with its alarm and CLEAR,      6.1, 7.3,  none
                                then after a reset readings in headers,             7.4
                                alternation, and an alarm on each of the four
@@ -136,22 +146,31 @@ Run                            Stimulus and checks                              
                                receive and on the transmit side                    8.1        DR-10,
                                                                                               DR-11,
                                                                                               DR-17
-``+test=reset_domains``        the core, receive and transmit clock in turn        8.1, 8.2   DR-17
-                               paused across the release of rst_n, ports polled
+``+test=reset_domains+``       the core, receive and transmit clock in turn        6.1, 8.1,  DR-17
+``tx_restart``                 paused across the release of rst_n, ports polled    8.2
                                while apart, first waiting word within 8 tx_clk
                                edges of the clock resuming. Then tx_ref_clk
                                stopped for the whole of a 100 ns and of a 15 ns
                                pulse, in mid-line and before any output, and
                                restarted about 3 us after the release, once the
-                               core has taken the next stream
-``+test=monitor_pairs``        ECO 1 only (eco/eco1_tb.patch): single and paired   ECO 1      ECO1-R1 to
-                               outside readings, alternation, CLEAR and limit                 R13
-                               writes timed to the completing cycle, a CLEAR in
-                               mid-conversion, CLEAR writes with bit 0 at 0,
-                               conversions paused and resumed, temperature-only
-                               readings between supply readings, reset in a
-                               conversion and between two readings; fails on
-                               the released RTL
+                               core has taken the next stream. Then a 200-bin
+                               line with tx_ref_clk stopped after 63 output words
+                               (the read pointer at 64), rst_n low for 100 ns,
+                               three 16-bin lines, and tx_ref_clk started 30 us
+                               later: only old words at the first two tx_clk
+                               edges, then the three lines once, in order
+``+test=monitor_pairs+``       single and paired outside readings, alternation,    6.1, 7.4,  ECO1-R1 to
+``reading_age``                CLEAR and limit writes timed to the completing      10         R13
+                               cycle, a CLEAR in mid-conversion, CLEAR writes
+                               with bit 0 at 0, conversions paused and resumed,
+                               temperature-only readings between supply
+                               readings, reset in a conversion and between two
+                               readings. Then 320 one-bin lines back to back
+                               with a conversion about every 60 core cycles:
+                               each header's reading must be at least 12 core
+                               cycles old when the line's first word leaves
+                               (the design's latency is 14), never older than
+                               the line before's
 ``+test=random +seed=N``       case ``blocks`` (``+case=NAME`` selects another)    3, 7.1     DR-2
                                with gaps, stall rates and stall lengths drawn
                                from the seed
@@ -172,12 +191,27 @@ tests/scan/scan_shift_tb.sv          placed (CI), final (signoff)     a pattern 
 tests/xsim/reset_x_tb.sv             RTL, synthesized, placed (CI),   no control output is X or Z
 (scripts/reset_x_sim.sh)             final (signoff)                  from the reset release for
                                                                       400 core cycles
+tests/xsim/tx_power_on_tb.sv         RTL (CI)                         no word leaves from a legal
+(make xsim-checks)                                                    power-up state while rst_n
+                                                                      is low
+tests/xsim/taps_tb.sv                RTL with TAPS = 6, 7 and 8 (CI)  with 1.0 on tap 7 every
+(make xsim-checks)                                                    output line repeats its
+                                                                      echo line
 ===================================  ===============================  ===========================
 
 The reset bench starts every register unknown, pulses rst_n for 80 ns and
 checks rx_ready, tx_valid, tx_sol, tx_clk, status and scan_out on every change.
 Its planted faults (no reset pulse, a 10 ns pulse, a forced tx_valid) must fail
 it (make reset-x-sim-faults).
+
+The power-on bench sets one legal power-up state at time 0 (the transmit reset
+stages, the ready, send and pin registers at 1, the read pointer at 0 and the
+synchronized write pointer at 1), holds rst_n low from power-on with every clock
+running, and requires tx_valid to be 0 at every tx_clk edge from the first
+after the first falling edge of tx_ref_clk. The two-state bench starts from one
+power-up state only, so it cannot reproduce this case. The taps bench builds
+gfr_core with the TAPS given, sends twelve 4-bin lines with 1.0 on tap 7 and
+compares every output word. The bench cannot build TAPS below 8.
 
 6. What is not checked
 ======================
@@ -268,15 +302,34 @@ slices, which share the module, while sign-off's mutant changes slice 8 alone.
 fail on its own rule, and runs in CI. Sign-off's mutants check does not run it, so
 its control count stays at 18 of 20.
 
-7. Functional ECO 1
-===================
+7. Checks of the late changes
+=============================
 
-The ECO's RTL, model and bench are patches applied to a copy (specification,
-section 11). On that copy, ``make eco1-model`` runs the model checks and
-compares the regenerated cases, ``make eco1-bench`` runs the whole bench and
-the mutants through the ECO's sign-off configuration, and
-``make eco1-bench-unpatched`` requires ``monitor_pairs`` to fail on the
-released RTL. All three run in CI.
+The monitor alarm on two successive readings and the repairs of the transmit
+reset, the window issue rate and the taps below eight were first made as
+functional ECOs (specification, section 11). Each of their checks was seen to
+fail on the RTL before the change, in the CI run of commit 22b3526, as given in
+the following table. The targets named run on a checkout of commit 23ffb30.
+
+=================================  ==================================================
+Check (make target at 23ffb30)     Failure on the RTL before the change
+=================================  ==================================================
+``monitor_pairs``                  status[0] at 1 after a single temperature reading
+(eco1-bench-unpatched)             above its high limit
+``blocks+issue_rate``              rx_ready low at 184 receive edges while 1-bin lines
+(eco2-bench-unpatched)             were sent
+``reset_domains+tx_restart``       the new stream's first header word 0xA80F as the
+(eco2-bench-unpatched)             65th word of the old line
+``tx_power_on``                    tx_valid at 1 at tx_clk edge 2
+(eco2-xsim-unpatched)
+TAPS = 6 (eco2-xsim-unpatched)     output line 0 differs from echo line 0
+=================================  ==================================================
+
+With the changes, the 1-, 2-, 3-, 8- and 16-bin lines of ``issue_rate`` leave
+every 50.13, 59.94, 69.93, 120.06 and 199.98 ns against input periods of 50,
+60, 70, 120 and 200 ns, with rx_ready never low. Before ``reading_age`` was
+added, the framer's handover with its header condition stuck at 1 survived
+sign-off's mutants check.
 
 The reset between two readings outside (design review record, ECO1-R6) is
 checked in ``monitor_pairs`` with temperature-only conversions. One reading above
@@ -285,115 +338,11 @@ quarter conversion later, inside the interval of 100 core cycles, so that no
 conversion is running. Once the limits and MONITOR_CONTROL are written again, the
 first reading above the limit must leave ``status[0]`` low and the second must set
 it. The one-line fault eco/eco1_r6_fault.patch keeps the temperature bit through
-reset. Applied to a copy of the patched RTL, it fails this check at the first
-reading after the reset (``status[0] is 1, expected 0``). The check of a reset in
-a conversion fails on it too (alarm at conversion 0, expected at conversion 2).
-``make eco1-bench-r6-fault`` makes that copy and requires the check to fail, and
-runs among the ECO's own checks in ``make signoff`` (passed in run 40). The fault is
-also caught by the check of a reset in a conversion, and only the temperature bit's
-reset between readings is checked, so the supply bit's rests on ECO1-R5's check.
-
-The ECO's database is checked as follows (``make signoff``):
-
-- ``flow/scripts/eco_patch.py`` simulates the patched netlist against the
-  synthesized netlist of the patched RTL at every register, macro and output
-  pad input, on other random values than those that chose the patch, and
-  fails on any difference; ``make eco1-patch-fault`` plants a wrong gate,
-  which it must catch. Random simulation is no proof: in trial run 35b a net
-  of sensor_if's wait counter logic matched the needed net on 1,024 uniform
-  patterns, and the patch passed this check and failed sign-off's equivalence
-  check (``u_core.u_sensor_if.supply_outside``). The patterns are therefore
-  drawn in eight groups with a probability of a one from 2 % to 98 %, on which
-  the two nets differ in 115 patterns. Sign-off's ``equiv``
-  compares the ECO's final netlist with the synthesized patched RTL formally,
-  and its ``rtl`` with the patched RTL.
-- Sign-off's ``frozen`` check holds the ports, pin shapes and order, outline
-  and the placement of every start cell but the two that the change removes.
-- The project's own checks of release 1.1 run on the ECO's database as well
-  (``make eco1-own-checks``): scan shift through the four chains with the new
-  registers in chain 1, the four-state reset simulation, utilization, clock
-  budgets, the analog rail, the IR drop on the workload, signal layers, the
-  fill keep-out, and ``scripts/check_eco_fill.py``, which requires fill and
-  filler cells to differ from release 1.1's only within 20 um of the drawn
-  change (its planted faults, a fill square and a filler cell 200 um away,
-  must fail it).
-
-8. Functional ECO 2
-===================
-
-The ECO's RTL and bench are patches applied after ECO 1's (specification,
-section 13). ``make eco2-bench`` runs the whole bench and the mutants through
-the ECO's sign-off configuration. ``make eco2-bench-unpatched`` runs the ECO's
-bench on release 1.3's RTL and requires the runs ``blocks+issue_rate`` and
-``reset_domains+tx_restart`` to fail. ``make eco2-xsim`` runs the four-state
-benches of tests/xsim on the ECO's copy, and ``make eco2-xsim-unpatched``
-requires ``tx_power_on`` and the TAPS = 6 run to fail on release 1.3's RTL.
-All four run in CI. The twelve sign-off runs are kept by chaining the new
-tests onto existing runs with ``+``, each test after a reset of its own.
-
-The new tests are listed in the following table. Section numbers refer to
-the interface specification.
-
-=======================  ===================================================  =========
-Test                     Stimulus and checks                                  Section
-=======================  ===================================================  =========
-``tx_restart``           a 200-bin line, tx_ref_clk stopped after 63 output   3.3, 6.1,
-(run ``reset_domains+``  words (the read pointer at 64), rst_n low for        8.1, 8.2
-``tx_restart``)          100 ns with tx_ref_clk stopped, a table, weights
-                         and three 16-bin lines, tx_ref_clk started 30 us
-                         later. Only old-stream words at the first two
-                         tx_clk edges, tx_valid low from the third, then
-                         the three lines once, complete and in order.
-``tx_power_on``          four-state, Icarus with the kit's cell models: one   3.3, 8.1
-(tests/xsim)             legal power-up state set at time 0 (the transmit
-                         reset stages, ready, send and pin registers at 1,
-                         the read pointer at 0, the synchronized write
-                         pointer at 1), rst_n low from power-on, every clock
-                         running. tx_valid must be 0 at every tx_clk edge
-                         from the first after the first falling edge of
-                         tx_ref_clk.
-``issue_rate``           64 lines each of 1, 2, 3, 8 and 16 bins back to      6.2
-(run ``blocks+``         back at 100 MHz, tx_ready high. rx_ready must be
-``issue_rate``)          high at every rx_clk edge, the output line period
-                         over lines 8 to 63 within 30 ns of 55 input
-                         periods, and every word as computed by the bench.
-``taps_newest``          TAPS = 8 with 1.0 on tap 7: every output line        5.1
-(run ``gapmiss+``        repeats its echo line.
-``taps_newest``)
-TAPS = 6, 7 and 8        twelve 4-bin lines with 1.0 on tap 7, gfr_core       5.1
-(tests/xsim)             built with the TAPS given: every output line
-                         repeats its echo line.
-``reading_age``          320 one-bin lines back to back with the monitor      6.1, 7.4
-(run ``monitor_pairs+``  converting about every 60 core cycles, readings
-``reading_age``)         set to the core cycle that takes them. Word 2 of
-                         every header must carry a reading at least 12 core
-                         cycles old when the line's first word leaves (the
-                         design's latency is 14), never older than the line
-                         before's, with alternating channels.
-=======================  ===================================================  =========
-
-Every run of the ECO's bench also requires tx_valid to be low from the third
-tx_clk edge after rst_n falls (the released bench allows four), the transmit
-pins to change only at falling edges of tx_ref_clk, and tx_valid to be 0 from
-the first tx_clk edge after the first falling edge of tx_ref_clk while rst_n
-has been low since power-on. The two-state runs start from one power-up state,
-so this last check cannot reproduce the power-on case, which ``tx_power_on``
-covers.
-
-On release 1.3's RTL, ``issue_rate`` fails with rx_ready low at 184 receive
-edges while 1-bin lines were sent, ``tx_restart`` with the new stream's first
-header word 0xA80F at the second tx_clk edge after the restart,
-``tx_power_on`` with tx_valid at 1 at tx_clk edge 2 and TAPS = 6 with output
-line 0 differing from echo line 0 (CI of 22b3526). On the ECO's RTL the
-1-, 2-, 3-, 8- and 16-bin lines leave every 50.13, 59.94, 69.93, 120.06 and
-199.98 ns against input periods of 50, 60, 70, 120 and 200 ns, with rx_ready
-never low.
-
-Sign-off's mutants check on the ECO's bench (make eco2-bench of 7b3de8f)
-leaves two survivors of 20 in control logic, the two of section 6, which the
-SRAM access check catches on the released RTL. The modules that they change
-are the same in the ECO. The framer's handover with its header condition
-stuck at 1 survived the bench before ``reading_age`` was added.
+reset. ``make bench-r6-fault`` applies it to a copy of the RTL and requires this
+check to fail (``status[0] is 1, expected 0``), and runs among the own checks
+of ``make signoff``. The fault is also caught by the check of a reset in a
+conversion. Only the temperature bit's reset between readings is checked, so
+the supply bit's rests on ECO1-R5's check.
 
 The following are not checked. The issue rate of 3 + N core cycles a window
 is checked only at the pins, through the line rate and rx_ready, and not by
