@@ -174,3 +174,42 @@ cleared by any CLEAR write, the temperature bit cleared only between
 conversions). The check of ECO1-R6 was added later and fails on a one-line change
 that keeps the temperature bit through reset (eco/eco1_r6_fault.patch), as the
 check of ECO1-R5 does.
+
+4. Review of the late changes
+=============================
+
+The changes of specification section 4 (window start, line slot, framer header
+fields, parser) and section 5.2 (transmit reset) were worked through against
+the requirements and the plan alone by a reviewer with no part in them, with
+windows of 1 to 3 bins back to back, packets between lines and resets in
+traffic and at power-on. The findings are listed in the following table.
+
+=====  ==========================================  ========  ==================================  ================================
+ID     Failing case                                Severity  Fix or reason                       Covered by
+=====  ==========================================  ========  ==================================  ================================
+R2-1   The plan gave no load edge of the framer's  high      Plan fixed: the first set at edge   ``issue_rate`` (1-bin windows
+       two header field sets. Loaded at the                  1 of the first header slot, the     four cycles apart, every word
+       window start, 1-bin windows four cycles               second at edge 5, the words at      compared), ``reading_age``
+       apart put line j + 1's fields and an                  edge 7 (specification, section 4).
+       incomplete gap-miss flag into line j's                The RTL loads them there.
+       header.
+R2-2   The plan did not say when a held packet     high      Plan fixed: a window is done at     ``midstream`` (a rewrite of the
+       acts. Released when the last bin issues, a            edge 2 of its last bin, and a held  set in use); no test changes the
+       weight write to the set that the last bin             packet acts from the next cycle,    set at the last bin of a window
+       selects reaches the SRAM before that bin's            after the bin's weight read at
+       read at edge 3.                                       edge 3. The RTL releases there.
+R2-3   rst_n clears the send stage's valid bit at  low       None: the race needs the clear      not tested; stated in the
+       any time, and tx_valid and tx_sol both                within a falling edge's setup and   interface specification,
+       take it at the falling edge. Within that              hold window, and the word is one    section 8.1
+       edge's window they can differ, and the old            that the reset cuts short anyway.
+       word leaves with tx_sol low. Data and sol             Data and sol are not reset, so
+       bits are not reset, so they cannot tear.              no other bit can change.
+=====  ==========================================  ========  ==================================  ================================
+
+The reviewer's remaining doubts were answered from the plan and the RTL. An echo
+line's header word is taken only while its slot is free, and the line's length
+and blind interval reach the line metadata at its line_start, at least three
+cycles after the last bin of window L - 2 has taken its mask. Each issued slot
+carries its own line slot, so no other window state is shared between windows.
+A domain whose reset is released within the recovery time before a clock edge
+leaves reset one edge later, which interface section 8.1 now states.

@@ -401,11 +401,15 @@ it clears the transmit FIFO's read side, the send stage and the transmit ready
 registers. Each domain leaves reset at edges of its own clock after ``rst_n``
 rises, or after the clock starts again if it is stopped (section 8.2). The core
 and receive domains leave it at the second edge, and the transmit domain at the
-third rising edge of ``tx_ref_clk``. The status flags and the gap-miss flag are 0
+third rising edge of ``tx_ref_clk``, or one edge later when ``rst_n`` rises
+within the recovery time before an edge. The status flags and the gap-miss flag are 0
 after a reset.
 
 When ``rst_n`` falls, a word may still leave at the first two rising edges of
-``tx_clk`` after it, and only a word of the stream before the reset. From the
+``tx_clk`` after it, and only a word of the stream before the reset. A word
+launched at the falling edge of ``tx_ref_clk`` at which the reset arrives may
+leave with ``tx_sol`` low, since ``tx_valid`` and ``tx_sol`` both take the send
+stage's valid bit, which the reset clears at any time. From the
 third rising edge of ``tx_clk`` after ``rst_n`` falls, ``tx_valid`` is low until
 the transmit domain has left reset. If ``tx_ref_clk`` is stopped, these edges
 are counted from its restart. After power-on, ``tx_valid``, ``tx_sol`` and

@@ -133,9 +133,22 @@ on a fixed schedule. A window starts in the cycle after the last bin of the
 window before, or one cycle after its line is complete when the sequencer is
 idle, so windows that follow back to back take 3 + N core cycles for N bins. The
 count of started windows against the count of complete lines decides the start.
-Windows can then follow four cycles apart, so the framer holds a second set of
-header fields, loaded four slot stages after the first. The issue rate that
-results is given in the interface specification, section 6.2.
+The issue rate that results is given in the interface specification, section
+6.2.
+
+Windows can follow four cycles apart, closer than the framer's slot delay, so the
+framer holds two sets of header fields. The first set is loaded at edge 1 of the
+window's first header slot, when the gap-miss flag holds every miss of earlier
+windows and none of this one. It moves to the second set at edge 5, and the
+three header words are formed from the second set at edge 7 of their slots. A
+window that starts four cycles later loads the first set at its own edge 1 and
+the second set at its edge 5, after the last header word of the window before.
+
+A window is counted done at edge 2 of its last bin, once that bin has loaded
+the weight SRAM address. A held configuration packet acts from the next cycle,
+so a weight write reaches the weight SRAMs at edge 4 at the earliest, after the
+last bin's read at edge 3, and a table write or a CLEAR acts after the last
+bin's match and miss at edge 0.
 
 One input line is written while the eight before it are read. The slot of line L
 is free from the cycle after window L - 2 has issued its last bin, because all
