@@ -816,6 +816,36 @@ while {$removed} {
 # cells, since the interface timing of the forwarded clock rests on them.
 source flow/scripts/routing_layers.tcl
 detailed_placement
+
+# Clock gates beside their gated trees
+# Legalization can take a gated tree's first buffer far from its gate. In run
+# 46 the GCLK wire of one parser gate ran 225 um, its registers came 0.5 ns
+# late at fast behind a 0.55 ns slew, and hold repair at global route left
+# -0.73 ns on them. A gate whose GCLK loads lie more than 100 um away on
+# average goes beside them, with its clock net as it is.
+set gate_reach 100.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [[net_of $inst GCLK] getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [location [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} continue
+  set mean_x [expr {$sum_x / $count}]
+  set mean_y [expr {$sum_y / $count}]
+  lassign [location $inst] x y
+  set distance [expr {abs($mean_x - $x) + abs($mean_y - $y)}]
+  if {$distance <= $gate_reach} continue
+  move_to $inst [expr {$mean_x - 4.0}] $mean_y
+  puts [format "%s moved %.0f um to its %d GCLK loads" [$inst getName] $distance $count]
+}
+
 set resized 0
 foreach root [list [pad_net u_pad_core_clk] $rx_net] {
   incr resized [upsize_detoured_clock_drivers $root]
