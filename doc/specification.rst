@@ -329,12 +329,13 @@ The core height *H* is
 
 rounded up to the 3.78 um row grid, plus one row of margin. The macro area is
 1,734,326 um2: eleven SRAMs of 784.48 x 191.34 um and the monitor of
-320 x 260 um. The cell area is that of the synthesized netlist, and the
-floorplan stage prints the derivation in its log.
+320 x 260 um. The cell area is that of the synthesis of the frozen RTL, and
+the floorplan stage prints the derivation in its log.
 
 The synthesis of the frozen RTL (commit aa5a283) has 482,857 um2 of cells,
-which gives the figures in the following table. The floorplan stage repeats the
-derivation from the netlist it reads, so the outline follows the frozen RTL.
+which gives the figures in the following table. The floorplan stage derives the
+height from that figure, so later RTL changes keep the outline, and it prints
+the share of the core that its own netlist fills.
 
 =========================  ==========================  ===================
 Quantity                   Derivation                  Value

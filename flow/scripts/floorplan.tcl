@@ -79,8 +79,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One row of margin on top of the rounded height
-set raw_height  [expr {($cell_area + $macro_area) / ($utilization * $core_width)}]
+# The outline was fixed at RTL freeze (commit aa5a283), whose synthesis had
+# 482,857 um2 of cells, and later RTL changes keep it, so the height comes
+# from that figure. One row of margin on top of the rounded height.
+set frozen_cell_area 482857.0
+set raw_height  [expr {($frozen_cell_area + $macro_area) / ($utilization * $core_width)}]
 set core_height [expr {(ceil($raw_height / $row_height) + 1) * $row_height}]
 set core_top    [expr {$core_bottom + $core_height}]
 # An even number of microns, so that 2 um I/O fillers close every gap
@@ -96,7 +99,9 @@ puts [format "  core width         %.2f um" $core_width]
 puts [format "  standard cells     %.0f um2" $cell_area]
 puts [format "  macros             %.0f um2 (%d blocks)" $macro_area $macro_count]
 puts [format "  core height        (%.0f + %.0f) / (%.2f x %.2f) = %.2f um, rounded to %.2f um" \
-  $cell_area $macro_area $utilization $core_width $raw_height $core_height]
+  $frozen_cell_area $macro_area $utilization $core_width $raw_height $core_height]
+puts [format "  this netlist       %.1f %% of the core at synthesis" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "  die                %.2f x %.2f um" $die_width $die_height]
 
 # ----------------------------------------------------------------------------
