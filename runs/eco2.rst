@@ -11,7 +11,7 @@ Functional ECO 2: runs 43 to 45
 1. Runs
 =======
 
-Functional ECO 2 (specification, section 13) mends the transmit reset, the
+Functional ECO 2 (specification, section 11) mends the transmit reset, the
 window issue rate and the taps below eight, and is made by ``make eco2`` on
 release 1.3's final database. The runs of this record are:
 
