@@ -229,8 +229,8 @@ waiting.
 
 Sign-off's mutants check catches all 30 mutants of its draw over all modules and
 18 of the 20 in control logic, where one more is proved equivalent and one is set
-aside. The ECO's bench leaves the same two survivors, which are listed in the
-following table.
+aside (make bench at b79423f). The two survivors are listed in the following
+table.
 
 ======================  ==============================================  ============
 Place                   Signal                                          Change
