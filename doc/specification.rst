@@ -847,20 +847,20 @@ use, and now and then a flip-flop.
 The mix follows the control units' own cell use. scripts/spare_mix.py
 synthesizes cfg_regs, sensor_if, framer, window_control and gap_pattern alone
 with the kit's typical Liberty and counts their cells by family, which gives
-the following table (4,176 cells; seven clock gates are left out).
+the following table (4,282 cells; seven clock gates are left out).
 
 ================  =====  ======  ==================
 Family            Cells  Share   Spare type
 ================  =====  ======  ==================
-Flip-flop         999    24.0 %  sg13g2_sdfrbpq_1
-NAND, AND         794    19.0 %  sg13g2_nand2_1
-NOR, OR           460    11.0 %  sg13g2_nor2_1
-Inverter          301    7.2 %   sg13g2_inv_1
+Flip-flop         1,045  24.4 %  sg13g2_sdfrbpq_1
+NAND, AND         811    19.0 %  sg13g2_nand2_1
+NOR, OR           474    11.1 %  sg13g2_nor2_1
+Inverter          288    6.7 %   sg13g2_inv_1
 Buffer            0      0.0 %   sg13g2_buf_1
-AND-OR (invert)   649    15.6 %  sg13g2_a21oi_1
-OR-AND (invert)   449    10.8 %  sg13g2_o21ai_1
-Multiplexer       387    9.3 %   sg13g2_mux2_1
-XOR, XNOR         130    3.1 %   sg13g2_xor2_1
+AND-OR (invert)   642    15.0 %  sg13g2_a21oi_1
+OR-AND (invert)   440    10.3 %  sg13g2_o21ai_1
+Multiplexer       431    10.1 %  sg13g2_mux2_1
+XOR, XNOR         144    3.4 %   sg13g2_xor2_1
 ================  =====  ======  ==================
 
 Every cluster holds at least one spare of each type, and its further spares
@@ -904,20 +904,20 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
    from its left end with one single-site cell at the right end of an odd
    run, so the fillers on either side of the group keep their places.
 
-The plan of release 1.2's database is given in the following table
-(build/spares/reports/spares_plan.rpt).
+The plan of the chip's final database of run 48 is given in the following
+table (build/spares/reports/spares_plan.rpt).
 
 ================================================  ==========================
 Figure                                            Plan
 ================================================  ==========================
-Placed standard cells of release 1.2              41,958
-Spares (1.03 %)                                   432
-Tie cells and tie nets                            169
-Clusters                                          12 control of 19 spares,
-                                                  17 general of 12
-Control registers covered                         993, farthest 162 um from
+Placed standard cells of the chip                 42,966
+Spares (1.01 %)                                   434
+Tie cells and tie nets                            168
+Clusters                                          14 control of 19 spares,
+                                                  14 general of 12
+Control registers covered                         1,038, farthest 186 um from
                                                   a cluster centre
-Farthest tie group from its cluster's centre      95 um
+Farthest tie group from its cluster's centre      107 um
 ================================================  ==========================
 
 A control cluster holds 4 flip-flops, 3 NAND, 3 AND-OR-invert, 2 NOR, 2
@@ -928,15 +928,15 @@ spares by type are given in the following table.
 ==================  =====
 Spare type          Count
 ==================  =====
-sg13g2_sdfrbpq_1    99
+sg13g2_sdfrbpq_1    98
 sg13g2_nand2_1      70
-sg13g2_a21oi_1      53
-sg13g2_nor2_1       41
-sg13g2_o21ai_1      41
-sg13g2_mux2_1       41
-sg13g2_inv_1        29
-sg13g2_buf_1        29
-sg13g2_xor2_1       29
+sg13g2_a21oi_1      56
+sg13g2_nor2_1       42
+sg13g2_o21ai_1      42
+sg13g2_mux2_1       42
+sg13g2_inv_1        28
+sg13g2_buf_1        28
+sg13g2_xor2_1       28
 ==================  =====
 
 12.4 Ties
@@ -1009,9 +1009,9 @@ following table.
 =================  =====  =====================================================
 Figure             Goal   Reason
 =================  =====  =====================================================
-cells_added        601    432 spares and 169 tie cells
+cells_added        602    434 spares and 168 tie cells
 cells_removed      0      no start cell is removed
 cells_moved        0      every start cell is locked
-nets_rerouted      250    169 tie nets and a few routed neighbours near each
-                          of the 29 clusters
+nets_rerouted      250    168 tie nets and a few routed neighbours near each
+                          of the 28 clusters
 =================  =====  =====================================================
