@@ -3,6 +3,9 @@
 # Functional ECO 1: patched copy and its checks
 # ============================================================================
 
+# Outside the build: the RTL holds this change, and the Makefile of commit
+# 23ffb30 includes this file and runs it on release 1.1's RTL.
+
 # The frozen design stays as released. ECO 1's RTL, model and bench
 # changes are patches in eco/, applied to a copy in build/eco1/copy; the
 # ECO's stages write beside it in build/eco1.

@@ -3,6 +3,9 @@
 # Functional ECO 2 on release 1.3's database
 # ============================================================================
 
+# Outside the build: the RTL holds this change, and the Makefile of commit
+# 23ffb30 includes this file and runs it on release 1.1's RTL.
+
 # ECO 2 mends the transmit reset, the window issue rate and the taps below
 # eight. Its patches go on top of ECO 1's in a copy of the released RTL in
 # build/eco2/copy, and the ECO's stages write beside it in build/eco2. The

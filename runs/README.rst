@@ -114,7 +114,21 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
 44f  a5de630     ECO 2 routed    -1.409 (rx_parser)   -2.9      -0.081   --         0         --     --            eco2
 45   a5de630     ECO 2           -1.409 (rx_parser),  -2.8      -0.081   --         0         --     --            eco2
                  sign-off        -0.072 (rx_ready)
+46   b79423f     global route    -0.912 (rx_ready)    0         -0.734   0          --        --     --            release_2_0
+47   f77dfd2     clock tree      --                   --        --       --         --        --     --            release_2_0
+48   dc1386a     chip sign-off   +0.050 (core_clk),   0         +0.058   0          0         42966  2,417,072     release_2_0
+                                 -0.074 (rx_ready)
+48   fb23e64     spares          +0.050 (core_clk),   0         +0.058   --         0         43568  2,427,741     release_2_0
+                 sign-off        -0.074 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
+
+Runs 46 to 48 are release 2.0, the whole flow from the RTL with both late
+changes (runs/release_2_0.rst): run 46 from an empty build folder, stopped
+in its first repair pass after routing with the die grown to 1,862 um and
+a hold miss at global route that its repair left, run 47 a trial of the
+clock gate move on run 46's placement, stopped at global route, and run 48
+the release run, with its chip's sign-off on the first row and the spares'
+on the second. Run 46's hold figure is the global route's repair at fast.
 
 Runs 43 to 45 are functional ECO 2 on release 1.3's database
 (runs/eco2.rst): run 43 the rebuild of releases 1.1 to 1.3 from an empty

@@ -3,6 +3,9 @@
 # Sign-off configuration of functional ECO 1
 # ===========================================================================
 
+# Outside the build: run on a checkout of commit 23ffb30, where the ECO
+# stage that makes its database is part of the Makefile.
+
 include = "signoff/gfr_chip_eco1.limits.toml"
 design  = "build/eco1/copy/design.json"
 patience = 8
