@@ -34,7 +34,8 @@ The runs of this record are:
   ``signoff run signoff/gfr_chip_spares.toml --release`` and ``make
   spares-handoff`` of bcc167b side by side in the same checkout.
 - CI: ``.ci/run`` of fb23e64 in a clean clone with an empty HOME passed 15
-  of 15 steps in 16 minutes (09:28 to 09:45 UTC). The same run of b2552d3
+  of 15 steps in 16 minutes (09:28 to 09:45 UTC), and so did that of ecfd6fc
+  (10:44 to 10:59 UTC), in 15 minutes. The same run of b2552d3
   (07:32 to 07:52 UTC) had failed the bonding-list check on run 46's
   outline.
 

@@ -194,9 +194,9 @@ bench with both mutants that it must catch (`make sram-access-check`), the
 four-state power-on and TAPS runs (`make xsim-checks`), the bonding-list
 check, `signoff run --early` on the placed database and `signoff run
 signoff/gfr_chip_spares.toml --only lock,design,bench`. It passed 15 of 15
-steps in 16 minutes in a clean clone with an empty HOME at commit fb23e64
-(09:28 to 09:45 UTC, 26 December, beside run 48). The commits after it change
-only records, documents, generated views and comments.
+steps in 15 minutes in a clean clone with an empty HOME at commit ecfd6fc
+(10:44 to 10:59 UTC, 26 December). The commits after it change only
+documents.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the
 repair after routing, and runs the whole sign-off and the project's own
