@@ -180,13 +180,15 @@ sram-access-check:
 # ---------------------------------------------------------------------------
 
 # Outside sign-off's bench: the transmit pins from one legal power-up state,
-# and builds with TAPS of 6, 7 and 8, which the bench cannot make
+# a reset at the falling edge that launches a header word, and builds with
+# TAPS of 6, 7 and 8, which the bench cannot make
 XSIM_CHECK = bash tests/xsim/run_xsim.sh $(1) --monitor $(abspath views/ts_monitor/ts_monitor.v) \
              --work $(abspath build/xsim_checks)
 
 .PHONY: xsim-checks
 xsim-checks:
 	$(call XSIM_CHECK,tx_power_on)
+	$(call XSIM_CHECK,tx_reset_launch)
 	for taps in 6 7 8; do $(call XSIM_CHECK,taps --taps $$taps) || exit 1; done
 
 # ---------------------------------------------------------------------------

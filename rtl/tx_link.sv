@@ -83,20 +83,26 @@ module tx_link (
     end
   end
 
+  // send_sol is the word's start-of-line bit while a word is sent and 0
+  // otherwise. It changes only at rising edges, and tx_rst_n does not clear
+  // it: a reset that meets the falling edge launching a header word may
+  // leave tx_valid either way, but never changes tx_sol's input.
   always_ff @(posedge tx_ref_clk) begin
+    send_sol <= send & fifo_head[16];
     if (send) begin
-      {send_sol, send_data} <= fifo_head;
+      send_data <= fifo_head[15:0];
     end
   end
 
   // Launched on the falling edge beside the pads, with no reset of their own
   // because a clear at once would move tx_valid into the receiver's sampling
   // window. tx_rst_n clears send_valid as soon as rst_n falls, and tx_valid
-  // follows at the next falling edge. They are undefined from power-on until
-  // the first falling edge of tx_ref_clk.
+  // follows at the next falling edge. tx_sol and tx_data take only registers
+  // that change at rising edges, so a word that leaves is whole. They are
+  // undefined from power-on until the first falling edge of tx_ref_clk.
   always_ff @(negedge tx_ref_clk) begin
     tx_valid <= send_valid;
-    tx_sol   <= send_valid & send_sol;
+    tx_sol   <= send_sol;
     tx_data  <= send_data;
   end
 

@@ -3,9 +3,10 @@
 # run_xsim.sh
 # Four-state RTL runs of the benches in tests/xsim with the kit's cells
 # ===========================================================================
-# Usage: tests/xsim/run_xsim.sh (tx_power_on | taps [--taps N]) [--monitor FILE] [--work DIR]
-#   tx_power_on  transmit pins from one power-up state, rst_n low from power-on
-#   taps         output lines with 1.0 on tap 7, gfr_core built with TAPS = N
+# Usage: tests/xsim/run_xsim.sh (tx_power_on | tx_reset_launch | taps [--taps N]) [--monitor FILE] [--work DIR]
+#   tx_power_on      transmit pins from one power-up state, rst_n low from power-on
+#   tx_reset_launch  reset at the falling edge that launches a header word
+#   taps             output lines with 1.0 on tap 7, gfr_core built with TAPS = N
 # Reads the tree that holds it (design.json, tb/, tests/), from the folder
 # that design.json's paths count from. Exits non-zero when the bench does
 # not end with PASS.
@@ -20,7 +21,7 @@ work=build/xsim_checks
 
 while [ $# -gt 0 ]; do
     case $1 in
-        tx_power_on|taps) bench=$1; shift ;;
+        tx_power_on|tx_reset_launch|taps) bench=$1; shift ;;
         --taps)           taps=$2; shift 2 ;;
         --monitor)        monitor=$2; shift 2 ;;
         --work)           work=$2; shift 2 ;;
@@ -33,7 +34,7 @@ fail() {
     exit 1
 }
 
-[ -n "$bench" ] || fail "give tx_power_on or taps"
+[ -n "$bench" ] || fail "give tx_power_on, tx_reset_launch or taps"
 [ -z "$taps" ] || [ "$bench" = taps ] || fail "--taps applies to the taps bench only"
 
 libs=$PDK_ROOT/ihp-sg13g2/libs.ref
