@@ -42,6 +42,45 @@ scan_replace
 global_connect
 
 # ----------------------------------------------------------------------------
+# rx_ready register
+# ----------------------------------------------------------------------------
+
+# The swap makes the rx_ready register a sg13g2_sdfrbp_2. Its Q drives only
+# the buffer beside it (about 20 fF), where the sg13g2_sdfrbpq_2 is 40 ps
+# faster from the clock (slow Liberty table at a 0.09 ns clock edge), and
+# rx_ready's output setup at slow is short of its budget (runs/rx_ready.rst).
+# The two masters differ by Q_N, which is unused, so the database cannot
+# swap them and the instance is made again under its name, before the scan
+# chains are stitched.
+set ready_pin [$block findInst u_core.u_rx_link.u_ready_pin]
+if {$ready_pin eq "NULL" || [[$ready_pin getMaster] getName] ne "sg13g2_sdfrbp_2"} {
+  error "rx_ready register u_core.u_rx_link.u_ready_pin is not a sg13g2_sdfrbp_2 after the swap"
+}
+set connections {}
+foreach term [$ready_pin getITerms] {
+  if {[$term getNet] ne "NULL"} {
+    lappend connections [[$term getMTerm] getName] [$term getNet]
+  }
+}
+if {[dict exists $connections Q_N]} {
+  error "rx_ready register's Q_N drives [[dict get $connections Q_N] getName]"
+}
+set location [$ready_pin getLocation]
+set orient   [$ready_pin getOrient]
+set status   [$ready_pin getPlacementStatus]
+odb::dbInst_destroy $ready_pin
+set ready_pin [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_2] \
+                 u_core.u_rx_link.u_ready_pin]
+dict for {pin net} $connections {
+  [$ready_pin findITerm $pin] connect $net
+}
+$ready_pin setOrient $orient
+$ready_pin setLocation {*}$location
+$ready_pin setPlacementStatus $status
+puts "rx_ready register: sg13g2_sdfrbp_2 made again as [[$ready_pin getMaster] getName],\
+  [llength [dict keys $connections]] pins joined"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
