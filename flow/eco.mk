@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.mk
-# Repair after routing, from the routed to the final database
+# Repair after routing and clock trim, from the routed to the final database
 # ============================================================================
 
 # Read after route.mk, whose TIMING_INPUTS it uses, in place of its finish
@@ -35,13 +35,19 @@ define eco_pass
 	ECO_PHASE=route ECO_PASS=$(3) INPUT_ODB=$(CHIP_DIR)/$(2)_shift.odb OUTPUT_ODB=$(CHIP_DIR)/$(2)_route.odb $(ECO_ENV) \
 	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
 	  > $(CHIP_LOGS)/$(2)_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/$(2)_route.log; exit 1; }
-	pids=""; for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
-	  ECO_PHASE=report ECO_LABEL=$${mode%%:*}_$(3) ECO_CORNER=$$corner STAGE_SDC=$${mode#*:} \
-	  INPUT_ODB=$(CHIP_DIR)/$(2)_route.odb $(ECO_ENV) openroad -exit -no_init -threads 1 flow/scripts/eco.tcl \
-	  > $(CHIP_LOGS)/$(2)_report_$${mode%%:*}_$$corner.log 2>&1 & pids="$$pids $$!"; done; done; \
-	for pid in $$pids; do wait $$pid || exit 1; done
+	$(call eco_reports,$(2),$(3))
 	grep -h '^FIGURE' $(CHIP_LOGS)/$(2)_func.log $(CHIP_LOGS)/$(2)_shift.log $(CHIP_LOGS)/$(2)_route.log \
 	  $(CHIP_LOGS)/$(2)_report_*.log
+endef
+
+# Reports of $(2)_route.odb ($(1) prefix of its files, $(2) label of its pass),
+# each mode at each corner in a session of its own
+define eco_reports
+	pids=""; for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	  ECO_PHASE=report ECO_LABEL=$${mode%%:*}_$(2) ECO_CORNER=$$corner STAGE_SDC=$${mode#*:} \
+	  INPUT_ODB=$(CHIP_DIR)/$(1)_route.odb $(ECO_ENV) openroad -exit -no_init -threads 1 flow/scripts/eco.tcl \
+	  > $(CHIP_LOGS)/$(1)_report_$${mode%%:*}_$$corner.log 2>&1 & pids="$$pids $$!"; done; done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
 endef
 
 # ----------------------------------------------------------------------------
@@ -63,7 +69,7 @@ endef
 # or capacitance pin off the output pads, a fourth pass repairs them.
 ECO_MISSES = $(CHIP_DIR)/reports/eco_misses.txt
 
-$(CHIP_DIR)/final.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
+$(CHIP_DIR)/18_repaired.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
 	$(call eco_pass,$<,14_eco,1)
 	$(call eco_pass,$(CHIP_DIR)/14_eco_route.odb,15_eco,2)
@@ -82,5 +88,46 @@ $(CHIP_DIR)/final.odb: $(CHIP_DIR)/13_route.odb $(STAMPS)/eco.sha $(SRAM_LIBS)
 eco-fourth-pass:
 	$(call eco_pass,$(CHIP_DIR)/16_eco_route.odb,17_eco,4)
 
-.PHONY: chip-eco
-chip-eco: $(CHIP_DIR)/final.odb
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+
+# The repair passes trim padding on late core_clk branches, but a branch
+# late by its own buffers and wires stays late: run 48's tree came out at
+# 5.005 ns against the specification's 5.0 ns at slow. The trim session
+# sizes buffers up on the late paths, on the repaired database's
+# extraction and without derates as the clock tree check measures, to
+# TRIM_TARGET (flow/scripts/clock_trim.tcl); the margin covers the routes
+# of the sized buffers' nets. Its steps go to TRIM_STEPS; with none, the
+# repaired database is the final one. Either way each mode is reported at
+# each corner.
+TRIM_TARGET ?= 4.97
+TRIM_STEPS   = $(CHIP_DIR)/reports/clock_trim.txt
+
+STAMP_INPUTS_clock_trim := flow/scripts/clock_trim.tcl $(STAMP_INPUTS_eco)
+
+$(CHIP_DIR)/final.odb: $(CHIP_DIR)/18_repaired.odb $(STAMPS)/clock_trim.sha $(SRAM_LIBS)
+	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
+	ECO_PHASE=extract INPUT_ODB=$< ECO_SPEF=$(CHIP_DIR)/reports/19_trim.spef $(ECO_ENV) \
+	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
+	  > $(CHIP_LOGS)/19_trim_extract.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/19_trim_extract.log; exit 1; }
+	ECO_PHASE=trim INPUT_ODB=$< OUTPUT_ODB=$(CHIP_DIR)/19_trim.odb ECO_SPEF=$(CHIP_DIR)/reports/19_trim.spef \
+	  STAGE_SDC=$(FLOW_SDC) TRIM_TARGET=$(TRIM_TARGET) TRIM_STEPS=$(TRIM_STEPS) $(ECO_ENV) \
+	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
+	  > $(CHIP_LOGS)/19_trim.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/19_trim.log; exit 1; }
+	grep -h '^Clock trim' $(CHIP_LOGS)/19_trim.log
+	if [ -s $(TRIM_STEPS) ]; then \
+	  ECO_PHASE=route ECO_PASS=trim INPUT_ODB=$(CHIP_DIR)/19_trim.odb OUTPUT_ODB=$(CHIP_DIR)/19_trim_route.odb \
+	    $(ECO_ENV) $(OPENROAD_RUN) flow/scripts/eco.tcl \
+	    > $(CHIP_LOGS)/19_trim_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/19_trim_route.log; exit 1; }; \
+	  grep -h '^FIGURE' $(CHIP_LOGS)/19_trim_route.log; \
+	else \
+	  cp $< $(CHIP_DIR)/19_trim_route.odb; \
+	fi
+	$(call eco_reports,19_trim,trim)
+	grep -h '^FIGURE' $(CHIP_LOGS)/19_trim.log $(CHIP_LOGS)/19_trim_report_*.log
+	cp $(CHIP_DIR)/19_trim_route.odb $@
+
+.PHONY: chip-eco chip-trim
+chip-eco:  $(CHIP_DIR)/18_repaired.odb
+chip-trim: $(CHIP_DIR)/final.odb

@@ -49,7 +49,8 @@ $(CHIP_DIR)/13_route.odb: $(CHIP_DIR)/12_grt.odb $(STAMPS)/detail_route.sha
 	  openroad -exit -no_init -threads 8 flow/scripts/detail_route.tcl \
 	  > $(CHIP_LOGS)/13_detail_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/13_detail_route.log; exit 1; }
 
-# The final database comes from the repair after routing (flow/eco.mk)
+# The final database comes from the repair and clock trim after routing
+# (flow/eco.mk)
 
 # ----------------------------------------------------------------------------
 # Layout picture

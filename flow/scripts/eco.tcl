@@ -7,6 +7,7 @@
 #   extract  parasitics of the routed nets into ECO_SPEF
 #   func     slew, capacitance, setup and hold with the flow constraints
 #   shift    hold with the shift constraints
+#   trim     late core_clk sinks under the insertion budget (clock_trim.tcl)
 #   route    antennas, detailed routing and fill
 #   report   figures of one mode at one corner (ECO_CORNER)
 set phase $::env(ECO_PHASE)
@@ -406,6 +407,38 @@ puts "Parasitics and figures: [elapsed]"
 set cells_before [instance_state]
 set pins_before  [net_pins]
 
+# New and resized cells are legalized, the nets whose pins changed lose
+# their wires, and the global routes are brought up to date
+proc finish_timing_session {{status {}}} {
+  legalize_changes $::cells_before $::pins_before
+  dict for {name placement} $status {
+    [$::block findInst $name] setPlacementStatus $placement
+  }
+  global_route -end_incremental -congestion_report_file $::reports/eco_congestion_$::phase.rpt
+  check_placement -verbose
+  write_db $::env(OUTPUT_ODB)
+  puts "Run time: [elapsed]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+
+# Sizing on the late core_clk paths only, to TRIM_TARGET at slow without
+# derates; the steps taken go to TRIM_STEPS, one a line
+if {$phase eq "trim"} {
+  source flow/scripts/clock_trim.tcl
+  clock_trim::read_derates $::env(STAGE_SDC)
+  set steps [open $::env(TRIM_STEPS) w]
+  foreach step [trim_late_clock_sinks $::env(TRIM_TARGET)] {
+    puts $steps $step
+  }
+  close $steps
+  report_figures after_trim
+  finish_timing_session $::clock_trim::status
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -595,9 +628,4 @@ report_figures after_$phase
 # Legalization and global routes
 # ----------------------------------------------------------------------------
 
-legalize_changes $cells_before $pins_before
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_$phase.rpt
-check_placement -verbose
-
-write_db $::env(OUTPUT_ODB)
-puts "Run time: [elapsed]"
+finish_timing_session

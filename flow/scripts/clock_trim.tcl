@@ -1,0 +1,373 @@
+# ============================================================================
+# clock_trim.tcl
+# Late core_clk sinks brought under the insertion budget by buffer sizing
+# ============================================================================
+# Sourced by the trim session of eco.tcl, which has read the repaired
+# database, the flow constraints and the extraction of both corners.
+#
+# The design specification (section 5.4) sets the core_clk insertion to
+# 5.0 ns at slow, and scripts/check_clock_tree.tcl measures it on the routed
+# database's own extraction without derates, over the registers and the
+# SRAM clocks that do not lead the earliest register. The repair passes'
+# touch-up takes padding stages off late branches only, so a branch that
+# is late by its own wires and buffers stays late (run 48: 5.005 ns, seven
+# sinks under one tap-array leaf and one line slice SRAM).
+#
+# Each round takes the buffers on the clock paths of the sinks over the
+# target, sizes each one up by one step in turn, and keeps the size that
+# lowers the sinks' total time over the target most while the tree keeps
+# its budgets: spread, SRAM lead and the monitor's offset from the
+# register mean, each with a margin, and setup at slow and hold at fast on
+# the derated timing no worse than before (or not below zero where it was
+# above). A buffer is sized only where the larger cell fits beside its
+# neighbours, so it keeps its nets and their extracted parasitics, which
+# stay loaded; the wires of its nets are routed again afterwards
+# (eco.tcl), and the sized buffers get their placement status back after
+# legalization.
+
+namespace eval clock_trim {
+  variable clock       core_clk
+  variable sram_cell   RM_IHPSG13_1P_512x64_c2_bm_bist
+  variable sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  # Budgets of check_clock_tree.tcl, less the margins below
+  variable skew_budget      0.40
+  variable sram_lead_budget 0.8
+  variable monitor_budget   0.40
+  variable monitor_internal 0.8
+  variable margin           0.02
+  variable derates          {}
+  # A sized buffer must fit within this distance of its place (um, rows
+  # above and below counted by their height), so that legalization leaves
+  # its wires close to their extraction
+  variable reach            20.0
+  variable row_height       0
+  variable rows
+  variable segments
+  # Placement status of each sized buffer before it was sized
+  variable status           {}
+}
+
+# The constraints' derates, applied again after each measurement without them
+proc clock_trim::read_derates {sdc} {
+  variable derates
+  set file [open $sdc]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      lappend derates $line
+    }
+  }
+  close $file
+  if {![llength $derates]} {
+    error "clock trim: no set_timing_derate in $sdc"
+  }
+}
+
+proc clock_trim::restore_derates {} {
+  variable derates
+  foreach line $derates {
+    uplevel #0 $line
+  }
+}
+
+# Latest rising arrival of a clock pin, as check_clock_tree.tcl takes it
+proc clock_trim::arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "" || $path eq "NULL"} continue
+    set value [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+# Tree sinks: registers on the rising edge (lockup latches aside) and SRAM
+# clocks; the monitor's pin is kept apart
+proc clock_trim::sinks {} {
+  variable clock
+  variable sram_cell
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[string match scan_lockup_* $name] || $name eq "u_monitor"} continue
+    set kind [expr {[get_property $cell ref_name] eq $sram_cell ? "sram" : "register"}]
+    lappend sinks [list $pin $kind]
+  }
+  if {![llength $sinks]} {
+    error "clock trim: $clock clocks no register"
+  }
+  return $sinks
+}
+
+# Arrivals without derates: a dict with the tree's pins and latest
+# arrival, the registers' earliest arrival and mean, the SRAM lead and the
+# monitor's offset
+proc clock_trim::measure {sinks} {
+  unset_timing_derate
+  sta::find_timing
+  set registers {}
+  set srams {}
+  set arrivals [dict create]
+  foreach sink $sinks {
+    lassign $sink pin kind
+    set value [arrival $pin]
+    if {$value eq ""} {
+      restore_derates
+      error "clock trim: no arrival at [get_full_name $pin]"
+    }
+    dict set arrivals $pin $value
+    if {$kind eq "sram"} {
+      lappend srams $pin $value
+    } else {
+      lappend registers $value
+    }
+  }
+  set monitor [arrival [get_pins u_monitor/CLK]]
+  restore_derates
+  sta::find_timing
+
+  set earliest [tcl::mathfunc::min {*}$registers]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set tree [dict create]
+  foreach sink $sinks {
+    lassign $sink pin kind
+    set value [dict get $arrivals $pin]
+    if {$kind eq "register" || $value >= $earliest} {
+      dict set tree $pin $value
+    }
+  }
+  set lead 0.0
+  foreach {pin value} $srams {
+    set lead [expr {max($lead, $earliest - $value)}]
+  }
+  set values [dict values $tree]
+  return [dict create tree $tree latest [tcl::mathfunc::max {*}$values] \
+            spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
+            lead $lead monitor [expr {$monitor + $::clock_trim::monitor_internal - $mean}]]
+}
+
+# Sum of the tree's time over the target
+proc clock_trim::lateness {figures target} {
+  set total 0.0
+  foreach value [dict values [dict get $figures tree]] {
+    if {$value > $target} {
+      set total [expr {$total + $value - $target}]
+    }
+  }
+  return $total
+}
+
+# Worst setup slack at slow and hold slack at fast, derated
+proc clock_trim::slacks {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}
+
+# Buffers that drive the clock path of a pin, from the pin to the pad
+proc clock_trim::path_buffers {pin} {
+  variable sizes
+  set buffers {}
+  set term [sta::sta_to_db_pin $pin]
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $sizes $master] < 0} break
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# Cells by placement row, with fillers removed: {x_min x_max name} lists
+proc clock_trim::map_rows {} {
+  variable rows
+  variable segments
+  variable row_height
+  array unset rows
+  array unset segments
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  # Rows stop at the macros' halos, so a row may have several segments
+  foreach db_row [$block getRows] {
+    set box [$db_row getBBox]
+    lappend segments([expr {[$box yMin] / $row_height}]) [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set first [expr {[$box yMin] / $row_height}]
+    set last  [expr {([$box yMax] - 1) / $row_height}]
+    for {set row $first} {$row <= $last} {incr row} {
+      lappend rows($row) [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+}
+
+# Whether a buffer of the given master fits beside the cells around it,
+# in its row or a row above or below, within reach of its place
+proc clock_trim::room {inst master} {
+  variable rows
+  variable segments
+  variable row_height
+  variable reach
+  set width [$master getWidth]
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set span [expr {int([ord::microns_to_dbu $reach] / $row_height)}]
+  for {set offset 0} {$offset <= $span} {incr offset} {
+    foreach candidate [lsort -unique [list [expr {$row - $offset}] [expr {$row + $offset}]]] {
+      if {![info exists segments($candidate)]} continue
+      set left [expr {[ord::microns_to_dbu $reach] - $offset * $row_height}]
+      foreach segment $segments($candidate) {
+        set low  [expr {max([$box xMin] - $left, [lindex $segment 0])}]
+        set high [expr {min([$box xMax] + $left, [lindex $segment 1])}]
+        if {$high - $low < $width} continue
+        set blocked {}
+        if {[info exists rows($candidate)]} {
+          foreach cell $rows($candidate) {
+            lassign $cell x_min x_max name
+            if {$name eq [$inst getName] || $x_max <= $low || $x_min >= $high} continue
+            lappend blocked [list $x_min $x_max]
+          }
+        }
+        set free_from $low
+        foreach cell [lsort -integer -index 0 $blocked] {
+          lassign $cell x_min x_max
+          if {$x_min - $free_from >= $width} {
+            return 1
+          }
+          set free_from [expr {max($free_from, $x_max)}]
+        }
+        if {$high - $free_from >= $width} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The pins left over the target, latest first, with the buffers on the
+# path of the latest one
+proc clock_trim::report_latest {figures target {count 8}} {
+  set late {}
+  dict for {pin value} [dict get $figures tree] {
+    if {$value > $target} {
+      lappend late [list $value $pin]
+    }
+  }
+  set late [lsort -real -decreasing -index 0 $late]
+  foreach entry [lrange $late 0 [expr {$count - 1}]] {
+    lassign $entry value pin
+    puts [format "  %.3f ns %s" $value [get_full_name $pin]]
+  }
+  if {![llength $late]} return
+  foreach inst [path_buffers [lindex $late 0 1]] {
+    set master [$inst getMaster]
+    set index [lsearch -exact $::clock_trim::sizes [$master getName]]
+    set next [lindex $::clock_trim::sizes [expr {$index + 1}]]
+    set fits [expr {$next eq "" ? "largest" : ([room $inst [[ord::get_db] findMaster $next]] ? "room" : "no room")}]
+    puts "    [$inst getName] [$master getName] $fits"
+  }
+}
+
+# Whether the tree keeps its budgets, less the margin
+proc clock_trim::within_budgets {figures} {
+  variable skew_budget
+  variable sram_lead_budget
+  variable monitor_budget
+  variable margin
+  return [expr {[dict get $figures spread] <= $skew_budget - $margin &&
+                [dict get $figures lead] <= $sram_lead_budget - $margin &&
+                abs([dict get $figures monitor]) <= $monitor_budget - $margin}]
+}
+
+# Sizes buffers up on the late paths until no tree pin is over the target
+# or no step helps. Returns the list of {instance from to} steps taken.
+proc trim_late_clock_sinks {target {max_rounds 40}} {
+  clock_trim::map_rows
+  set sinks [clock_trim::sinks]
+  set figures [clock_trim::measure $sinks]
+  lassign [clock_trim::slacks] setup_floor hold_floor
+  set setup_floor [expr {min($setup_floor, 0.0)}]
+  set hold_floor  [expr {min($hold_floor, 0.0)}]
+  set taken {}
+  puts [format "Clock trim: %d tree pins, latest %.3f ns, spread %.3f ns, SRAM lead %.3f ns, monitor %+.3f ns,\
+    target %.3f ns; setup and hold kept at or above %.3f and %.3f ns" [dict size [dict get $figures tree]] \
+    [dict get $figures latest] [dict get $figures spread] [dict get $figures lead] [dict get $figures monitor] \
+    $target $setup_floor $hold_floor]
+  if {![clock_trim::within_budgets $figures]} {
+    puts "Clock trim: the tree is outside its budgets before any step"
+  }
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set late [clock_trim::lateness $figures $target]
+    if {$late <= 0.0} break
+    # Buffers on the paths of the late pins, each once
+    set candidates [dict create]
+    dict for {pin value} [dict get $figures tree] {
+      if {$value <= $target} continue
+      foreach inst [clock_trim::path_buffers $pin] {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+    set best ""
+    set best_late $late
+    set best_figures ""
+    dict for {name inst} $candidates {
+      set from [[$inst getMaster] getName]
+      set index [lsearch -exact $::clock_trim::sizes $from]
+      if {$index + 1 >= [llength $::clock_trim::sizes]} continue
+      set to [lindex $::clock_trim::sizes [expr {$index + 1}]]
+      if {![clock_trim::room $inst [[ord::get_db] findMaster $to]]} continue
+      replace_cell [get_cells $name] $to
+      set trial [clock_trim::measure $sinks]
+      set trial_late [clock_trim::lateness $trial $target]
+      set keep 0
+      if {$trial_late < $best_late - 0.001 && [clock_trim::within_budgets $trial]} {
+        lassign [clock_trim::slacks] setup hold
+        set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
+      }
+      if {$keep} {
+        set best [list $name $from $to]
+        set best_late $trial_late
+        set best_figures $trial
+      }
+      replace_cell [get_cells $name] $from
+    }
+    if {$best eq ""} {
+      puts "Clock trim: no step lowers the late sinks further"
+      clock_trim::report_latest $figures $target
+      break
+    }
+    lassign $best name from to
+    replace_cell [get_cells $name] $to
+    # Most of the clock tree's cells are FIRM, which legalization does not
+    # move; the status is given back after legalization (eco.tcl)
+    set inst [[ord::get_db_block] findInst $name]
+    if {![dict exists $::clock_trim::status $name]} {
+      dict set ::clock_trim::status $name [$inst getPlacementStatus]
+    }
+    $inst setPlacementStatus PLACED
+    set figures $best_figures
+    lappend taken $best
+    puts [format "Clock trim round %d: %s %s to %s, latest %.3f ns, %.3f ns over the target in all,\
+      spread %.3f ns" $round $name $from $to [dict get $figures latest] $best_late [dict get $figures spread]]
+  }
+  lassign [clock_trim::slacks] setup hold
+  puts [format "Clock trim: %d buffers sized, latest %.3f ns against %.3f ns, spread %.3f ns, SRAM lead %.3f ns,\
+    monitor %+.3f ns, setup %.3f ns, hold %.3f ns" [llength $taken] [dict get $figures latest] $target \
+    [dict get $figures spread] [dict get $figures lead] [dict get $figures monitor] $setup $hold]
+  return $taken
+}
