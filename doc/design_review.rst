@@ -198,12 +198,13 @@ R2-2   The plan did not say when a held packet     high      Plan fixed: a windo
        weight write to the set that the last bin             packet acts from the next cycle,    set at the last bin of a window
        selects reaches the SRAM before that bin's            after the bin's weight read at
        read at edge 3.                                       edge 3. The RTL releases there.
-R2-3   rst_n clears the send stage's valid bit at  low       None: the race needs the clear      not tested; stated in the
-       any time, and tx_valid and tx_sol both                within a falling edge's setup and   interface specification,
-       take it at the falling edge. Within that              hold window, and the word is one    section 8.1
-       edge's window they can differ, and the old            that the reset cuts short anyway.
-       word leaves with tx_sol low. Data and sol             Data and sol are not reset, so
-       bits are not reset, so they cannot tear.              no other bit can change.
+R2-3   rst_n clears the send stage's valid bit at  medium    Mended: tx_sol takes a send-stage   ``tx_reset_launch`` (make
+       any time, and tx_valid and tx_sol both                bit that changes only at rising     xsim-checks): the valid bit is
+       took it at the falling edge. Within that              edges and that rst_n does not       unknown at a header word's
+       edge's window they could differ, and a                clear, so only tx_valid takes the   launch edge; tx_sol must be 1
+       line's first header word could leave with             valid bit, and a word leaves whole  whenever tx_valid is not 0
+       tx_sol low, as one more word of the line              or not at all (interface            (fails on the RTL before the
+       before, which had ended whole.                        specification, section 8.1).        mend)
 =====  ==========================================  ========  ==================================  ================================
 
 The reviewer's remaining doubts were answered from the plan and the RTL. An echo

@@ -106,8 +106,9 @@ so they change only in the middle half of the ``tx_clk`` period, never within a
 quarter period of its rising edge, and the receiver samples them at the rising
 edge of ``tx_clk``. The chip stops presenting words within four ``tx_clk``
 cycles of the first rising edge at which ``tx_ready`` is low at its pin, and
-resumes after it is high again. ``tx_valid`` is low between words. Its level
-around a reset is given in sections 8.1 and 8.2.
+resumes after it is high again. ``tx_valid`` is low between words, and
+``tx_sol`` and ``tx_data`` count only while ``tx_valid`` is high. Their levels
+around a reset are given in sections 8.1 and 8.2.
 
 4. Packets
 ==========
@@ -397,8 +398,8 @@ A MONITOR_INTERVAL write applies from the next wait.
 
 ``rst_n`` is asynchronous and must be held low for at least 15 ns. It puts every
 domain into reset at once, whether its clock runs or not. In the transmit domain
-it clears the transmit FIFO's read side, the send stage and the transmit ready
-registers. Each domain leaves reset at edges of its own clock after ``rst_n``
+it clears the transmit FIFO's read side, the send stage's valid bit and the
+transmit ready registers. Each domain leaves reset at edges of its own clock after ``rst_n``
 rises, or after the clock starts again if it is stopped (section 8.2). The core
 and receive domains leave it at the second edge, and the transmit domain at the
 third rising edge of ``tx_ref_clk``, or one edge later when ``rst_n`` rises
@@ -407,10 +408,10 @@ after a reset.
 
 When ``rst_n`` falls, a word may still leave at the first two rising edges of
 ``tx_clk`` after it, and only a word of the stream before the reset. A word
-launched at the falling edge of ``tx_ref_clk`` at which the reset arrives may
-leave with ``tx_sol`` low, since ``tx_valid`` and ``tx_sol`` both take the send
-stage's valid bit, which the reset clears at any time. From the
-third rising edge of ``tx_clk`` after ``rst_n`` falls, ``tx_valid`` is low until
+launched at the falling edge of ``tx_ref_clk`` at which the reset arrives leaves
+whole, with its own ``tx_sol`` and ``tx_data``, or not at all. At those first
+two edges ``tx_sol`` may also be high while ``tx_valid`` is low. From the third
+rising edge of ``tx_clk`` after ``rst_n`` falls, ``tx_valid`` is low until
 the transmit domain has left reset. If ``tx_ref_clk`` is stopped, these edges
 are counted from its restart. After power-on, ``tx_valid``, ``tx_sol`` and
 ``tx_data`` are undefined until the first falling edge of ``tx_ref_clk``, and

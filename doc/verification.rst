@@ -194,6 +194,13 @@ tests/xsim/reset_x_tb.sv             RTL, synthesized, placed (CI),   no control
 tests/xsim/tx_power_on_tb.sv         RTL (CI)                         no word leaves from a legal
 (make xsim-checks)                                                    power-up state while rst_n
                                                                       is low
+tests/xsim/tx_reset_launch_tb.sv     RTL (CI)                         a reset at the falling edge
+(make xsim-checks)                                                    that launches a line's first
+                                                                      header word, with the send
+                                                                      stage's valid bit unknown
+                                                                      there: every word with
+                                                                      tx_valid not 0 has a known
+                                                                      tx_sol, the header word 1
 tests/xsim/taps_tb.sv                RTL with TAPS = 6, 7 and 8 (CI)  with 1.0 on tap 7 every
 (make xsim-checks)                                                    output line repeats its
                                                                       echo line
@@ -349,6 +356,21 @@ check to fail (``status[0] is 1, expected 0``), and runs among the own checks
 of ``make signoff``. The fault is also caught by the check of a reset in a
 conversion. Only the temperature bit's reset between readings is checked, so
 the supply bit's rests on ECO1-R5's check.
+
+The mend of design review finding R2-3 (a line's first header word leaving
+with tx_sol low when a reset meets its launch edge) has its own check,
+``tx_reset_launch`` in ``make xsim-checks``. Lines leave back to back, and the
+first time the send stage holds a header word right after the last word of a
+line, rst_n falls 1 ps before the falling edge that launches it and the send
+stage's valid bit is set unknown, as a reset inside that edge's setup and hold
+window leaves it in silicon; the kit's reset synchronizer clears it 100 ps
+later. Two whole lines must leave before the reset, and at every tx_clk edge
+at which tx_valid is not 0, tx_sol must be known, and 1 for the header word.
+On the RTL before the mend (commit 793fb6a) it fails with ``header word a003
+launched at the reset's edge leaves with tx_valid x and tx_sol x``; with the
+mend tx_valid is unknown and tx_sol 1 at that edge, and the bench passes. The
+bench sets the valid bit unknown by assignment, since Icarus's ``$deposit``
+turns an unknown into 0.
 
 The following are not checked. The issue rate of 3 + N core cycles a window
 is checked only at the pins, through the line rate and rx_ready, and not by

@@ -94,38 +94,45 @@ eco-fourth-pass:
 
 # The repair passes trim padding on late core_clk branches, but a branch
 # late by its own buffers and wires stays late: run 48's tree came out at
-# 5.005 ns against the specification's 5.0 ns at slow. The trim session
-# sizes buffers up on the late paths, on the repaired database's
-# extraction and without derates as the clock tree check measures, to
-# TRIM_TARGET (flow/scripts/clock_trim.tcl); the margin covers the routes
-# of the sized buffers' nets. Its steps go to TRIM_STEPS; with none, the
-# repaired database is the final one. Either way each mode is reported at
-# each corner.
+# 5.005 ns against the specification's 5.0 ns at slow. A trim session sizes
+# buffers up on the late paths, on the extraction of the database before it
+# and without derates, as the clock tree check measures, to TRIM_TARGET
+# (flow/scripts/clock_trim.tcl), and the sized buffers' nets are routed
+# again. Those new routes move arrivals that the session could not see (on
+# run 48's database the trim planned 4.971 ns and the routed tree came out at
+# 4.995 ns), so each round starts from the routed result of the one before,
+# for up to TRIM_ROUNDS rounds, and ends the trim when it finds nothing
+# over the target. Each round's steps go to its own file, and each mode is
+# then reported at each corner.
 TRIM_TARGET ?= 4.97
-TRIM_STEPS   = $(CHIP_DIR)/reports/clock_trim.txt
+TRIM_ROUNDS ?= 3
+TRIM_STEPS   = $(CHIP_DIR)/reports/clock_trim
 
 STAMP_INPUTS_clock_trim := flow/scripts/clock_trim.tcl $(STAMP_INPUTS_eco)
 
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/18_repaired.odb $(STAMPS)/clock_trim.sha $(SRAM_LIBS)
 	@mkdir -p $(CHIP_LOGS) $(CHIP_DIR)/reports
-	ECO_PHASE=extract INPUT_ODB=$< ECO_SPEF=$(CHIP_DIR)/reports/19_trim.spef $(ECO_ENV) \
-	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
-	  > $(CHIP_LOGS)/19_trim_extract.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/19_trim_extract.log; exit 1; }
-	ECO_PHASE=trim INPUT_ODB=$< OUTPUT_ODB=$(CHIP_DIR)/19_trim.odb ECO_SPEF=$(CHIP_DIR)/reports/19_trim.spef \
-	  STAGE_SDC=$(FLOW_SDC) TRIM_TARGET=$(TRIM_TARGET) TRIM_STEPS=$(TRIM_STEPS) $(ECO_ENV) \
-	  $(OPENROAD_RUN) flow/scripts/eco.tcl \
-	  > $(CHIP_LOGS)/19_trim.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/19_trim.log; exit 1; }
-	grep -h '^Clock trim' $(CHIP_LOGS)/19_trim.log
-	if [ -s $(TRIM_STEPS) ]; then \
-	  ECO_PHASE=route ECO_PASS=trim INPUT_ODB=$(CHIP_DIR)/19_trim.odb OUTPUT_ODB=$(CHIP_DIR)/19_trim_route.odb \
-	    $(ECO_ENV) $(OPENROAD_RUN) flow/scripts/eco.tcl \
-	    > $(CHIP_LOGS)/19_trim_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/19_trim_route.log; exit 1; }; \
-	  grep -h '^FIGURE' $(CHIP_LOGS)/19_trim_route.log; \
-	else \
-	  cp $< $(CHIP_DIR)/19_trim_route.odb; \
-	fi
+	input=$<; \
+	for round in $$(seq 1 $(TRIM_ROUNDS)); do \
+	  prefix=19_trim_$$round; \
+	  ECO_PHASE=extract INPUT_ODB=$$input ECO_SPEF=$(CHIP_DIR)/reports/$$prefix.spef $(ECO_ENV) \
+	    $(OPENROAD_RUN) flow/scripts/eco.tcl \
+	    > $(CHIP_LOGS)/$${prefix}_extract.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/$${prefix}_extract.log; exit 1; }; \
+	  ECO_PHASE=trim INPUT_ODB=$$input OUTPUT_ODB=$(CHIP_DIR)/$$prefix.odb ECO_SPEF=$(CHIP_DIR)/reports/$$prefix.spef \
+	    STAGE_SDC=$(FLOW_SDC) TRIM_TARGET=$(TRIM_TARGET) TRIM_STEPS=$(TRIM_STEPS)_$$round.txt $(ECO_ENV) \
+	    $(OPENROAD_RUN) flow/scripts/eco.tcl \
+	    > $(CHIP_LOGS)/$$prefix.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/$$prefix.log; exit 1; }; \
+	  grep -h '^Clock trim' $(CHIP_LOGS)/$$prefix.log; \
+	  [ -s $(TRIM_STEPS)_$$round.txt ] || break; \
+	  ECO_PHASE=route ECO_PASS=trim$$round INPUT_ODB=$(CHIP_DIR)/$$prefix.odb \
+	    OUTPUT_ODB=$(CHIP_DIR)/$${prefix}_route.odb $(ECO_ENV) $(OPENROAD_RUN) flow/scripts/eco.tcl \
+	    > $(CHIP_LOGS)/$${prefix}_route.log 2>&1 || { tail -n 40 $(CHIP_LOGS)/$${prefix}_route.log; exit 1; }; \
+	  grep -h '^FIGURE' $(CHIP_LOGS)/$${prefix}_route.log; \
+	  input=$(CHIP_DIR)/$${prefix}_route.odb; \
+	done; \
+	cp $$input $(CHIP_DIR)/19_trim_route.odb
 	$(call eco_reports,19_trim,trim)
-	grep -h '^FIGURE' $(CHIP_LOGS)/19_trim.log $(CHIP_LOGS)/19_trim_report_*.log
+	grep -h '^FIGURE' $(CHIP_LOGS)/19_trim_report_*.log
 	cp $(CHIP_DIR)/19_trim_route.odb $@
 
 .PHONY: chip-eco chip-trim

@@ -15,15 +15,16 @@
 #
 # Each round takes the buffers on the clock paths of the sinks over the
 # target, sizes each one up by one step in turn, and keeps the size that
-# lowers the sinks' total time over the target most while the tree keeps
-# its budgets: spread, SRAM lead and the monitor's offset from the
-# register mean, each with a margin, and setup at slow and hold at fast on
-# the derated timing no worse than before (or not below zero where it was
-# above). A buffer is sized only where the larger cell fits beside its
-# neighbours, so it keeps its nets and their extracted parasitics, which
-# stay loaded; the wires of its nets are routed again afterwards
-# (eco.tcl), and the sized buffers get their placement status back after
-# legalization.
+# lowers the latest sink most, or where none does, the sinks' total time
+# over the target, while the tree keeps its budgets: spread, SRAM lead and
+# the monitor's offset from the register mean, each with a margin, and
+# setup at slow and hold at fast on the derated timing no worse than
+# before (or not below zero where it was above). A buffer is sized only
+# where the larger cell fits near its place, so it keeps its nets and their
+# extracted parasitics, which stay loaded; the wires of its nets are routed
+# again afterwards (eco.tcl), and the sized buffers get their placement
+# status back after legalization. The new routes move arrivals that the
+# session cannot see, so flow/eco.mk runs rounds of trim and route.
 
 namespace eval clock_trim {
   variable clock       core_clk
@@ -323,6 +324,7 @@ proc trim_late_clock_sinks {target {max_rounds 40}} {
       }
     }
     set best ""
+    set best_latest [dict get $figures latest]
     set best_late $late
     set best_figures ""
     dict for {name inst} $candidates {
@@ -334,13 +336,18 @@ proc trim_late_clock_sinks {target {max_rounds 40}} {
       replace_cell [get_cells $name] $to
       set trial [clock_trim::measure $sinks]
       set trial_late [clock_trim::lateness $trial $target]
+      set trial_latest [dict get $trial latest]
+      # The latest pin first, then the time over the target in all
+      set better [expr {$trial_latest < $best_latest - 0.001 ||
+                        ($trial_latest <= $best_latest + 0.001 && $trial_late < $best_late - 0.001)}]
       set keep 0
-      if {$trial_late < $best_late - 0.001 && [clock_trim::within_budgets $trial]} {
+      if {$better && [clock_trim::within_budgets $trial]} {
         lassign [clock_trim::slacks] setup hold
         set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
       }
       if {$keep} {
         set best [list $name $from $to]
+        set best_latest $trial_latest
         set best_late $trial_late
         set best_figures $trial
       }
