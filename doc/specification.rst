@@ -616,7 +616,21 @@ because the branches whose padding follows a net over 150 um, then the
 limit, kept it; on that database trims at nets up to 600 um gave 0.340 and
 5.023 ns in a trial. Run 30, with the window search, came out of the second
 pass early and ended at 0.299 and 4.902 ns, with every budget of section
-5.4 met (runs/closing_run29.rst). In the shift
+5.4 met (runs/closing_run29.rst). The touch-up takes off padding only, so a
+branch that is late by its own buffers and wires stays late (run 48:
+5.005 ns at slow, seven sinks over). After the repair passes, a clock trim
+stage (flow/scripts/clock_trim.tcl) therefore sizes up, one step at a time,
+the buffers on the clock paths of the sinks over 4.97 ns, measured as
+scripts/check_clock_tree.tcl measures them: on the extraction, without
+derates. Each step is the one that lowers the latest sink most, or else
+the time over 4.97 ns in all, keeping the spread within 0.38 ns, the SRAM
+lead within 0.78 ns, the monitor within 0.38 ns of the register mean, and
+setup at slow and hold at fast no lower than before or zero. A buffer is
+sized only where the larger cell fits within 20 um of its place, so its nets
+keep their extraction while the steps are timed. The sized buffers' nets are
+then routed again, and since those routes move arrivals that the session
+could not see, a new round starts from the routed result, up to three
+rounds (flow/eco.mk). In the shift
 mode, the scan inputs need over 2 ns of delay cells for hold at slow, because
 the tester drives them 6 ns after the shift edge and the core_clk tree
 reaches the chains' first registers about 8.3 ns after it; those cells drive
