@@ -207,6 +207,12 @@ R2-3   rst_n clears the send stage's valid bit at  medium    Mended: tx_sol take
        before, which had ended whole.                        specification, section 8.1).        mend)
 =====  ==========================================  ========  ==================================  ================================
 
+R2-3's cause was looked for at every other pin register, a register whose
+input comes from one that rst_n clears at any time. tx_data takes the send
+stage's data, which rst_n does not clear. The rx_ready register and the two
+status flags are cleared by the reset themselves, so their pins go low at
+once whatever their inputs do, and they carry no framing.
+
 The reviewer's remaining doubts were answered from the plan and the RTL. An echo
 line's header word is taken only while its slot is free, and the line's length
 and blind interval reach the line metadata at its line_start, at least three

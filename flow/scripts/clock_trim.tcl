@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_trim.tcl
-# Late core_clk sinks brought under the insertion budget by buffer sizing
+# Late core_clk sinks brought under the insertion budget
 # ============================================================================
 # Sourced by the trim session of eco.tcl, which has read the repaired
 # database, the flow constraints and the extraction of both corners.
@@ -14,16 +14,20 @@
 # sinks under one tap-array leaf and one line slice SRAM).
 #
 # Each round takes the buffers on the clock paths of the sinks over the
-# target, sizes each one up by one step in turn, and keeps the size that
-# lowers the latest sink most, or where none does, the sinks' total time
-# over the target, while the tree keeps its budgets: spread, SRAM lead and
+# target and tries each step on them in turn: one size up, and for a
+# padding stage of the clock balance on two short nets, taking it off (run
+# 49: the weight store's write clock behind a chain of four padding stages
+# stayed at 5.041 ns with sizing alone). It keeps the step that lowers the
+# latest sink most, or where none does, the sinks' total time over the
+# target, while the tree keeps its budgets: spread, SRAM lead and
 # the monitor's offset from the register mean, each with a margin, and
 # setup at slow and hold at fast on the derated timing no worse than
 # before (or not below zero where it was above). A buffer is sized only
 # where the larger cell fits near its place, so it keeps its nets and their
-# extracted parasitics, which stay loaded; the wires of its nets are routed
-# again afterwards (eco.tcl), and the sized buffers get their placement
-# status back after legalization. The new routes move arrivals that the
+# extracted parasitics, which stay loaded; a stage taken off leaves two
+# short nets as one, timed on its placement estimate. The changed nets are
+# routed again afterwards, the stages taken off deleted (eco.tcl), and the
+# sized buffers get their placement status back after legalization. The new routes move arrivals that the
 # session cannot see, so flow/eco.mk runs rounds of trim and route.
 
 namespace eval clock_trim {
@@ -46,6 +50,9 @@ namespace eval clock_trim {
   variable segments
   # Placement status of each sized buffer before it was sized
   variable status           {}
+  # Padding stages taken off, with their load and nets
+  variable bypassed         {}
+  variable bypass_span      60.0
 }
 
 # The constraints' derates, applied again after each measurement without them
@@ -295,9 +302,100 @@ proc clock_trim::within_budgets {figures} {
                 abs([dict get $figures monitor]) <= $monitor_budget - $margin}]
 }
 
-# Sizes buffers up on the late paths until no tree pin is over the target
-# or no step helps. Returns the list of {instance from to} steps taken.
-proc trim_late_clock_sinks {target {max_rounds 40}} {
+# A padding stage of the clock balance (clkpad_*) whose output drives one
+# pin, with both of its nets under bypass_span um, may be taken off: its
+# load goes onto its input net. Returns {load input output} or "".
+proc clock_trim::bypass_nets {inst} {
+  variable bypass_span
+  if {![string match clkpad_* [$inst getName]]} {
+    return ""
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$output getBTerms]]} {
+    return ""
+  }
+  foreach net [list $input $output] {
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > $bypass_span} {
+      return ""
+    }
+  }
+  return [list [lindex $loads 0] $input $output]
+}
+
+# Steps: {size name from to} or {bypass name}. Each is made and undone in
+# the timer and the database alike; a bypassed stage's two nets are then
+# timed on their placement estimates.
+proc clock_trim::make_step {step} {
+  lassign $step kind name from to
+  set inst [[ord::get_db_block] findInst $name]
+  if {$kind eq "size"} {
+    replace_cell [get_cells $name] $to
+    return
+  }
+  lassign [bypass_nets $inst] load input output
+  [$inst findITerm A] disconnect
+  $load disconnect
+  $load connect $input
+  foreach net [list $input $output] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  variable bypassed
+  dict set bypassed $name [list $load $input $output]
+}
+
+proc clock_trim::undo_step {step} {
+  lassign $step kind name from to
+  set inst [[ord::get_db_block] findInst $name]
+  if {$kind eq "size"} {
+    replace_cell [get_cells $name] $from
+    return
+  }
+  variable bypassed
+  lassign [dict get $bypassed $name] load input output
+  dict unset bypassed $name
+  $load disconnect
+  $load connect $output
+  [$inst findITerm A] connect $input
+  foreach net [list $input $output] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+
+# The steps possible on a buffer of a late path: one size up where the
+# larger cell fits, and the bypass of a padding stage
+proc clock_trim::steps_of {inst} {
+  variable sizes
+  set steps {}
+  set name [$inst getName]
+  set from [[$inst getMaster] getName]
+  set index [lsearch -exact $sizes $from]
+  if {$index + 1 < [llength $sizes]} {
+    set to [lindex $sizes [expr {$index + 1}]]
+    if {[room $inst [[ord::get_db] findMaster $to]]} {
+      lappend steps [list size $name $from $to]
+    }
+  }
+  if {[bypass_nets $inst] ne ""} {
+    lappend steps [list bypass $name]
+  }
+  return $steps
+}
+
+# Takes steps on the late paths until no tree pin is over the target or no
+# step helps. Returns the steps taken: {size instance from to} or
+# {bypass instance}.
+proc trim_late_clock_sinks {target {max_rounds 25}} {
   clock_trim::map_rows
   set sinks [clock_trim::sinks]
   set figures [clock_trim::measure $sinks]
@@ -315,65 +413,64 @@ proc trim_late_clock_sinks {target {max_rounds 40}} {
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set late [clock_trim::lateness $figures $target]
     if {$late <= 0.0} break
-    # Buffers on the paths of the late pins, each once
-    set candidates [dict create]
+    # Steps on the buffers of the late pins' paths, each buffer once
+    set buffers [dict create]
     dict for {pin value} [dict get $figures tree] {
       if {$value <= $target} continue
       foreach inst [clock_trim::path_buffers $pin] {
-        dict set candidates [$inst getName] $inst
+        dict set buffers [$inst getName] $inst
       }
     }
     set best ""
     set best_latest [dict get $figures latest]
     set best_late $late
     set best_figures ""
-    dict for {name inst} $candidates {
-      set from [[$inst getMaster] getName]
-      set index [lsearch -exact $::clock_trim::sizes $from]
-      if {$index + 1 >= [llength $::clock_trim::sizes]} continue
-      set to [lindex $::clock_trim::sizes [expr {$index + 1}]]
-      if {![clock_trim::room $inst [[ord::get_db] findMaster $to]]} continue
-      replace_cell [get_cells $name] $to
-      set trial [clock_trim::measure $sinks]
-      set trial_late [clock_trim::lateness $trial $target]
-      set trial_latest [dict get $trial latest]
-      # The latest pin first, then the time over the target in all
-      set better [expr {$trial_latest < $best_latest - 0.001 ||
-                        ($trial_latest <= $best_latest + 0.001 && $trial_late < $best_late - 0.001)}]
-      set keep 0
-      if {$better && [clock_trim::within_budgets $trial]} {
-        lassign [clock_trim::slacks] setup hold
-        set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
+    dict for {name inst} $buffers {
+      foreach step [clock_trim::steps_of $inst] {
+        clock_trim::make_step $step
+        set trial [clock_trim::measure $sinks]
+        set trial_late [clock_trim::lateness $trial $target]
+        set trial_latest [dict get $trial latest]
+        # The latest pin first, then the time over the target in all
+        set better [expr {$trial_latest < $best_latest - 0.001 ||
+                          ($trial_latest <= $best_latest + 0.001 && $trial_late < $best_late - 0.001)}]
+        set keep 0
+        if {$better && [clock_trim::within_budgets $trial]} {
+          lassign [clock_trim::slacks] setup hold
+          set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
+        }
+        if {$keep} {
+          set best $step
+          set best_latest $trial_latest
+          set best_late $trial_late
+          set best_figures $trial
+        }
+        clock_trim::undo_step $step
       }
-      if {$keep} {
-        set best [list $name $from $to]
-        set best_latest $trial_latest
-        set best_late $trial_late
-        set best_figures $trial
-      }
-      replace_cell [get_cells $name] $from
     }
     if {$best eq ""} {
       puts "Clock trim: no step lowers the late sinks further"
       clock_trim::report_latest $figures $target
       break
     }
-    lassign $best name from to
-    replace_cell [get_cells $name] $to
-    # Most of the clock tree's cells are FIRM, which legalization does not
-    # move; the status is given back after legalization (eco.tcl)
-    set inst [[ord::get_db_block] findInst $name]
-    if {![dict exists $::clock_trim::status $name]} {
-      dict set ::clock_trim::status $name [$inst getPlacementStatus]
+    clock_trim::make_step $best
+    set name [lindex $best 1]
+    if {[lindex $best 0] eq "size"} {
+      # Most of the clock tree's cells are FIRM, which legalization does
+      # not move; the status is given back after legalization (eco.tcl)
+      set inst [[ord::get_db_block] findInst $name]
+      if {![dict exists $::clock_trim::status $name]} {
+        dict set ::clock_trim::status $name [$inst getPlacementStatus]
+      }
+      $inst setPlacementStatus PLACED
     }
-    $inst setPlacementStatus PLACED
     set figures $best_figures
     lappend taken $best
-    puts [format "Clock trim round %d: %s %s to %s, latest %.3f ns, %.3f ns over the target in all,\
-      spread %.3f ns" $round $name $from $to [dict get $figures latest] $best_late [dict get $figures spread]]
+    puts [format "Clock trim round %d: %s, latest %.3f ns, %.3f ns over the target in all, spread %.3f ns" \
+      $round $best [dict get $figures latest] $best_late [dict get $figures spread]]
   }
   lassign [clock_trim::slacks] setup hold
-  puts [format "Clock trim: %d buffers sized, latest %.3f ns against %.3f ns, spread %.3f ns, SRAM lead %.3f ns,\
+  puts [format "Clock trim: %d steps, latest %.3f ns against %.3f ns, spread %.3f ns, SRAM lead %.3f ns,\
     monitor %+.3f ns, setup %.3f ns, hold %.3f ns" [llength $taken] [dict get $figures latest] $target \
     [dict get $figures spread] [dict get $figures lead] [dict get $figures monitor] $setup $hold]
   return $taken
