@@ -19,16 +19,17 @@
 # 49: the weight store's write clock behind a chain of four padding stages
 # stayed at 5.041 ns with sizing alone). It keeps the step that lowers the
 # latest sink most, or where none does, the sinks' total time over the
-# target, while the tree keeps its budgets: spread, SRAM lead and
-# the monitor's offset from the register mean, each with a margin, and
-# setup at slow and hold at fast on the derated timing no worse than
-# before (or not below zero where it was above). A buffer is sized only
-# where the larger cell fits near its place, so it keeps its nets and their
-# extracted parasitics, which stay loaded; a stage taken off leaves two
-# short nets as one, timed on its placement estimate. The changed nets are
-# routed again afterwards, the stages taken off deleted (eco.tcl), and the
-# sized buffers get their placement status back after legalization. The new routes move arrivals that the
-# session cannot see, so flow/eco.mk runs rounds of trim and route.
+# target, while the tree keeps its budgets: spread, SRAM lead and the
+# monitor's offset from the register mean, each with a margin, and setup at
+# slow and hold at fast on the derated timing no worse than before (or not
+# below zero where it was above). A buffer is sized only where the larger
+# cell fits near its place, so it keeps its nets and their extracted
+# parasitics, which stay loaded; a stage taken off leaves two short nets as
+# one, timed on its placement estimate. The changed nets are routed again
+# afterwards, the stages taken off deleted (eco.tcl), and the sized buffers
+# get their placement status back after legalization. The new routes move
+# arrivals that the session cannot see, so flow/eco.mk runs rounds of trim
+# and route.
 
 namespace eval clock_trim {
   variable clock       core_clk
