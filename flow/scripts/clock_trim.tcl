@@ -22,7 +22,8 @@
 # target, while the tree keeps its budgets: spread, SRAM lead and the
 # monitor's offset from the register mean, each with a margin, and setup at
 # slow and hold at fast on the derated timing no worse than before (or not
-# below zero where it was above). A buffer is sized only where the larger
+# below zero where it was above). Arrivals are the derated ones over the
+# late derate, a few picoseconds above the check's. A buffer is sized only where the larger
 # cell fits near its place, so it keeps its nets and their extracted
 # parasitics, which stay loaded; a stage taken off leaves two short nets as
 # one, timed on its placement estimate. The changed nets are routed again
@@ -41,7 +42,7 @@ namespace eval clock_trim {
   variable monitor_budget   0.40
   variable monitor_internal 0.8
   variable margin           0.02
-  variable derates          {}
+  variable late_derate      ""
   # A sized buffer must fit within this distance of its place (um, rows
   # above and below counted by their height), so that legalization leaves
   # its wires close to their extraction
@@ -56,25 +57,21 @@ namespace eval clock_trim {
   variable bypass_span      60.0
 }
 
-# The constraints' derates, applied again after each measurement without them
+# The constraints' late derate. Arrivals are timed with it, so that a step
+# is timed incrementally, and divided by it: the pad's own input edge is
+# derated too, so the quotient lies a few picoseconds above the figure
+# without derates (run 48: 5.007 against 5.005 ns).
 proc clock_trim::read_derates {sdc} {
-  variable derates
+  variable late_derate
   set file [open $sdc]
   while {[gets $file line] >= 0} {
-    if {[regexp {^\s*set_timing_derate\s} $line]} {
-      lappend derates $line
+    if {[regexp {^\s*set_timing_derate\s+-late\s+([0-9.]+)\s*$} $line -> value]} {
+      set late_derate $value
     }
   }
   close $file
-  if {![llength $derates]} {
-    error "clock trim: no set_timing_derate in $sdc"
-  }
-}
-
-proc clock_trim::restore_derates {} {
-  variable derates
-  foreach line $derates {
-    uplevel #0 $line
+  if {$late_derate eq ""} {
+    error "clock trim: no global late derate in $sdc"
   }
 }
 
@@ -111,11 +108,11 @@ proc clock_trim::sinks {} {
   return $sinks
 }
 
-# Arrivals without derates: a dict with the tree's pins and latest
+# Arrivals over the late derate: a dict with the tree's pins and latest
 # arrival, the registers' earliest arrival and mean, the SRAM lead and the
 # monitor's offset
 proc clock_trim::measure {sinks} {
-  unset_timing_derate
+  variable late_derate
   sta::find_timing
   set registers {}
   set srams {}
@@ -124,9 +121,9 @@ proc clock_trim::measure {sinks} {
     lassign $sink pin kind
     set value [arrival $pin]
     if {$value eq ""} {
-      restore_derates
       error "clock trim: no arrival at [get_full_name $pin]"
     }
+    set value [expr {$value / $late_derate}]
     dict set arrivals $pin $value
     if {$kind eq "sram"} {
       lappend srams $pin $value
@@ -134,9 +131,7 @@ proc clock_trim::measure {sinks} {
       lappend registers $value
     }
   }
-  set monitor [arrival [get_pins u_monitor/CLK]]
-  restore_derates
-  sta::find_timing
+  set monitor [expr {[arrival [get_pins u_monitor/CLK]] / $late_derate}]
 
   set earliest [tcl::mathfunc::min {*}$registers]
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
@@ -439,6 +434,10 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
         if {$better && [clock_trim::within_budgets $trial]} {
           lassign [clock_trim::slacks] setup hold
           set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
+        }
+        if {$better} {
+          puts [format "  trial %s: latest %.3f ns, %.3f ns over in all, spread %.3f ns, %s" $step $trial_latest \
+            $trial_late [dict get $trial spread] [expr {$keep ? "kept" : "outside a budget or a slack floor"}]]
         }
         if {$keep} {
           set best $step
