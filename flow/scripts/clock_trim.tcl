@@ -55,6 +55,7 @@ namespace eval clock_trim {
   # Padding stages taken off, with their load and nets
   variable bypassed         {}
   variable bypass_span      60.0
+  variable paths            {}
 }
 
 # The constraints' late derate. Arrivals are timed with it, so that a step
@@ -108,14 +109,11 @@ proc clock_trim::sinks {} {
   return $sinks
 }
 
-# Arrivals over the late derate: a dict with the tree's pins and latest
-# arrival, the registers' earliest arrival and mean, the SRAM lead and the
-# monitor's offset
+# Arrivals over the late derate of every sink and of the monitor's pin, and
+# the figures they give
 proc clock_trim::measure {sinks} {
   variable late_derate
   sta::find_timing
-  set registers {}
-  set srams {}
   set arrivals [dict create]
   foreach sink $sinks {
     lassign $sink pin kind
@@ -123,16 +121,26 @@ proc clock_trim::measure {sinks} {
     if {$value eq ""} {
       error "clock trim: no arrival at [get_full_name $pin]"
     }
-    set value [expr {$value / $late_derate}]
-    dict set arrivals $pin $value
-    if {$kind eq "sram"} {
-      lappend srams $pin $value
-    } else {
-      lappend registers $value
-    }
+    dict set arrivals $pin [expr {$value / $late_derate}]
   }
   set monitor [expr {[arrival [get_pins u_monitor/CLK]] / $late_derate}]
+  return [figures_of $sinks $arrivals $monitor]
+}
 
+# A dict with the arrivals, the tree's pins (registers, and SRAMs not ahead
+# of the earliest register) and latest arrival, the spread, the SRAM lead
+# and the monitor's offset from the register mean
+proc clock_trim::figures_of {sinks arrivals monitor} {
+  set registers {}
+  set srams {}
+  foreach sink $sinks {
+    lassign $sink pin kind
+    if {$kind eq "sram"} {
+      lappend srams $pin [dict get $arrivals $pin]
+    } else {
+      lappend registers [dict get $arrivals $pin]
+    }
+  }
   set earliest [tcl::mathfunc::min {*}$registers]
   set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   set tree [dict create]
@@ -148,9 +156,42 @@ proc clock_trim::measure {sinks} {
     set lead [expr {max($lead, $earliest - $value)}]
   }
   set values [dict values $tree]
-  return [dict create tree $tree latest [tcl::mathfunc::max {*}$values] \
+  return [dict create arrivals $arrivals monitor_pin $monitor tree $tree \
+            latest [tcl::mathfunc::max {*}$values] \
             spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
             lead $lead monitor [expr {$monitor + $::clock_trim::monitor_internal - $mean}]]
+}
+
+# Figures predicted for taking a padding stage off: every sink below it
+# comes earlier by the stage's delay, its input pin to its load's. Moving
+# a pin between nets leaves their extracted parasitics in a state that no
+# later timing can be trusted on, so a bypass is not timed until it is
+# taken.
+proc clock_trim::bypass_figures {sinks figures inst} {
+  variable late_derate
+  sta::find_timing
+  lassign [bypass_nets $inst] load input output
+  set from [arrival [sta::find_pin [$inst getName]/A]]
+  set to [arrival [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]]
+  set delay [expr {($to - $from) / $late_derate}]
+  set name [$inst getName]
+  set arrivals [dict get $figures arrivals]
+  foreach sink $sinks {
+    set pin [lindex $sink 0]
+    if {[lsearch -exact [path_names $pin] $name] >= 0} {
+      dict set arrivals $pin [expr {[dict get $arrivals $pin] - $delay}]
+    }
+  }
+  return [figures_of $sinks $arrivals [dict get $figures monitor_pin]]
+}
+
+# Names of the buffers on a pin's clock path, kept for the round
+proc clock_trim::path_names {pin} {
+  variable paths
+  if {![dict exists $paths $pin]} {
+    dict set paths $pin [lmap inst [path_buffers $pin] {$inst getName}]
+  }
+  return [dict get $paths $pin]
 }
 
 # Sum of the tree's time over the target
@@ -329,9 +370,10 @@ proc clock_trim::bypass_nets {inst} {
   return [list [lindex $loads 0] $input $output]
 }
 
-# Steps: {size name from to} or {bypass name}. Each is made and undone in
-# the timer and the database alike; a bypassed stage's two nets are then
-# timed on their placement estimates.
+# Steps: {size name from to} or {bypass name}. A size step is made and
+# undone in the timer and the database alike, and keeps the nets' extracted
+# parasitics. A bypass is made only when taken, and its merged net is then
+# timed on its placement estimate.
 proc clock_trim::make_step {step} {
   lassign $step kind name from to
   set inst [[ord::get_db_block] findInst $name]
@@ -343,23 +385,17 @@ proc clock_trim::make_step {step} {
   [$inst findITerm A] disconnect
   $load disconnect
   $load connect $input
-  foreach net [list $input $output] {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-  }
-  variable bypassed
-  dict set bypassed $name [list $load $input $output]
+  est::estimate_parasitic_net [sta::find_net [$input getName]]
 }
 
-proc clock_trim::undo_step {step} {
+# A bypass undone leaves both nets on their placement estimates
+proc clock_trim::undo_step {step load input output} {
   lassign $step kind name from to
-  set inst [[ord::get_db_block] findInst $name]
   if {$kind eq "size"} {
     replace_cell [get_cells $name] $from
     return
   }
-  variable bypassed
-  lassign [dict get $bypassed $name] load input output
-  dict unset bypassed $name
+  set inst [[ord::get_db_block] findInst $name]
   $load disconnect
   $load connect $output
   [$inst findITerm A] connect $input
@@ -399,6 +435,7 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
   set setup_floor [expr {min($setup_floor, 0.0)}]
   set hold_floor  [expr {min($hold_floor, 0.0)}]
   set taken {}
+  set refused {}
   puts [format "Clock trim: %d tree pins, latest %.3f ns, spread %.3f ns, SRAM lead %.3f ns, monitor %+.3f ns,\
     target %.3f ns; setup and hold kept at or above %.3f and %.3f ns" [dict size [dict get $figures tree]] \
     [dict get $figures latest] [dict get $figures spread] [dict get $figures lead] [dict get $figures monitor] \
@@ -421,10 +458,16 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
     set best_latest [dict get $figures latest]
     set best_late $late
     set best_figures ""
+    set ::clock_trim::paths {}
     dict for {name inst} $buffers {
       foreach step [clock_trim::steps_of $inst] {
-        clock_trim::make_step $step
-        set trial [clock_trim::measure $sinks]
+        if {[lindex $step 0] eq "bypass"} {
+          if {[dict exists $refused $name]} continue
+          set trial [clock_trim::bypass_figures $sinks $figures $inst]
+        } else {
+          clock_trim::make_step $step
+          set trial [clock_trim::measure $sinks]
+        }
         set trial_late [clock_trim::lateness $trial $target]
         set trial_latest [dict get $trial latest]
         # The latest pin first, then the time over the target in all
@@ -432,8 +475,13 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
                           ($trial_latest <= $best_latest + 0.001 && $trial_late < $best_late - 0.001)}]
         set keep 0
         if {$better && [clock_trim::within_budgets $trial]} {
-          lassign [clock_trim::slacks] setup hold
-          set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
+          if {[lindex $step 0] eq "bypass"} {
+            # Its slacks are timed once it is taken
+            set keep 1
+          } else {
+            lassign [clock_trim::slacks] setup hold
+            set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor}]
+          }
         }
         if {$better} {
           puts [format "  trial %s: latest %.3f ns, %.3f ns over in all, spread %.3f ns, %s" $step $trial_latest \
@@ -445,7 +493,9 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
           set best_late $trial_late
           set best_figures $trial
         }
-        clock_trim::undo_step $step
+        if {[lindex $step 0] eq "size"} {
+          clock_trim::undo_step $step {} {} {}
+        }
       }
     }
     if {$best eq ""} {
@@ -453,8 +503,25 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
       clock_trim::report_latest $figures $target
       break
     }
-    clock_trim::make_step $best
     set name [lindex $best 1]
+    set nets [expr {[lindex $best 0] eq "bypass" ? [clock_trim::bypass_nets [[ord::get_db_block] findInst $name]] : {}}]
+    clock_trim::make_step $best
+    if {[lindex $best 0] eq "bypass"} {
+      # Timed now, on the merged net's estimate. One that breaks a budget
+      # or a slack floor is undone, which leaves its two nets on their
+      # estimates, and not tried again.
+      set best_figures [clock_trim::measure $sinks]
+      set best_late [clock_trim::lateness $best_figures $target]
+      lassign [clock_trim::slacks] setup hold
+      if {![clock_trim::within_budgets $best_figures] || $setup < $setup_floor || $hold < $hold_floor} {
+        clock_trim::undo_step $best {*}$nets
+        dict set refused $name 1
+        set figures [clock_trim::measure $sinks]
+        puts [format "Clock trim round %d: %s undone: when taken, spread %.3f ns, setup %.3f ns, hold %.3f ns" \
+          $round $best [dict get $best_figures spread] $setup $hold]
+        continue
+      }
+    }
     if {[lindex $best 0] eq "size"} {
       # Most of the clock tree's cells are FIRM, which legalization does
       # not move; the status is given back after legalization (eco.tcl)
