@@ -897,7 +897,9 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
 2. Control clusters cover the registers of the five control units. Each is
    put at the candidate that reaches the most registers not yet covered within
    150 um, until every control register is covered. A register in rows too
-   full for a cluster within 150 um is covered from up to 200 um.
+   full for a cluster within 150 um is covered from up to 250 um (run 49:
+   the gap-pattern unit's bin_slot[1] register lay 203 um from the nearest
+   centre with room).
 3. General clusters cover the rest of the core. The core is divided into
    tiles of about 450 um, and each tile with 200 standard cells or more that
    holds no cluster yet gets one at the candidate nearest its cells' mean. A
