@@ -17,9 +17,9 @@ gds   = "build/spares/final.gds"
 # ---------------------------------------------------------------------------
 
 # The spares go into free sites beside every start cell, which stays where
-# the chip's flow placed it. The plan of run 48's database
-# (build/spares/reports/spares_plan.rpt) gives 434 spares and 168 tie cells
-# in 28 clusters, and 168 tie nets to route. Besides those nets the detailed
+# the chip's flow placed it. The plan of run 49's database
+# (build/spares/reports/spares_plan.rpt) gives 417 spares and 158 tie cells
+# in 29 clusters, and 158 tie nets to route. Besides those nets the detailed
 # router may move a few neighbours near each cluster.
 #
 # The logic and clock_tree keeps count every new register as a change, so the
@@ -33,7 +33,7 @@ reason = "spare flip-flops added in free sites for later metal-only changes; eve
 
 [[goal]]
 figure = "cells_added"
-max    = 602
+max    = 575
 
 [[goal]]
 figure = "cells_removed"
