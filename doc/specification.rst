@@ -920,39 +920,39 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
    from its left end with one single-site cell at the right end of an odd
    run, so the fillers on either side of the group keep their places.
 
-The plan of the chip's final database of run 48 is given in the following
+The plan of the chip's final database of run 49 is given in the following
 table (build/spares/reports/spares_plan.rpt).
 
 ================================================  ==========================
 Figure                                            Plan
 ================================================  ==========================
-Placed standard cells of the chip                 42,966
-Spares (1.01 %)                                   434
-Tie cells and tie nets                            168
-Clusters                                          14 control of 19 spares,
-                                                  14 general of 12
-Control registers covered                         1,038, farthest 186 um from
+Placed standard cells of the chip                 42,856
+Spares (0.97 %)                                   417
+Tie cells and tie nets                            158
+Clusters                                          14 control of 18 spares,
+                                                  15 general of 11
+Control registers covered                         1,038, farthest 203 um from
                                                   a cluster centre
-Farthest tie group from its cluster's centre      107 um
+Farthest tie group from its cluster's centre      75 um
 ================================================  ==========================
 
-A control cluster holds 4 flip-flops, 3 NAND, 3 AND-OR-invert, 2 NOR, 2
-OR-AND-invert, 2 multiplexers and one each of the inverter, buffer and XOR. A
-general cluster holds 3 flip-flops, 2 NAND and one of each other type. The
+A control cluster holds 4 flip-flops, 3 NAND, 2 each of NOR, AND-OR-invert,
+OR-AND-invert and multiplexer, and one each of the inverter, buffer and XOR.
+A general cluster holds 2 flip-flops, 2 NAND and one of each other type. The
 spares by type are given in the following table.
 
 ==================  =====
 Spare type          Count
 ==================  =====
-sg13g2_sdfrbpq_1    98
-sg13g2_nand2_1      70
-sg13g2_a21oi_1      56
-sg13g2_nor2_1       42
-sg13g2_o21ai_1      42
-sg13g2_mux2_1       42
-sg13g2_inv_1        28
-sg13g2_buf_1        28
-sg13g2_xor2_1       28
+sg13g2_sdfrbpq_1    86
+sg13g2_nand2_1      72
+sg13g2_nor2_1       43
+sg13g2_a21oi_1      43
+sg13g2_o21ai_1      43
+sg13g2_mux2_1       43
+sg13g2_inv_1        29
+sg13g2_buf_1        29
+sg13g2_xor2_1       29
 ==================  =====
 
 12.4 Ties
@@ -1025,9 +1025,9 @@ following table.
 =================  =====  =====================================================
 Figure             Goal   Reason
 =================  =====  =====================================================
-cells_added        602    434 spares and 168 tie cells
+cells_added        575    417 spares and 158 tie cells
 cells_removed      0      no start cell is removed
 cells_moved        0      every start cell is locked
-nets_rerouted      250    168 tie nets and a few routed neighbours near each
-                          of the 28 clusters
+nets_rerouted      250    158 tie nets and a few routed neighbours near each
+                          of the 29 clusters
 =================  =====  =====================================================

@@ -3,18 +3,18 @@ gfr_chip,bench_cycles,32429
 gfr_chip,bench_steady_end_ns,254194
 gfr_chip,bench_steady_start_ns,110548
 gfr_chip,bench_throughput_msps,99.8
-gfr_chip,cell_area_um2,682746
+gfr_chip,cell_area_um2,680514
 gfr_chip,core_area_um2,4.29087e+06
 gfr_chip,die_area_um2,8.36843e+06
-gfr_chip,excepted_endpoints,1120
+gfr_chip,excepted_endpoints,1140
 gfr_chip,exceptions,26
-gfr_chip,hold_slack_ns,0.058479
+gfr_chip,hold_slack_ns,0.051977
 gfr_chip,max_delays_ns,8.5
 gfr_chip,period_ns,8.51
-gfr_chip,setup_slack_ns,-0.074478
-gfr_chip,synth_cells,35096
-gfr_chip,timed_endpoints,19572
-gfr_chip,wire_length_um,2.95326e+06
+gfr_chip,setup_slack_ns,-0.044724
+gfr_chip,synth_cells,35065
+gfr_chip,timed_endpoints,19582
+gfr_chip,wire_length_um,2.95267e+06
 gfr_chip_eco1,bench_cycles,32429
 gfr_chip_eco1,bench_steady_end_ns,254194
 gfr_chip_eco1,bench_steady_start_ns,110548
@@ -35,15 +35,15 @@ gfr_chip_spares,bench_cycles,32429
 gfr_chip_spares,bench_steady_end_ns,254194
 gfr_chip_spares,bench_steady_start_ns,110548
 gfr_chip_spares,bench_throughput_msps,99.8
-gfr_chip_spares,cell_area_um2,693415
+gfr_chip_spares,cell_area_um2,690307
 gfr_chip_spares,core_area_um2,4.29087e+06
 gfr_chip_spares,die_area_um2,8.36843e+06
-gfr_chip_spares,excepted_endpoints,1120
+gfr_chip_spares,excepted_endpoints,1140
 gfr_chip_spares,exceptions,26
-gfr_chip_spares,hold_slack_ns,0.058444
+gfr_chip_spares,hold_slack_ns,0.051996
 gfr_chip_spares,max_delays_ns,8.5
 gfr_chip_spares,period_ns,8.51
-gfr_chip_spares,setup_slack_ns,-0.074478
-gfr_chip_spares,synth_cells,35096
-gfr_chip_spares,timed_endpoints,19572
-gfr_chip_spares,wire_length_um,2.95681e+06
+gfr_chip_spares,setup_slack_ns,-0.044724
+gfr_chip_spares,synth_cells,35065
+gfr_chip_spares,timed_endpoints,19582
+gfr_chip_spares,wire_length_um,2.95564e+06
