@@ -17,21 +17,22 @@ ceramic flat pack. Its 77 pads are 55 signal pads, the monitor's analog supply
 pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
-The figures come from run 48, release 2.0 (commit fb23e64,
-runs/release_2_0.rst), whose final database is the chip's database of the
-same run with 434 spare cells and 168 tie cells added in free sites: the port
+The figures come from run 49, release 2.1 (commit 7d7e6bf,
+runs/release_2_1.rst), whose final database is the chip's database of the
+same run with 417 spare cells and 158 tie cells added in free sites: the port
 slacks of section 3.1 from its sign-off run, the hand-off read-back of
 section 2 from its views (``make spares-handoff``), the forwarded clock's
 figures of section 3.2 from the project's clock tree check on its final
 database, the supply figures of section 4 from its workload power check,
 and the results of section 9, unless a figure is marked as an estimate or
-as to be measured. Run 48 is not signed off: its sign-off runs end SIGNOFF
+as to be measured. Run 49 is not signed off: its sign-off runs end SIGNOFF
 OPEN, and the open items are listed in section 9. Releases 1.0 to 1.3
 (commits 60530f6, 65d2fb7, 4e07e76 and f2bcef7) were built before the
-repairs of the transmit reset and the issue rate, and their views are not
-the ones described here.
+repairs of the transmit reset and the issue rate, and release 2.0 (fb23e64)
+before the repair of tx_sol at a reset; their views are not the ones
+described here.
 
-Release 2.0 differs from release 1.3 at the pins in the following
+Release 2.1 differs from release 1.3 at the pins in the following
 behaviours. Pins, pads, outline, bonding list, register map and packet
 formats are unchanged.
 
@@ -39,6 +40,12 @@ formats are unchanged.
   or not, and after power-on the transmit pins are undefined until the
   first falling edge of ``tx_ref_clk`` (interface specification, section
   8.1).
+* A word launched at the falling edge of ``tx_ref_clk`` at which a reset
+  arrives leaves whole, with its own ``tx_sol``, or not at all. At the first
+  two ``tx_clk`` edges after ``rst_n`` falls, ``tx_sol`` may be high while
+  ``tx_valid`` is low; ``tx_sol`` counts only with ``tx_valid`` high
+  (interface specification, sections 3.3 and 8.1). Release 2.0 could send a
+  line's first header word with ``tx_sol`` low there.
 * Output lines of every length from 1 bin keep pace with the receive link,
   so ``rx_ready`` no longer falls while short lines are sent at the full
   rate (interface specification, section 6.2).
@@ -78,8 +85,8 @@ outline, and each of its 77 pin shapes is drawn and labelled.
 The Liberty models must be used with three limits. They carry no OCV derate,
 because the model writer leaves the constraints' derates out, and no driving
 cell, which is left out so that the board's own driver is not counted twice.
-At the receive pins they are therefore up to 0.32 ns optimistic against
-sign-off in run 48's views (0.33 ns in run 40's), and rx_ready's latest output time is 0.52 ns
+At the receive pins they are therefore up to 0.34 ns optimistic against
+sign-off in run 49's views (0.32 ns in run 48's), and rx_ready's latest output time is 0.52 ns
 earlier at slow than sign-off's. They model the functional mode only, in which scan_out has no arc.
 They also give the forwarded clock tx_clk no delay from tx_ref_clk, so the
 transmit pins must be timed from the figures of section 3.2. The differences
@@ -104,19 +111,19 @@ given in the following table.
 Ports                       Reference   Budget (ns)                Load   Setup slack       Hold slack
                                                                    (pF)   slow / fast (ns)  slow / fast (ns)
 ==========================  ==========  =========================  =====  ================  ================
-rx_data, rx_valid, rx_sol   rx_clk      input delay 1.0 to 4.5     --     4.22 / 4.83       0.22 / 0.80
-rx_ready                    rx_clk      output delay -1.0 to 5.0   4      -0.07 / 2.61      3.06 / 0.50
-tx_data, tx_valid, tx_sol   tx_clk      output delay -1.0 to 4.0   10     1.36 / 0.82       1.26 / 2.71
-tx_ready                    tx_clk      input delay 0.0 to 5.0     --     0.21 / 2.86       2.88 / 1.16
-status[1:0]                 --          max delay 8.5              10     2.52 / 6.01       --
-rst_n                       --          max delay 8.5              --     6.66 / 7.74       --
-scan_in[3:0], shift         core_clk    input delay 6.0 to 10.0    --     9.23 / 9.09       1.91 / 3.99
-scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     16.13 / 23.28     9.12 / 3.69
+rx_data, rx_valid, rx_sol   rx_clk      input delay 1.0 to 4.5     --     4.29 / 4.85       0.43 / 0.72
+rx_ready                    rx_clk      output delay -1.0 to 5.0   4      -0.04 / 2.62      3.08 / 0.51
+tx_data, tx_valid, tx_sol   tx_clk      output delay -1.0 to 4.0   10     1.38 / 0.82       1.26 / 2.72
+tx_ready                    tx_clk      input delay 0.0 to 5.0     --     0.20 / 2.86       2.88 / 1.16
+status[1:0]                 --          max delay 8.5              10     2.55 / 6.02       --
+rst_n                       --          max delay 8.5              --     6.49 / 7.69       --
+scan_in[3:0], shift         core_clk    input delay 6.0 to 10.0    --     9.33 / 9.16       1.95 / 4.05
+scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     16.37 / 23.42     9.09 / 3.70
 ==========================  ==========  =========================  =====  ================  ================
 
 Rows without "shift" are of the functional mode. The references are the
 clock edges at the chip's pins. Each group's slack is its worst path in
-sign-off's timing reports of run 48 on release 2.0's database. rx_ready misses its budget by 0.07 ns at
+sign-off's timing reports of run 49 on release 2.1's database. rx_ready misses its budget by 0.045 ns at
 slow, so a receiver that needs the full 5.0 ns of output delay cannot be met
 yet. In the shift mode the period is 40 ns. The link pins
 are not timed there, because every register they meet takes its scan input and
@@ -125,10 +132,10 @@ the tester masks the link outputs.
 3.2 Forwarded clock
 -------------------
 
-tx_clk is tx_ref_clk through a delay line and an output pad. On run 48's final
-database (release 2.0's; its chip database gives the same figures), extracted
+tx_clk is tx_ref_clk through a delay line and an output pad. On run 49's final
+database (release 2.1's; its chip database gives the same figures), extracted
 as sign-off and without derates, into 10 pF, the project's clock tree check
-has it leave its pin 9.17 ns after the edge of tx_ref_clk at its pin at slow
+has it leave its pin 9.16 ns after the edge of tx_ref_clk at its pin at slow
 and 3.87 ns after it at fast, with 3.28 ns and 1.35 ns in the delay line. The transmit pins are
 launched on the falling edge of tx_ref_clk and are met against tx_clk with the
 slacks of section 3.1.
@@ -136,7 +143,7 @@ slacks of section 3.1.
 4. Supplies
 ===========
 
-Core power is the project's workload power of run 48: the testbench's sustained
+Core power is the project's workload power of run 49: the testbench's sustained
 workload run on the final netlist in Icarus, one steady output line of
 20.5 us, read into OpenSTA at the typical corner (1.20 V, 25 C) with extracted
 parasitics. It is an estimate, because the SRAM, the monitor and the analog
@@ -147,19 +154,19 @@ the following table.
 =============  ====================  ========  ==================================
 Supply         Pads                  Volts     Current
 =============  ====================  ========  ==================================
-VDD, VSS       4 pairs: north 2,     1.20      50 mA in all (60.4 mW), estimate
+VDD, VSS       4 pairs: north 2,     1.20      51 mA in all (60.8 mW), estimate
                east 1, west 1
 IOVDD, IOVSS   6 pairs: south 4,     3.3       to be measured
                north 1, west 1
 AVDD, AVSS     1 pair, north-east    1.2       at most 3 mA, estimate
 =============  ====================  ========  ==================================
 
-Of the 60.4 mW, clock trees take 18.6 mW, registers 16.2 mW, logic 10.6 mW and
+Of the 60.8 mW, clock trees take 19.0 mW, registers 16.2 mW, logic 10.5 mW and
 the SRAMs 15.0 mW. The pad cells take a further 75.4 mW in the same workload.
 How that divides between the core and the I/O supply was not worked out, so
 the I/O current is left to be measured. The AVDD figure is the customer's
-provisional figure for the monitor. At the core power the grid drops 9.41 mV
-on VDD and 9.52 mV on VSS (0.78 and 0.79 %), fed at the supply pads only.
+provisional figure for the monitor. At the core power the grid drops 8.89 mV
+on VDD and 9.30 mV on VSS (0.74 and 0.78 %), fed at the supply pads only.
 
 5. Board and package
 ====================
@@ -220,13 +227,13 @@ TopMetal2, except for a window on Metal2 and Metal3 in front of the digital
 pins and the columns of the two supply rails. The fill step marks the halo as
 a no-fill area. In the GDS of run 7 these marks cover the halo on Activ,
 GatPoly and all seven metal layers, and no fill shape lies within 1 um of it;
-in run 48's GDS the project's fill keep-out check finds no fill in the halo
+in run 49's GDS the project's fill keep-out check finds no fill in the halo
 or on the SRAMs and pads. No core strap crosses the monitor or its halo.
 
 AVDD and AVSS each run on Metal2 and Metal3 together, straight from the analog
 pad's core-side pin to the monitor's pin, 24.77 um wide and about 90 um long,
 with Via2 arrays of 52 x 8 cuts at both ends. The project's analog-rail check
-reads 1.04 mV of drop for supply and return together at 3 mA on run 48.
+reads 1.04 mV of drop for supply and return together at 3 mA on run 49.
 
 6.3 Replacing the placeholder
 -----------------------------
@@ -241,7 +248,7 @@ check-monitor-views`` is run on the new layout. The LEF changes only if
 pins move, in which case the floorplan, the rails and the halo's routing
 window must follow.
 
-In run 48 the monitor has no transistors drawn, so sign-off's LVS takes it as a
+In run 49 the monitor has no transistors drawn, so sign-off's LVS takes it as a
 black box, as it takes the kit's SRAMs, I/O cells and bond pads. Its pins are
 compared, and spacing and shorts to its metal are checked. Once the analog
 layout is in, LVS needs the monitor's SPICE netlist, or an earlier run in which
@@ -303,40 +310,40 @@ table.
 ===============================  ===============================================
 Run                              Result
 ===============================  ===============================================
-Sign-off of release 2.0's        SIGNOFF OPEN: 24 checks pass, equiv, frozen
-database, run 48, every check    and goals among them; open: rx_ready
-                                 -0.074 ns at slow and the four ``tool:`` rows;
-                                 setup +0.050 ns on core_clk and hold
-                                 +0.058 ns at worst; no slew, capacitance,
+Sign-off of release 2.1's        SIGNOFF OPEN: 24 checks pass, equiv, frozen
+database, run 49, every check    and goals among them; open: rx_ready
+                                 -0.045 ns at slow and the four ``tool:`` rows;
+                                 setup +0.059 ns on core_clk and hold
+                                 +0.052 ns at worst; no slew, capacitance,
                                  fanout or antenna miss
 Sign-off of the chip's           SIGNOFF OPEN with the same open items, 23
-database, run 48                 checks pass
-Release run, run 48              ``--release`` of release 2.0 after run 48:
+database, run 49                 checks pass
+Release run, run 49              ``--release`` of release 2.1 after run 49:
                                  SIGNOFF FAIL on the five items of the
                                  pending list, which a release does not let
                                  stand; 25 checks pass, the record check
                                  (18 of 18) among them
-LVS, run 48                      passes, with the monitor as a black box
-DRC, run 48                      591 rules and density: nothing counted
-Extra DRC rules                  not run on release 2.0; on releases 1.2 and
-                                 1.3 (runs 41 and 42) extra1, extra2, extra3
-                                 and extra5 were clean and extra0 and extra4
-                                 did not finish
-Hand-off views, run 48           written from release 2.0's database by
+LVS, run 49                      passes, with the monitor as a black box
+DRC, run 49                      591 rules and density: nothing counted
+Extra DRC rules                  not run on releases 2.0 and 2.1; on releases
+                                 1.2 and 1.3 (runs 41 and 42) extra1, extra2,
+                                 extra3 and extra5 were clean and extra0 and
+                                 extra4 did not finish
+Hand-off views, run 49           written from release 2.1's database by
                                  ``make spares-handoff`` and read back in
                                  OpenROAD, OpenSTA and KLayout with no
                                  mismatch; planted faults of the read-back
                                  caught; spare list equal to the committed one
-Monitor views, run 48            pass, and their planted faults caught
-IR drop, workload, run 48        0.78 % on VDD and 0.79 % on VSS at 60.4 mW
-Analog rail, run 48              1.04 mV at 3 mA
-Clock trees, run 48              core_clk registers 0.315 ns apart at slow and
-                                 0.337 ns at fast (budget 0.40), SRAM lead
-                                 0.453 ns (0.8); insertion 5.005 ns at slow,
-                                 5 ps over its budget of 5.0 ns
-Spare clock reach, run 48        a core_clk leaf with room within 150 um for
-                                 20 of 28 clusters, the nearest tree buffer
-                                 with room named for the other 8
+Monitor views, run 49            pass, and their planted faults caught
+IR drop, workload, run 49        0.74 % on VDD and 0.78 % on VSS at 60.8 mW
+Analog rail, run 49              1.04 mV at 3 mA
+Clock trees, run 49              core_clk registers 0.245 ns apart at slow and
+                                 0.386 ns at fast (budget 0.40), SRAM lead
+                                 0.682 ns (0.8); insertion 4.959 ns at slow
+                                 (budget 5.0)
+Spare clock reach, run 49        a core_clk leaf with room within 150 um for
+                                 22 of 29 clusters, the nearest tree buffer
+                                 with room named for the other 7
 ===============================  ===============================================
 
 The following were not run:

@@ -188,9 +188,14 @@ and level flags through synchronizers.
 runs or not, and one synchronizer per domain releases it (interface
 specification, section 8.1). The transmit domain's synchronizer has three
 stages, all cleared by ``rst_n``, so the transmit FIFO's read side, the send
-stage and the transmit ready registers are cleared while ``rst_n`` is low. The
-transmit output registers take no reset of their own. They are launched at falling edges of ``tx_ref_clk`` from the send
-stage, which the reset clears, so ``tx_valid`` changes only at those edges.
+stage's valid bit and the transmit ready registers are cleared while
+``rst_n`` is low. The transmit output registers take no reset of their own.
+They are launched at falling edges of ``tx_ref_clk`` from the send stage, so
+``tx_valid`` changes only at those edges. Only ``tx_valid`` takes the valid
+bit, which the reset clears at any time; ``tx_sol`` and ``tx_data`` take
+send-stage registers that change only at rising edges and that the reset
+does not clear, so a word launched at the edge at which a reset arrives
+leaves whole or not at all.
 ``rx_ready`` stays low until the receive and core domains are both out of reset,
 and ``tx_valid`` stays low until the transmit and core domains are.
 
@@ -471,10 +476,11 @@ trees and are listed in the following table.
 =====================  ==================================================  ==========================
 Branch                 Built as                                            Purpose
 =====================  ==================================================  ==========================
-rx_ready register      the register beside the rx_clk pad, on the pad      rx_ready within 4.7 ns of
-                       net, which drives only it and a sg13g2_buf_16 in    rx_clk at its pin
-                       front of the rx_clk tree; a sg13g2_buf_16 beside
-                       the register drives the 1.7 mm to the rx_ready pad
+rx_ready register      the register, a sg13g2_sdfrbpq_2, beside the        rx_ready within 4.7 ns of
+                       rx_clk pad, on the pad net, which drives only it    rx_clk at its pin
+                       and a sg13g2_buf_16 in front of the rx_clk tree;
+                       a sg13g2_buf_16 beside the register drives the
+                       1.7 mm to the rx_ready pad
 tx_clk forwarding      sg13g2_buf_16 trunk from the tx_ref_clk pad to the  transmit data timed
                        transmit pads, then the delay line and the tx_clk   against tx_clk at its pin
                        pad

@@ -234,7 +234,7 @@ stricter than section 8.2 by the edges of the release. After a pulse that
 room in the transmit FIFO until the transmit clock has run, and then no word is
 waiting.
 
-Sign-off's coverage check finds 209 of 210 branches taken (run 48). The one
+Sign-off's coverage check finds 209 of 210 branches taken (runs 48 and 49). The one
 not taken is the clamp of rtl/async_fifo.sv, line 76, for a write side that
 sees more words in use than the FIFO holds. Only a read pointer left stale by
 a reset could give that, which the transmit reset before the late changes
@@ -242,7 +242,7 @@ did and the present one does not, so no run reaches it.
 
 Sign-off's mutants check catches all 30 mutants of its draw over all modules and
 18 of the 20 in control logic, where one more is proved equivalent and one is set
-aside (make bench at b79423f). The two survivors are listed in the following
+aside (make bench at b79423f, and the sign-off of run 49). The two survivors are listed in the following
 table.
 
 ======================  ==============================================  ============

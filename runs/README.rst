@@ -120,7 +120,19 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.074 (rx_ready)
 48   fb23e64     spares          +0.050 (core_clk),   0         +0.058   --         0         43568  2,427,741     release_2_0
                  sign-off        -0.074 (rx_ready)
+49   c3d6515     repair passes   -0.045 (rx_ready)    0         0        0          0         --     --            release_2_1
+49   3e12a29     chip sign-off   +0.059 (core_clk),   0         +0.052   0          0         42856  2,414,840     release_2_1
+                                 -0.045 (rx_ready)
+49   7d7e6bf     spares          +0.060 (core_clk),   0         +0.052   --         0         43431  2,424,633     release_2_1
+                 sign-off        -0.045 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
+
+Run 49 is release 2.1, the whole flow from the RTL with the repair of tx_sol
+at a reset (runs/release_2_1.rst): its first row is the repair passes'
+own reports (flow constraints, slow, one mode a session), its second the
+chip's sign-off after the clock trim stage, whose versions were tried on
+the repaired database of this run and of run 48, and its third the spares'
+sign-off.
 
 Runs 46 to 48 are release 2.0, the whole flow from the RTL with both late
 changes (runs/release_2_0.rst): run 46 from an empty build folder, stopped

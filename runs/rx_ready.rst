@@ -172,3 +172,31 @@ Not checked: the attempts were timed at the slow corner only, hold of
 rx_ready and the clock-pin slew at the typical corner were not rerun, and
 sign-off did not run on any of the edited databases. In attempt 2 itself the
 register's data and scan pins stayed on unbuffered 1.7 mm wires.
+
+7. Register type, release 2.1
+=============================
+
+The flip-flop of attempt 3 was taken into the flow for release 2.1 without
+its buffer at the pad, on the path of attempt 2 that the flow builds. The
+scan replace stage makes the rx_ready register a sg13g2_sdfrbpq_2 in place
+of the sg13g2_sdfrbp_2 that the scan swap picks
+(flow/scripts/scan_replace.tcl). Its Q drives only the buf_16 beside it,
+about 20 fF, where the slow Liberty table gives 0.415 ns from the clock
+against 0.454 ns at a 0.09 ns clock edge. Sign-off read the path of run 49
+(release 2.1) against that of run 48 (release 2.0) as follows, in ns, at
+the slow corner with extracted parasitics and the 5 % derate:
+
+=========================  ==========  ==========
+Part                       Run 48      Run 49
+=========================  ==========  ==========
+rx_clk pin and input pad   0.439       0.439
+register, clock to Q       0.470       0.430
+buf_16 and 1.7 mm          0.162       0.173
+output pad into 4 pF       3.703       3.703
+arrival                    4.775       4.745
+slack                      -0.074      -0.045
+=========================  ==========  ==========
+
+The register gains 41 ps and its slower output edge (0.107 against
+0.087 ns) costs 11 ps in the buf_16. rx_ready still misses by 0.045 ns, and
+stays an open sign-off item until the pad order or the budget changes.

@@ -424,8 +424,9 @@ proc finish_timing_session {{status {}}} {
 # Clock trim
 # ----------------------------------------------------------------------------
 
-# Sizing on the late core_clk paths only, to TRIM_TARGET at slow without
-# derates; the steps taken go to TRIM_STEPS, one a line
+# Sizing and padding stages taken off on the late core_clk paths only, to
+# TRIM_TARGET at slow (clock_trim.tcl); the steps taken go to TRIM_STEPS,
+# one a line
 if {$phase eq "trim"} {
   source flow/scripts/clock_trim.tcl
   clock_trim::read_derates $::env(STAGE_SDC)

@@ -12,109 +12,106 @@ and supply monitor.
 
 ![Routed chip](doc/figures/gfr_chip_routed.png)
 
-The picture is the routed chip of run 48, release 2.0 (4,504 x 1,858 um):
+The picture is the routed chip of run 49, release 2.1 (4,504 x 1,858 um):
 bond pads around the edge, three SRAM rows, the monitor in the north-east
 corner of the core with its halo, and the signal wiring on Metal1 to
 Metal5.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the first layout of the RTL with both late changes: the
-monitor alarm on two successive readings (doc/interface.rst, section 10)
-and the repairs of the transmit reset, the window issue rate and the taps
-below eight (doc/specification.rst, sections 2, 4 and 5.2). Both were first
-made as functional ECOs on released layouts. ECO 2's placement ECO missed
-setup by 1.41 ns at slow after six attempts (runs/eco2.rst), so the whole
-flow ran again from the RTL, on the outline frozen at RTL freeze, and the
-spare cells were added to the new final database. It is commit fb23e64,
-built by run 48 (runs/release_2_0.rst): the chip from a clean checkout of
-dc1386a, whose flow fb23e64 keeps, then `make signoff` of fb23e64 in the
-same checkout with `--record` on both sign-off runs (07:59 to 10:05 UTC,
-26 December, empty HOME).
+Release 2.1 is a new layout of the RTL with the repair of tx_sol at a
+reset: a word launched at the edge at which a reset arrives now leaves
+whole, with its own tx_sol, or not at all (doc/interface.rst, section 8.1;
+doc/design_review.rst, R2-3). The same run brings the core_clk insertion
+under its budget with a new clock trim stage after the repair passes, and
+moves rx_ready's slack from -0.074 to -0.045 ns with a faster register. It
+is commit 7d7e6bf, built by run 49 (runs/release_2_1.rst): the chip from a
+clean checkout of
+c3d6515, whose repair stage ran with 526ca91's scripts and whose trim
+stage and GDS were made again at 3e12a29, then `make signoff` of 7d7e6bf
+in the same checkout with `--record` on both sign-off runs (11:38 to 15:02
+UTC, 26 December, empty HOME). The flow of 7d7e6bf is that of those
+commits, and the commits after it change only records, documents and one
+comment.
 
 **The chip is not signed off.** Both sign-off runs end SIGNOFF OPEN, with
-rx_ready's output setup and the four `tool:` rows open, and the project's
-clock tree check misses the core_clk insertion budget by 5 ps at slow.
+rx_ready's output setup (-0.045 ns) and the four `tool:` rows open. Every
+project check passes, the spare list check once the list had been written
+from the new database.
 
-| Run 48 | Verdict | Open or failed items |
+| Run 49 | Verdict | Open or failed items |
 |---|---|---|
-| `signoff run signoff/gfr_chip.toml --record` (the chip's database) | SIGNOFF OPEN, 23 checks passed | rx_ready -0.074 ns and the four `tool:` rows |
-| `signoff run signoff/gfr_chip_spares.toml --record` (release 2.0's database) | SIGNOFF OPEN, 24 checks passed, frozen and goals among them | the same five items |
-| `signoff run signoff/gfr_chip_spares.toml --release` (10:06 to 10:43 UTC) | SIGNOFF FAIL, 25 checks passed, the record check (18 of 18) among them | the same five items, which a release does not let stand |
-| own checks, chip's database | 10 of 11 passed | clock tree at slow: core_clk insertion 5.005 ns against 5.0 ns |
-| own checks, release 2.0's database | 11 of 13 passed | the same clock tree figure; the spare list, which was release 1.3's until it was written again (83d6509), after which `make check-spare-list` passed |
+| `signoff run signoff/gfr_chip.toml --record` (the chip's database) | SIGNOFF OPEN, 23 checks passed | rx_ready -0.045 ns and the four `tool:` rows |
+| `signoff run signoff/gfr_chip_spares.toml --record` (release 2.1's database) | SIGNOFF OPEN, 24 checks passed, frozen and goals among them | the same five items |
+| `signoff run signoff/gfr_chip_spares.toml --release` (05f6739, 15:03 to 15:50 UTC) | SIGNOFF FAIL, 25 checks passed, the record check (18 of 18) among them | the same five items, which a release does not let stand |
+| own checks, chip's database | 11 of 11 passed | -- |
+| own checks, release 2.1's database | 12 of 13 passed | the spare list, which was release 2.0's until it was written again (05f6739), after which `make check-spare-list` passed |
 
 The SHA-256 digests of the final databases and layouts are given below.
 The GDS carries no date records, so a rebuild can be compared with them.
 
 | Database | final.odb | final.gds |
 |---|---|---|
-| release 2.0 (build/spares) | 2f40c37fc9c33a5f6d52358a32da38909f999d090890d7a8a1962a7a553c71d1 | 0cf37fd2c7ea56b15e40e0d8a3ac4b7c3b9fd2aa65c22cd2ffd51fdfa1618cab |
-| chip (build/chip) | 0e7ae49e47197d0dd9b83284edb4812c881570003fcb092a6d358b9fecb3bc73 | 8cbac178144086f846d78edd1fbc6a8f3e211b59a9c92ea6687fc55bc872f65a |
+| release 2.1 (build/spares) | fe2f4d5dc7a9d0752ec15c6a4160d56d9d5abfb600fa3d97ad83b3ce6917c4ba | d25355d4cd237c2209bbe3c92414c086a73ee9d069a6dbbb6c4f64360f1b0bc1 |
+| chip (build/chip) | 7bb454e5cd9a699da0290c87905bb654b95614a0bbcd1030e8199f73a004188a | e24c790a588f13d2e01dfa44c1afcd92a346fe9de6e5c578d58301cb8a342357 |
 
-What changed from release 1.3:
+What changed from release 2.0:
 
-- The RTL holds both late changes, and its bench the checks that came with
-  them (doc/verification.rst, section 7). Each of those checks was seen to
-  fail on the RTL before the change.
-- rst_n resets the transmit domain at once, whether tx_ref_clk runs or
-  not, so no word of a new stream can leave before the transmit FIFO's read
-  side has been cleared, and the transmit pins still change only at falling
-  edges of tx_ref_clk. After power-on they are undefined until the first
-  falling edge of tx_ref_clk (doc/interface.rst, section 8.1).
-- A window starts in the cycle after the last bin of the one before, the
-  parser takes the next packet's first word in the line_end cycle, and a
-  line slot is free as soon as the window two lines back has issued its last
-  bin, so lines of every length from 1 bin keep pace with the receive link
-  (doc/interface.rst, section 6.2).
-- With TAPS below 8 the tap array holds the TAPS newest lines.
-- The floorplan takes the core height from the frozen RTL's cell area, so
-  the outline, the pads and the bonding list are release 1.3's. The new
-  netlist fills 51.9 % of the core at synthesis, and 56.5 % once routed
-  with the spares.
-- The clock stage puts a clock gate beside its gated tree when legalization
-  has taken the tree's first buffer more than 100 um away (one parser gate,
-  250 um).
-- The spares were planned again on the new database: 434 spares and 168
-  ties in 28 clusters (views/spares/gfr_chip_spares.csv, doc/specification.rst,
-  section 12). The stage added 602 cells, moved none and routed 218 nets
-  again.
-- The late changes had a design review of their own (doc/design_review.rst,
-  section 4): two gaps of the plan were closed as the RTL does them, and a
-  word cut by a reset may lose its tx_sol (R2-3, not mended).
-- ECO 1 and ECO 2 are no longer stages of the build (below).
+- tx_sol takes a send-stage bit that changes only at rising edges of
+  tx_ref_clk and that rst_n does not clear, and only tx_valid takes the
+  send stage's valid bit, which the reset clears at any time. A line's
+  first header word can no longer leave with tx_sol low when a reset meets
+  its launch edge. At the first two tx_clk edges after rst_n falls, tx_sol
+  may be high while tx_valid is low (doc/interface.rst, sections 3.3 and
+  8.1). The four-state bench `tx_reset_launch` (`make xsim-checks`, in CI)
+  fails on the RTL before the repair and passes after it
+  (doc/verification.rst, section 7).
+- A clock trim stage follows the repair passes (flow/scripts/clock_trim.tcl,
+  flow/eco.mk): it sizes up buffers and takes padding stages off on the
+  late core_clk paths, measured as the clock tree check measures them,
+  in rounds of trim and route. Run 49's repaired tree was at 5.044 ns at
+  slow and the trim brought it to 4.959 ns, and the skew at fast from
+  0.410 ns, over its budget of 0.40, to 0.386 ns (doc/specification.rst,
+  section 7.6).
+- The rx_ready register is a sg13g2_sdfrbpq_2, about 40 ps faster from
+  the clock into its one buffer than the sg13g2_sdfrbp_2 of the scan swap;
+  rx_ready's output setup at slow is -0.045 ns (release 2.0: -0.074 ns).
+- The spares were planned again on the new database: 417 spares and 158
+  ties in 29 clusters. A control register in full rows is now covered from
+  up to 250 um, since one lay 203 um from the nearest centre with room. The
+  stage added 575 cells, moved none and routed 236 nets again.
 
 ## Targets and results
 
-The figures are of release 2.0's database in run 48 unless their source
+The figures are of release 2.1's database in run 49 unless their source
 says otherwise.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
 | Issue rate | 3 + N core cycles a window, lines of 1 to 2,048 bins keep pace | met for 1-, 2-, 3-, 8- and 16-bin lines back to back: rx_ready high at every edge and the output line period within 30 ns of 55 input periods, as the bench requires | signoff bench, run blocks+issue_rate |
-| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.050 ns worst core_clk setup slack at slow (tap array product to sum; release 1.3: +0.127 ns); +0.191 ns at typical and +0.033 ns at fast; the shift mode's 0 ns ends at a scan lockup latch (time borrowing) | signoff slack, func |
-| Hold | 50 ps uncertainty, every corner | func +0.222 / +0.119 / +0.058 ns at slow / typical / fast; shift +0.276 / +0.167 / +0.058 ns | signoff slack |
-| Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.36 ns at slow, hold +1.26 ns | signoff slack, output setup and hold |
-| rx_ready | 5.0 ns output delay, 4 pF | -0.074 ns (releases 1.1 to 1.3: -0.072 ns, run 8: -0.371 ns), open | signoff slack, output setup |
-| Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.22 ns and hold +0.22 ns at slow; port registers -0.06 to -0.03 ns from the tree mean at slow, latest 0.813 ns after rx_clk at fast (budget 1.1) | signoff slack and clocks, scripts/check_clock_tree.tcl |
-| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 0.315 ns apart at slow and 0.337 ns at fast (budget 0.40); insertion 5.005 ns at slow, **5 ps over its budget of 5.0**; SRAMs at most 0.453 ns ahead of the earliest register (0.8); monitor -0.36 ns from the register mean at slow and +0.19 ns at fast (0.40); rx_clk 0.110 ns, tx_ref_clk 0.035 ns; sign-off's clock slew and port skew met | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
+| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.059 ns worst core_clk setup slack at slow (tap array product to sum; release 2.0: +0.050 ns); +3.30 ns at typical; at typical and fast, and in the shift mode, the worst setup is 0 at the scan lockup latch behind tx_sol's register (time borrowing) | signoff slack, func |
+| Hold | 50 ps uncertainty, every corner | func +0.220 / +0.174 / +0.052 ns at slow / typical / fast; shift +0.220 / +0.179 / +0.074 ns | signoff slack |
+| Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.38 ns at slow, hold +1.26 ns | signoff slack, output setup and hold |
+| rx_ready | 5.0 ns output delay, 4 pF | -0.045 ns (release 2.0: -0.074 ns, releases 1.1 to 1.3: -0.072 ns, run 8: -0.371 ns), open | signoff slack, output setup |
+| Receive pins | input delay 1.0 to 4.5 ns | met, setup +4.29 ns and hold +0.43 ns at slow; port registers -0.04 to +0.03 ns from the tree mean at slow, latest 0.885 ns after rx_clk at fast (budget 1.1) | signoff slack and clocks, scripts/check_clock_tree.tcl |
+| Clock trees | budgets of doc/specification.rst 5.4 | core_clk registers 0.245 ns apart at slow and 0.386 ns at fast (budget 0.40); insertion 4.959 ns at slow (budget 5.0); SRAMs at most 0.682 ns ahead of the earliest register (0.8); monitor -0.31 ns from the register mean at slow and +0.19 ns at fast (0.40); rx_clk 0.101 ns, tx_ref_clk 0.143 ns; sign-off's clock slew and port skew met | scripts/check_clock_tree.tcl, extracted as sign-off; signoff clocks |
 | Scan shift | 25 MHz, four chains | all chains shift in the final netlist; shift hold met | scripts/scan_shift_sim.sh, signoff slack |
-| Control outputs after reset | never unknown | known from the reset release in the final netlist; no word from a legal power-up state while rst_n is low (RTL) | scripts/reset_x_sim.sh, make xsim-checks |
+| Control outputs after reset | never unknown | known from the reset release in the final netlist; no word from a legal power-up state while rst_n is low, and a header word launched at a reset's edge leaves whole or not at all (RTL) | scripts/reset_x_sim.sh, make xsim-checks |
 | Slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode | signoff electrical |
-| Cells | about 31,000 planned, 62,000 ceiling | 42,966 placed standard cells, 43,568 with the spares and their ties; 28,798 logic cells, buffers and ties aside | spares plan, signoff size |
-| Spare cells | about 1 % of the placed cells, at most 602 added, none removed or moved, at most 250 nets routed again | 434 spares (1.01 %) and 168 ties, 602 added, 0 removed, 0 moved, 218 nets routed again | signoff frozen and goals, signoff/gfr_chip_spares.toml |
+| Cells | about 31,000 planned, 62,000 ceiling | 42,856 placed standard cells, 43,431 with the spares and their ties; 28,784 logic cells, buffers and ties aside | spares plan, signoff size |
+| Spare cells | about 1 % of the placed cells, at most 575 added, none removed or moved, at most 250 nets routed again | 417 spares (0.97 %) and 158 ties, 575 added, 0 removed, 0 moved, 236 nets routed again | signoff frozen and goals, signoff/gfr_chip_spares.toml |
 | Function | the layout's netlist equal to the RTL | 4,303 registers and 22 outputs proved equal to the synthesized netlist, and the netlist to the RTL | signoff equiv and rtl |
-| Die | width from the south row, height from 52 % at RTL freeze | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at RTL freeze, 51.9 % for this netlist at synthesis, 56.5 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
+| Die | width from the south row, height from 52 % at RTL freeze | 4,504 x 1,858 um (8,368,432 um2), 51.7 % at RTL freeze, 52.0 % for this netlist at synthesis, 56.5 % routed | doc/specification.rst 7.2, scripts/check_utilization.tcl |
 | Signals | Metal1 to Metal5 | no signal wire above Metal5; the 55 ports are the bond pads' TopMetal2 | scripts/check_signal_layers.tcl (signoff routing counts the ports) |
 | Antennas | no violation | none | signoff antenna |
 | Analog rail | under 6 mV at 3 mA, DC current limits | 1.04 mV (supply and return), 3 % of the density limit | scripts/check_analog_rail.tcl |
-| Static IR drop | 3 % per core rail | 0.78 % on VDD (9.41 mV), 0.79 % on VSS (9.52 mV) at 60.4 mW of core power, workload on the final netlist at typical (estimate) | scripts/check_ir_drop.tcl |
-| Coverage | 90 % of lines and branches | 100 % of 613 lines, 99.5 % of 210 branches | signoff coverage |
+| Static IR drop | 3 % per core rail | 0.74 % on VDD (8.89 mV), 0.78 % on VSS (9.30 mV) at 60.8 mW of core power, workload on the final netlist at typical (estimate) | scripts/check_ir_drop.tcl |
+| Coverage | 90 % of lines and branches | 100 % of 614 lines, 99.5 % of 210 branches | signoff coverage |
 | Mutants | sign-off's bars | 30 of 30 over all modules, 18 of 20 in control logic; the two survivors are caught by the SRAM access check | signoff mutants, make sram-access-check |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes | signoff lvs |
-| DRC | no violation | 591 rules and density, nothing counted; the kit's extra decks were not run on release 2.0 | signoff drc |
+| DRC | no violation | 591 rules and density, nothing counted; the kit's extra decks were not run on releases 2.0 and 2.1 | signoff drc |
 | Sensor views | the customer's figures | 320 x 260 um, 1.5 / 0.4 / 3.0 / 0.8 ns in every view | scripts/check_monitor_views.py |
 
 ## Open items
@@ -123,17 +120,19 @@ The chip is not signed off while these rows of signoff/pending stand:
 
 | Item | Figure | Reason |
 |---|---|---|
-| rx_ready output setup at slow | -0.074 ns | the 30 mA pad into 4 pF takes about 3.5 ns of the 4.7 ns window; three attempts in runs/rx_ready.rst |
+| rx_ready output setup at slow | -0.045 ns | the 30 mA pad into 4 pF takes about 3.5 ns of the 4.7 ns window; the attempts and the register of release 2.1 are in runs/rx_ready.rst |
 | routing top_layer | `tool:` | the check counts the 55 bond-pad ports, whose pins are the pads' TopMetal2 openings, against the Metal5 limit; scripts/check_signal_layers.tcl stands in |
 | gatesim, power, ir | `tool:` | the command's flattened netlist turns the kit's analog pad model into a wire that drives itself; the four-state reset and scan shift simulations and the workload power and IR-drop check run the final netlist in Icarus instead |
-| clock tree check, core_clk insertion at slow | 5.005 ns against 5.0 ns | seven sinks 1 to 5 ps over after the last repair pass's touch-up; a trim of those leaves on the routed database is the next step (runs/release_2_0.rst, section 5) |
 
 Sign-off's release runs leave the kit's extra DRC rules out in a design of
 over 10,000 cells. On releases 1.2 and 1.3 (runs 41 and 42,
 runs/spares.rst) extra1, extra2, extra3 and extra5 ended clean, and extra0
-and extra4 did not finish in 5 h 22 min. They were not run on release 2.0.
-A word launched at the falling edge of tx_ref_clk at which a reset arrives
-may leave with tx_sol low (doc/design_review.rst, R2-3).
+and extra4 did not finish in 5 h 22 min. They were not run on releases 2.0
+and 2.1.
+
+The clock trim guards the spread of the core_clk tree at slow only. Run
+49's tree came out 0.386 ns apart at fast, inside its budget of 0.40 ns
+(0.410 ns before the trim), with 14 ps to spare.
 
 ## Earlier releases
 
@@ -151,6 +150,7 @@ eco1-gds`, `make spares-gds` and `make eco2-gds` rebuild them on release
 | 1.2 | 4e07e76 | 37 | release 1.1 with functional ECO 1, SIGNOFF OPEN | runs/eco1.rst |
 | 1.3 | f2bcef7 | 40 | release 1.2 with 432 spare cells, SIGNOFF OPEN | runs/spares.rst |
 | (ECO 2) | a5de630 | 44, 45 | functional ECO 2 on release 1.3, setup -1.409 ns, SIGNOFF FAIL | runs/eco2.rst |
+| 2.0 | fb23e64 | 48 | the whole flow from the RTL with both late changes, SIGNOFF OPEN; core_clk insertion 5.005 ns, and tx_sol could be lost at a reset (R2-3) | runs/release_2_0.rst |
 
 ## RTL freeze
 
@@ -191,15 +191,15 @@ coverage, the flow through timing-driven placement, the floorplan and scan
 check with its planted faults, the scan shift simulation, the four-state
 reset simulation with its planted faults, the SRAM access check beside the
 bench with both mutants that it must catch (`make sram-access-check`), the
-four-state power-on and TAPS runs (`make xsim-checks`), the bonding-list
+four-state power-on, reset-at-launch and TAPS runs (`make xsim-checks`), the bonding-list
 check, `signoff run --early` on the placed database and `signoff run
 signoff/gfr_chip_spares.toml --only lock,design,bench`. It passed 15 of 15
-steps in 15 minutes in a clean clone with an empty HOME at commit ecfd6fc
-(10:44 to 10:59 UTC, 26 December). The commits after it change only
-documents.
+steps in 23 minutes in a clean clone with an empty HOME at commit 05f6739
+(15:03 to 15:27 UTC, 26 December). The commits after it change only
+documents and one comment.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the
-repair after routing, and runs the whole sign-off and the project's own
+repair and the clock trim after routing, and runs the whole sign-off and the project's own
 checks on the final database: scan shift and reset simulations,
 utilization, clock tree, analog rail, workload power and IR drop, signal
 layers, fill keep-out, bonding list, monitor views and the bench's reset
