@@ -313,7 +313,7 @@ Run                              Result
 Sign-off of release 2.1's        SIGNOFF OPEN: 24 checks pass, equiv, frozen
 database, run 49, every check    and goals among them; open: rx_ready
                                  -0.045 ns at slow and the four ``tool:`` rows;
-                                 setup +0.059 ns on core_clk and hold
+                                 setup +0.060 ns on core_clk and hold
                                  +0.052 ns at worst; no slew, capacitance,
                                  fanout or antenna miss
 Sign-off of the chip's           SIGNOFF OPEN with the same open items, 23

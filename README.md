@@ -90,7 +90,7 @@ says otherwise.
 |---|---|---|---|
 | Throughput, sustained workload | at least 99 M samples/s | 99.8 | signoff bench, run workload |
 | Issue rate | 3 + N core cycles a window, lines of 1 to 2,048 bins keep pace | met for 1-, 2-, 3-, 8- and 16-bin lines back to back: rx_ready high at every edge and the output line period within 30 ns of 55 input periods, as the bench requires | signoff bench, run blocks+issue_rate |
-| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.059 ns worst core_clk setup slack at slow (tap array product to sum; release 2.0: +0.050 ns); +3.30 ns at typical; at typical and fast, and in the shift mode, the worst setup is 0 at the scan lockup latch behind tx_sol's register (time borrowing) | signoff slack, func |
+| Core clock | 117.5 MHz (8.51 ns) at slow, OCV 5 % | +0.060 ns worst core_clk setup slack at slow (tap array product to sum; release 2.0: +0.050 ns); +3.30 ns at typical; at typical and fast, and in the shift mode, the worst setup is 0 at the scan lockup latch behind tx_sol's register (time borrowing) | signoff slack, func |
 | Hold | 50 ps uncertainty, every corner | func +0.220 / +0.174 / +0.052 ns at slow / typical / fast; shift +0.220 / +0.179 / +0.074 ns | signoff slack |
 | Transmit pins | -1.0 to 4.0 ns against tx_clk, 10 pF | met, setup +1.38 ns at slow, hold +1.26 ns | signoff slack, output setup and hold |
 | rx_ready | 5.0 ns output delay, 4 pF | -0.045 ns (release 2.0: -0.074 ns, releases 1.1 to 1.3: -0.072 ns, run 8: -0.371 ns), open | signoff slack, output setup |
