@@ -359,9 +359,10 @@ the supply bit's rests on ECO1-R5's check.
 
 The mend of design review finding R2-3 (a line's first header word leaving
 with tx_sol low when a reset meets its launch edge) has its own check,
-``tx_reset_launch`` in ``make xsim-checks``. Lines leave back to back, and the
-first time the send stage holds a header word right after the last word of a
-line, rst_n falls 1 ps before the falling edge that launches it and the send
+``tx_reset_launch`` in ``make xsim-checks``. Lines leave back to back (the
+stream and sender of tests/xsim/echo_lines.svh, shared with the TAPS
+bench), and the first time the send stage holds a header word right after
+the last word of a line, rst_n falls 1 ps before the falling edge that launches it and the send
 stage's valid bit is set unknown, as a reset inside that edge's setup and hold
 window leaves it in silicon; the kit's reset synchronizer clears it 100 ps
 later. Two whole lines must leave before the reset, and at every tx_clk edge

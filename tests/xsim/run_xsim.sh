@@ -45,7 +45,8 @@ models=("$libs/sg13g2_stdcell/verilog/sg13g2_udp.v" "$libs/sg13g2_io/verilog/sg1
 source_file=$tree/tests/xsim/${bench}_tb.sv
 feed=$tree/tb/ts_monitor_feed.sv
 
-for file in "$cells" "${models[@]}" "$monitor" "$feed" "$source_file" "$tree/design.json"; do
+for file in "$cells" "${models[@]}" "$monitor" "$feed" "$source_file" "$tree/tests/xsim/echo_lines.svh" \
+            "$tree/design.json"; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$work"
@@ -74,7 +75,7 @@ fi
 # The kit's models carry edge-sensitive ifnone paths, which Icarus skips
 # with a sorry; only those messages are let by
 compile_log=$work/compile_$label.log
-iverilog -g2012 "${defines[@]}" -o "$work/$label.vvp" -s "${bench}_tb" \
+iverilog -g2012 "${defines[@]}" -I "$tree/tests/xsim" -o "$work/$label.vvp" -s "${bench}_tb" \
     "$feed" "$source_file" "${design[@]}" "$monitor" "$cell_models" "${models[@]}" \
     > "$compile_log" 2>&1 || { tail -n 20 "$compile_log"; fail "iverilog did not compile $source_file"; }
 other=$(grep -v 'sorry: ifnone with an edge-sensitive path is not supported' "$compile_log")

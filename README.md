@@ -166,7 +166,7 @@ derived from the synthesis of that RTL and stays as it is when the RTL changes.
 | tb/ | top-level testbench and the monitor's reading package |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | tests/cases/ | generated test cases (do not edit; make cases) |
-| tests/scan/, tests/xsim/ | scan shift, four-state reset, power-on, TAPS and SRAM access benches |
+| tests/scan/, tests/xsim/ | scan shift, four-state reset, power-on, reset-at-launch, TAPS and SRAM access benches |
 | views/ts_monitor/ | the monitor's LEF, Liberty, model and placeholder generator |
 | views/spares/ | the spare list of the release (generated, make spare-list) |
 | constraints/ | SDC of the func and shift modes, and of the flow |
