@@ -37,9 +37,9 @@ stage after the repair passes (section 4). The runs of this record are:
 - Trials of the trim stage on run 48's repaired database
   (17_eco_route.odb) and on run 49's, each in a folder of its own, as given
   in section 4.
-- CI: ``.ci/run`` of 0c0c4db (11:35 UTC), of baa96bf (12:27 to 12:46 UTC)
-  and of 05f6739 (15:03 to 15:27 UTC) in clean clones with an empty HOME
-  passed 15 of 15 steps.
+- CI: ``.ci/run`` of 0c0c4db (11:35 UTC), of baa96bf (12:27 to 12:46 UTC),
+  of 05f6739 (15:03 to 15:27 UTC) and of 6159762 (15:54 to 16:17 UTC) in
+  clean clones with an empty HOME passed 15 of 15 steps.
 
 2. The tx_sol repair
 ====================

@@ -31,8 +31,8 @@ c3d6515, whose repair stage ran with 526ca91's scripts and whose trim
 stage and GDS were made again at 3e12a29, then `make signoff` of 7d7e6bf
 in the same checkout with `--record` on both sign-off runs (11:38 to 15:02
 UTC, 26 December, empty HOME). The flow of 7d7e6bf is that of those
-commits, and the commits after it change only records, documents and one
-comment.
+commits, and the commits after it change only records, documents, one
+comment and the sharing of the xsim benches' stream.
 
 **The chip is not signed off.** Both sign-off runs end SIGNOFF OPEN, with
 rx_ready's output setup (-0.045 ns) and the four `tool:` rows open. Every
@@ -194,9 +194,9 @@ bench with both mutants that it must catch (`make sram-access-check`), the
 four-state power-on, reset-at-launch and TAPS runs (`make xsim-checks`), the bonding-list
 check, `signoff run --early` on the placed database and `signoff run
 signoff/gfr_chip_spares.toml --only lock,design,bench`. It passed 15 of 15
-steps in 23 minutes in a clean clone with an empty HOME at commit 05f6739
-(15:03 to 15:27 UTC, 26 December). The commits after it change only
-documents and one comment.
+steps in 23 minutes in a clean clone with an empty HOME at commit 6159762
+(15:54 to 16:17 UTC, 26 December), and so did 05f6739 before it. The
+commits after 6159762 change only documents.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the
 repair and the clock trim after routing, and runs the whole sign-off and the project's own
