@@ -229,8 +229,8 @@ SIGNOFF_OUT := build/signoff/gfr_chip
 # (four threads) run beside the spares' stages; the spares' two run side
 # by side.
 OWN_CHECK_STEPS := scan-sim-final reset-x-sim-final check-utilization check-clock-tree \
-                   check-analog-rail check-ir-drop check-signal-layers gds-keepout check-bonding-list \
-                   check-monitor-views bench-r6-fault
+                   check-analog-rail check-ir-drop check-signal-layers gds-keepout gds-topmetal2-space \
+                   gds-topmetal2-space-faults check-bonding-list check-monitor-views bench-r6-fault
 
 signoff: $(CHIP_DIR)/final.odb $(CHIP_DIR)/final.gds $(MONITOR_GDS)
 	@mkdir -p build/signoff

@@ -81,16 +81,20 @@ $(GDS_OUT): $(GDS_ODB) $(MONITOR_GDS) $(GDS_SCRIPTS)
 	@grep '^\[' $(GDS_STEM)_fill.log
 
 # ----------------------------------------------------------------------------
-# Fill keep-out check
+# Fill keep-out and TopMetal2 space checks
 # ----------------------------------------------------------------------------
 
-.PHONY: gds gds-keepout gds-keepout-faults gds-faults
+.PHONY: gds gds-keepout gds-keepout-faults gds-faults gds-topmetal2-space gds-topmetal2-space-faults
 gds: $(GDS_OUT)
 
 # FAULT=halo, macro or nofill plants an error, which the check must report
 gds-keepout: $(GDS_OUT)
 	$(PYTHON_EXE) flow/scripts/check_fill_keepout.py $< --halo $(MONITOR_HALO) \
 	  $(if $(filter halo macro nofill,$(FAULT)),--fault $(FAULT))
+
+# Rule TM2.bR, which sign-off's deck does not report
+gds-topmetal2-space: $(GDS_OUT)
+	$(PYTHON_EXE) flow/scripts/check_topmetal2_space.py $< $(if $(filter wide_space,$(FAULT)),--fault $(FAULT))
 
 # ----------------------------------------------------------------------------
 # Planted faults
@@ -106,6 +110,14 @@ gds-keepout-faults: $(GDS_OUT)
 	  fi; \
 	  grep -E "^FAIL.*$$pattern" $$log || { echo "keep-out check did not report $$fault"; exit 1; }; \
 	done; echo "every planted fault was caught"
+
+gds-topmetal2-space-faults: $(GDS_OUT)
+	@mkdir -p $(GDS_WORK)
+	@if $(PYTHON_EXE) flow/scripts/check_topmetal2_space.py $< --fault wide_space > $(GDS_STEM)_tm2_wide_space.log 2>&1; then \
+	  echo "TopMetal2 space check passed with the planted fault wide_space"; exit 1; \
+	fi
+	grep -E '^FAIL.*TM2.bR' $(GDS_STEM)_tm2_wide_space.log || { echo "TopMetal2 space check did not report wide_space"; exit 1; }
+	@echo "every planted fault was caught"
 
 # The stream faults rebuild the layout under another name. FAULT=lef_path is
 # not among them, because only routed nets use the vias of the technology LEF.

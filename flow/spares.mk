@@ -131,7 +131,7 @@ check-spare-clock-faults: $(SPARES_DIR)/final.odb
 SPARES_SIGNOFF_OUT := build/signoff/gfr_chip_spares
 
 .PHONY: spares-bench spares-signoff-run spares-scan-sim spares-reset-x-sim spares-gds-keepout
-.PHONY: spares-fill-check spares-own-checks spares-handoff spares-compare
+.PHONY: spares-fill-check spares-topmetal2-space spares-own-checks spares-handoff spares-compare
 spares-bench:
 	$(SPARES_SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/spares_bench
 
@@ -151,6 +151,9 @@ spares-reset-x-sim: $(SPARES_DIR)/final.odb
 spares-gds-keepout: $(SPARES_DIR)/final.gds
 	$(PYTHON_EXE) flow/scripts/check_fill_keepout.py $< --halo $(MONITOR_HALO)
 
+spares-topmetal2-space: $(SPARES_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/check_topmetal2_space.py $<
+
 # Fill and filler cells may differ from the chip's only within 20 um of the
 # drawn change: eco_fill.py's 10 um window and a tile's width. Each planted
 # fault must fail the check.
@@ -167,7 +170,7 @@ spares-fill-check: $(SPARES_DIR)/final.gds $(CHIP_DIR)/final.gds
 
 SPARES_OWN_CHECK_STEPS := spares-scan-sim spares-reset-x-sim check-utilization check-clock-tree \
                           check-analog-rail check-ir-drop check-signal-layers spares-gds-keepout \
-                          spares-fill-check check-spare-list check-spare-list-faults check-spare-clock \
+                          spares-topmetal2-space spares-fill-check check-spare-list check-spare-list-faults check-spare-clock \
                           check-spare-clock-faults
 spares-own-checks: $(SPARES_DIR)/final.odb $(SPARES_DIR)/final.gds
 	ODB=$(SPARES_DIR)/final.odb CHECKS_DIR=$(SPARES_DIR)/checks scripts/ci_steps.sh $(SPARES_OWN_CHECK_STEPS)
