@@ -56,6 +56,8 @@ namespace eval clock_trim {
   variable bypassed         {}
   variable bypass_span      60.0
   variable paths            {}
+  # Figures of the tree before the first step
+  variable start            ""
 }
 
 # The constraints' late derate. Arrivals are timed with it, so that a step
@@ -328,15 +330,27 @@ proc clock_trim::report_latest {figures target {count 8}} {
   }
 }
 
-# Whether the tree keeps its budgets, less the margin
+# Whether the tree keeps its budgets, less the margin. A figure that the
+# repaired tree already has over its limit may not grow: the spread of a
+# tree with late sinks falls only as they are trimmed (run 50: 0.438 ns at
+# the start, with the latest sink 5.108 ns).
 proc clock_trim::within_budgets {figures} {
   variable skew_budget
   variable sram_lead_budget
   variable monitor_budget
   variable margin
-  return [expr {[dict get $figures spread] <= $skew_budget - $margin &&
-                [dict get $figures lead] <= $sram_lead_budget - $margin &&
-                abs([dict get $figures monitor]) <= $monitor_budget - $margin}]
+  variable start
+  set spread_limit  [expr {$skew_budget - $margin}]
+  set lead_limit    [expr {$sram_lead_budget - $margin}]
+  set monitor_limit [expr {$monitor_budget - $margin}]
+  if {$start ne ""} {
+    set spread_limit  [expr {max($spread_limit, [dict get $start spread])}]
+    set lead_limit    [expr {max($lead_limit, [dict get $start lead])}]
+    set monitor_limit [expr {max($monitor_limit, abs([dict get $start monitor]))}]
+  }
+  return [expr {[dict get $figures spread] <= $spread_limit &&
+                [dict get $figures lead] <= $lead_limit &&
+                abs([dict get $figures monitor]) <= $monitor_limit}]
 }
 
 # A padding stage of the clock balance (clkpad_*) whose output drives one
@@ -441,8 +455,9 @@ proc trim_late_clock_sinks {target {max_rounds 25}} {
     [dict get $figures latest] [dict get $figures spread] [dict get $figures lead] [dict get $figures monitor] \
     $target $setup_floor $hold_floor]
   if {![clock_trim::within_budgets $figures]} {
-    puts "Clock trim: the tree is outside its budgets before any step"
+    puts "Clock trim: the tree is outside its budgets before any step, which may not grow"
   }
+  set ::clock_trim::start $figures
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set late [clock_trim::lateness $figures $target]
     if {$late <= 0.0} break
