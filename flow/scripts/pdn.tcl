@@ -43,13 +43,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The ring sits in the 40 um gap between core and pads and is fed by every
 # pad's vdd and vss bands. The monitor's halo lies inside the core, so the
-# ring never crosses it. Its loops are 10 um wide, so TopMetal2 needs 5 um
-# between them (rule TM2.bR, which the kit's deck checks only with its
-# recommended rules).
+# ring never crosses it. Its loops are 10 um wide, so the north and south
+# sides on TopMetal2 keep 5 um between them (rule TM2.bR). The east and west
+# sides on TopMetal1 keep 4 um, so that the Metal1 rails and their via
+# stacks end where they did and no signal route moves.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
-  -widths 10.0 -spacings 5.0 -core_offsets 8.0 -connect_to_pads
+  -widths 10.0 -spacings {4.0 5.0} -core_offsets 8.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
