@@ -449,9 +449,10 @@ TopMetal2   Core ring, north and south sides            10.00
 The ring lies 8 um outside the core. Its VDD and VSS loops are 4 um apart on
 the east and west sides and 5 um apart on the north and south sides, because
 rule TM2.bR of the kit asks 5 um of space beside a TopMetal2 line over 5 um
-wide over a run of more than 50 um. The TopMetal1 sides keep 4 um, so the
-Metal1 rails and their via stacks to the outer loop stay clear of the
-routing that was laid out with them.
+wide over a run of more than 50 um. The TopMetal1 sides keep 4 um, because
+the Metal1 rails end on the outer TopMetal1 loop through via stacks across
+every routing layer, and a wider ring there would move those stacks into
+the signal routing beside the pads.
 
 The SRAM supplies VDD!, VDDARRAY! and VSS! run upright on Metal4. VDD! covers
 only the 38.8 um next to the pin edge, so the Metal5 straps start 10 um from
