@@ -17,22 +17,22 @@ ceramic flat pack. Its 77 pads are 55 signal pads, the monitor's analog supply
 pair, four core supply pairs and six I/O supply pairs. The bonding list assigns
 them to the leads.
 
-The figures come from run 49, release 2.1 (commit 7d7e6bf,
-runs/release_2_1.rst), whose final database is the chip's database of the
+The figures come from run 51, release 2.2 (commit 02c795a,
+runs/release_2_2.rst), whose final database is the chip's database of the
 same run with 417 spare cells and 158 tie cells added in free sites: the port
 slacks of section 3.1 from its sign-off run, the hand-off read-back of
 section 2 from its views (``make spares-handoff``), the forwarded clock's
 figures of section 3.2 from the project's clock tree check on its final
 database, the supply figures of section 4 from its workload power check,
 and the results of section 9, unless a figure is marked as an estimate or
-as to be measured. Run 49 is not signed off: its sign-off runs end SIGNOFF
+as to be measured. Run 51 is not signed off: its sign-off runs end SIGNOFF
 OPEN, and the open items are listed in section 9. Releases 1.0 to 1.3
 (commits 60530f6, 65d2fb7, 4e07e76 and f2bcef7) were built before the
 repairs of the transmit reset and the issue rate, and release 2.0 (fb23e64)
 before the repair of tx_sol at a reset; their views are not the ones
 described here.
 
-Release 2.1 differs from release 1.3 at the pins in the following
+Release 2.2 differs from release 1.3 at the pins in the following
 behaviours. Pins, pads, outline, bonding list, register map and packet
 formats are unchanged.
 
@@ -86,7 +86,7 @@ The Liberty models must be used with three limits. They carry no OCV derate,
 because the model writer leaves the constraints' derates out, and no driving
 cell, which is left out so that the board's own driver is not counted twice.
 At the receive pins they are therefore up to 0.34 ns optimistic against
-sign-off in run 49's views (0.32 ns in run 48's), and rx_ready's latest output time is 0.52 ns
+sign-off in run 51's views (0.32 ns in run 48's), and rx_ready's latest output time is 0.52 ns
 earlier at slow than sign-off's. They model the functional mode only, in which scan_out has no arc.
 They also give the forwarded clock tx_clk no delay from tx_ref_clk, so the
 transmit pins must be timed from the figures of section 3.2. The differences
@@ -123,7 +123,7 @@ scan_out[3:0], shift        core_clk    output delay 0.0 to 10.0   10     16.37 
 
 Rows without "shift" are of the functional mode. The references are the
 clock edges at the chip's pins. Each group's slack is its worst path in
-sign-off's timing reports of run 49 on release 2.1's database. rx_ready misses its budget by 0.045 ns at
+sign-off's timing reports of run 51 on release 2.2's database. rx_ready misses its budget by 0.045 ns at
 slow, so a receiver that needs the full 5.0 ns of output delay cannot be met
 yet. In the shift mode the period is 40 ns. The link pins
 are not timed there, because every register they meet takes its scan input and
@@ -132,8 +132,8 @@ the tester masks the link outputs.
 3.2 Forwarded clock
 -------------------
 
-tx_clk is tx_ref_clk through a delay line and an output pad. On run 49's final
-database (release 2.1's; its chip database gives the same figures), extracted
+tx_clk is tx_ref_clk through a delay line and an output pad. On run 51's final
+database (release 2.2's; its chip database gives the same figures), extracted
 as sign-off and without derates, into 10 pF, the project's clock tree check
 has it leave its pin 9.16 ns after the edge of tx_ref_clk at its pin at slow
 and 3.87 ns after it at fast, with 3.28 ns and 1.35 ns in the delay line. The transmit pins are
@@ -143,7 +143,7 @@ slacks of section 3.1.
 4. Supplies
 ===========
 
-Core power is the project's workload power of run 49: the testbench's sustained
+Core power is the project's workload power of run 51: the testbench's sustained
 workload run on the final netlist in Icarus, one steady output line of
 20.5 us, read into OpenSTA at the typical corner (1.20 V, 25 C) with extracted
 parasitics. It is an estimate, because the SRAM, the monitor and the analog
@@ -227,13 +227,13 @@ TopMetal2, except for a window on Metal2 and Metal3 in front of the digital
 pins and the columns of the two supply rails. The fill step marks the halo as
 a no-fill area. In the GDS of run 7 these marks cover the halo on Activ,
 GatPoly and all seven metal layers, and no fill shape lies within 1 um of it;
-in run 49's GDS the project's fill keep-out check finds no fill in the halo
+in run 51's GDS the project's fill keep-out check finds no fill in the halo
 or on the SRAMs and pads. No core strap crosses the monitor or its halo.
 
 AVDD and AVSS each run on Metal2 and Metal3 together, straight from the analog
 pad's core-side pin to the monitor's pin, 24.77 um wide and about 90 um long,
 with Via2 arrays of 52 x 8 cuts at both ends. The project's analog-rail check
-reads 1.04 mV of drop for supply and return together at 3 mA on run 49.
+reads 1.04 mV of drop for supply and return together at 3 mA on run 51.
 
 6.3 Replacing the placeholder
 -----------------------------
@@ -248,7 +248,7 @@ check-monitor-views`` is run on the new layout. The LEF changes only if
 pins move, in which case the floorplan, the rails and the halo's routing
 window must follow.
 
-In run 49 the monitor has no transistors drawn, so sign-off's LVS takes it as a
+In run 51 the monitor has no transistors drawn, so sign-off's LVS takes it as a
 black box, as it takes the kit's SRAMs, I/O cells and bond pads. Its pins are
 compared, and spacing and shorts to its metal are checked. Once the analog
 layout is in, LVS needs the monitor's SPICE netlist, or an earlier run in which
@@ -310,38 +310,40 @@ table.
 ===============================  ===============================================
 Run                              Result
 ===============================  ===============================================
-Sign-off of release 2.1's        SIGNOFF OPEN: 24 checks pass, equiv, frozen
-database, run 49, every check    and goals among them; open: rx_ready
+Sign-off of release 2.2's        SIGNOFF OPEN: 24 checks pass, equiv, frozen
+database, run 51, every check    and goals among them; open: rx_ready
                                  -0.045 ns at slow and the four ``tool:`` rows;
                                  setup +0.060 ns on core_clk and hold
                                  +0.052 ns at worst; no slew, capacitance,
                                  fanout or antenna miss
 Sign-off of the chip's           SIGNOFF OPEN with the same open items, 23
-database, run 49                 checks pass
-Release run, run 49              ``--release`` of release 2.1 after run 49:
+database, run 51                 checks pass
+Release run, run 51              ``--release`` of release 2.2 after run 51:
                                  SIGNOFF FAIL on the five items of the
                                  pending list, which a release does not let
                                  stand; 25 checks pass, the record check
                                  (18 of 18) among them
-LVS, run 49                      passes, with the monitor as a black box
-DRC, run 49                      591 rules and density: nothing counted
-Extra DRC rules                  not run on releases 2.0 and 2.1; on releases
+LVS, run 51                      passes, with the monitor as a black box
+DRC, run 51                      591 rules and density: nothing counted;
+                                 TM2.bR, which the deck does not report, no
+                                 marker (flow/scripts/check_topmetal2_space.py)
+Extra DRC rules                  not run on releases 2.0 to 2.2; on releases
                                  1.2 and 1.3 (runs 41 and 42) extra1, extra2,
                                  extra3 and extra5 were clean and extra0 and
                                  extra4 did not finish
-Hand-off views, run 49           written from release 2.1's database by
+Hand-off views, run 51           written from release 2.2's database by
                                  ``make spares-handoff`` and read back in
                                  OpenROAD, OpenSTA and KLayout with no
                                  mismatch; planted faults of the read-back
                                  caught; spare list equal to the committed one
-Monitor views, run 49            pass, and their planted faults caught
-IR drop, workload, run 49        0.74 % on VDD and 0.78 % on VSS at 60.8 mW
-Analog rail, run 49              1.04 mV at 3 mA
-Clock trees, run 49              core_clk registers 0.245 ns apart at slow and
+Monitor views, run 51            pass, and their planted faults caught
+IR drop, workload, run 51        0.74 % on VDD and 0.78 % on VSS at 60.8 mW
+Analog rail, run 51              1.04 mV at 3 mA
+Clock trees, run 51              core_clk registers 0.245 ns apart at slow and
                                  0.386 ns at fast (budget 0.40), SRAM lead
                                  0.682 ns (0.8); insertion 4.959 ns at slow
                                  (budget 5.0)
-Spare clock reach, run 49        a core_clk leaf with room within 150 um for
+Spare clock reach, run 51        a core_clk leaf with room within 150 um for
                                  22 of 29 clusters, the nearest tree buffer
                                  with room named for the other 7
 ===============================  ===============================================

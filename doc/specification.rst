@@ -637,7 +637,8 @@ scripts/check_clock_tree.tcl measures them: on the extraction, without
 derates. Each step is the one that lowers the latest sink most, or else
 the time over 4.97 ns in all, keeping the spread within 0.38 ns, the SRAM
 lead within 0.78 ns, the monitor within 0.38 ns of the register mean, and
-setup at slow and hold at fast no lower than before or zero. A buffer is
+setup at slow and hold at fast no lower than before or zero. A figure that
+is already over its limit when the round starts may not grow. A buffer is
 sized only where the larger cell fits within 20 um of its place, so its nets
 keep their extraction while the steps are timed. The sized buffers' nets are
 then routed again, and since those routes move arrivals that the session
@@ -932,8 +933,8 @@ clusters, and flow/scripts/spares_plan.py places the clusters as follows:
    from its left end with one single-site cell at the right end of an odd
    run, so the fillers on either side of the group keep their places.
 
-The plan of the chip's final database of run 49 is given in the following
-table (build/spares/reports/spares_plan.rpt).
+The plan of the chip's final database of run 51, equal to run 49's, is given
+in the following table (build/spares/reports/spares_plan.rpt).
 
 ================================================  ==========================
 Figure                                            Plan

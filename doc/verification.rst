@@ -242,7 +242,7 @@ did and the present one does not, so no run reaches it.
 
 Sign-off's mutants check catches all 30 mutants of its draw over all modules and
 18 of the 20 in control logic, where one more is proved equivalent and one is set
-aside (make bench at b79423f, and the sign-off of run 49). The two survivors are listed in the following
+aside (make bench at b79423f, and the sign-off of runs 49 and 51). The two survivors are listed in the following
 table.
 
 ======================  ==============================================  ============

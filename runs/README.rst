@@ -125,7 +125,19 @@ No.  Commit      Stage reached   WNS (ns)             TNS (ns)  Hold     Overflo
                                  -0.045 (rx_ready)
 49   7d7e6bf     spares          +0.060 (core_clk),   0         +0.052   --         0         43431  2,424,633     release_2_1
                  sign-off        -0.045 (rx_ready)
+50   746e631     clock trim      -0.045 (rx_ready)    -0.045    0        0          0         --     --            release_2_2
+51   02c795a     chip sign-off   +0.059 (core_clk),   0         +0.052   0          0         42856  2,414,840     release_2_2
+                                 -0.045 (rx_ready)
+51   02c795a     spares          +0.060 (core_clk),   0         +0.052   --         0         43431  2,424,633     release_2_2
+                 sign-off        -0.045 (rx_ready)
 ===  ==========  ==============  ===================  ========  =======  =========  ========  =====  ============  ===============
+
+Runs 50 and 51 are release 2.2, release 2.1 with the core ring's TopMetal2
+loops 5 um apart for rule TM2.bR (runs/release_2_2.rst): run 50 with 5 um
+on both ring layers, from an empty build folder to the clock trim stage,
+whose tree came out 0.450 ns apart at fast, and run 51, the release, with
+5 um on TopMetal2 only, which repeated run 49's figures at every stage.
+Run 50's row is the trim stage's own reports.
 
 Run 49 is release 2.1, the whole flow from the RTL with the repair of tx_sol
 at a reset (runs/release_2_1.rst): its first row is the repair passes'

@@ -12,78 +12,58 @@ and supply monitor.
 
 ![Routed chip](doc/figures/gfr_chip_routed.png)
 
-The picture is the routed chip of run 49, release 2.1 (4,504 x 1,858 um):
+The picture is the routed chip of run 51, release 2.2 (4,504 x 1,858 um):
 bond pads around the edge, three SRAM rows, the monitor in the north-east
 corner of the core with its halo, and the signal wiring on Metal1 to
 Metal5.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is a new layout of the RTL with the repair of tx_sol at a
-reset: a word launched at the edge at which a reset arrives now leaves
-whole, with its own tx_sol, or not at all (doc/interface.rst, section 8.1;
-doc/design_review.rst, R2-3). The same run brings the core_clk insertion
-under its budget with a new clock trim stage after the repair passes, and
-moves rx_ready's slack from -0.074 to -0.045 ns with a faster register. It
-is commit 7d7e6bf, built by run 49 (runs/release_2_1.rst): the chip from a
-clean checkout of
-c3d6515, whose repair stage ran with 526ca91's scripts and whose trim
-stage and GDS were made again at 3e12a29, then `make signoff` of 7d7e6bf
-in the same checkout with `--record` on both sign-off runs (11:38 to 15:02
-UTC, 26 December, empty HOME). The flow of 7d7e6bf is that of those
-commits, and the commits after it change only records, documents, one
-comment and the sharing of the xsim benches' stream.
+Release 2.2 is release 2.1 with the core ring's north and south loops,
+which lie on TopMetal2, 5 um apart instead of 4 um, so that the layout
+meets the kit's rule TM2.bR (5 um beside a TopMetal2 line over 5 um wide
+over a run of more than 50 um). The east and west loops on TopMetal1 keep
+4 um, and no signal layer changes. It is commit 02c795a, built by run 51
+(runs/release_2_2.rst): `make signoff` from a clean checkout into an empty
+build folder, with `--record` on both sign-off runs (11:08 to 13:17 UTC, 27
+December, empty HOME). Sign-off's deck does not report TM2.bR, so a
+project check of it (`make gds-topmetal2-space`) runs among the own
+checks of both levels. It reported the two markers on release 2.1's
+power grid and passes on release 2.2.
 
 **The chip is not signed off.** Both sign-off runs end SIGNOFF OPEN, with
 rx_ready's output setup (-0.045 ns) and the four `tool:` rows open. Every
-project check passes, the spare list check once the list had been written
-from the new database.
+project check passes.
 
-| Run 49 | Verdict | Open or failed items |
+| Run 51 | Verdict | Open or failed items |
 |---|---|---|
 | `signoff run signoff/gfr_chip.toml --record` (the chip's database) | SIGNOFF OPEN, 23 checks passed | rx_ready -0.045 ns and the four `tool:` rows |
-| `signoff run signoff/gfr_chip_spares.toml --record` (release 2.1's database) | SIGNOFF OPEN, 24 checks passed, frozen and goals among them | the same five items |
-| `signoff run signoff/gfr_chip_spares.toml --release` (05f6739, 15:03 to 15:50 UTC) | SIGNOFF FAIL, 25 checks passed, the record check (18 of 18) among them | the same five items, which a release does not let stand |
-| own checks, chip's database | 11 of 11 passed | -- |
-| own checks, release 2.1's database | 12 of 13 passed | the spare list, which was release 2.0's until it was written again (05f6739), after which `make check-spare-list` passed |
+| `signoff run signoff/gfr_chip_spares.toml --record` (release 2.2's database) | SIGNOFF OPEN, 24 checks passed, frozen and goals among them | the same five items |
+| `signoff run signoff/gfr_chip_spares.toml --release` | RELEASE_VERDICT | the same five items, which a release does not let stand |
+| own checks, chip's database | 13 of 13 passed | -- |
+| own checks, release 2.2's database | 14 of 14 passed | -- |
 
 The SHA-256 digests of the final databases and layouts are given below.
 The GDS carries no date records, so a rebuild can be compared with them.
 
 | Database | final.odb | final.gds |
 |---|---|---|
-| release 2.1 (build/spares) | fe2f4d5dc7a9d0752ec15c6a4160d56d9d5abfb600fa3d97ad83b3ce6917c4ba | d25355d4cd237c2209bbe3c92414c086a73ee9d069a6dbbb6c4f64360f1b0bc1 |
-| chip (build/chip) | 7bb454e5cd9a699da0290c87905bb654b95614a0bbcd1030e8199f73a004188a | e24c790a588f13d2e01dfa44c1afcd92a346fe9de6e5c578d58301cb8a342357 |
+| release 2.2 (build/spares) | 73189afe022f615c0ea41594cc63dce9919c033715a33af0fb67513faf20e986 | c953ba786987313504dc4233f56f967cbd226a770ad3ce94b8d09432b866a9a7 |
+| chip (build/chip) | c10ca8ed447ef8f20435fe3e3140ecaeda6c17f7dd6b91ba9e7793054062580d | 84312fd32589eec5b1665a285d87f407f4a72ea1fb40089324bf0faf3e610db3 |
 
-What changed from release 2.0:
-
-- tx_sol takes a send-stage bit that changes only at rising edges of
-  tx_ref_clk and that rst_n does not clear, and only tx_valid takes the
-  send stage's valid bit, which the reset clears at any time. A line's
-  first header word can no longer leave with tx_sol low when a reset meets
-  its launch edge. At the first two tx_clk edges after rst_n falls, tx_sol
-  may be high while tx_valid is low (doc/interface.rst, sections 3.3 and
-  8.1). The four-state bench `tx_reset_launch` (`make xsim-checks`, in CI)
-  fails on the RTL before the repair and passes after it
-  (doc/verification.rst, section 7).
-- A clock trim stage follows the repair passes (flow/scripts/clock_trim.tcl,
-  flow/eco.mk): it sizes up buffers and takes padding stages off on the
-  late core_clk paths, measured as the clock tree check measures them,
-  in rounds of trim and route. Run 49's repaired tree was at 5.044 ns at
-  slow and the trim brought it to 4.959 ns, and the skew at fast from
-  0.410 ns, over its budget of 0.40, to 0.386 ns (doc/specification.rst,
-  section 7.6).
-- The rx_ready register is a sg13g2_sdfrbpq_2, about 40 ps faster from
-  the clock into its one buffer than the sg13g2_sdfrbp_2 of the scan swap;
-  rx_ready's output setup at slow is -0.045 ns (release 2.0: -0.074 ns).
-- The spares were planned again on the new database: 417 spares and 158
-  ties in 29 clusters. A control register in full rows is now covered from
-  up to 250 um, since one lay 203 um from the nearest centre with room. The
-  stage added 575 cells, moved none and routed 236 nets again.
+Run 51 repeated run 49, release 2.1, at every stage: the same repair
+passes, clock trim and spares plan, and the same timing, clock tree, IR
+drop and spare figures, which the following table gives. The figures that
+sign-off records (runs/signoff.csv) came out equal to run 49's in every
+digit. With 5 um between the loops on
+both ring layers (run 50), the Metal1 rail ends and their via stacks moved
+on the east and west sides, the routing and repair came out otherwise, and
+the core_clk registers ended 0.450 ns apart at fast, over the 0.40 ns
+budget. That ring was therefore not kept.
 
 ## Targets and results
 
-The figures are of release 2.1's database in run 49 unless their source
+The figures are of release 2.2's database in run 51 unless their source
 says otherwise.
 
 | Target | Goal | Measured | Source |
@@ -111,7 +91,7 @@ says otherwise.
 | Mutants | sign-off's bars | 30 of 30 over all modules, 18 of 20 in control logic; the two survivors are caught by the SRAM access check | signoff mutants, make sram-access-check |
 | Latency, read to FIFO write | at most 9 core cycles | 8 | doc/specification.rst, section 4 |
 | LVS | layout matches the netlist, monitor black-boxed | passes | signoff lvs |
-| DRC | no violation | 591 rules and density, nothing counted; the kit's extra decks were not run on releases 2.0 and 2.1 | signoff drc |
+| DRC | no violation | 591 rules and density, nothing counted; TM2.bR, which sign-off's deck does not report, no marker; the kit's extra decks were not run on releases 2.0 to 2.2 | signoff drc, flow/scripts/check_topmetal2_space.py |
 | Sensor views | the customer's figures | 320 x 260 um, 1.5 / 0.4 / 3.0 / 0.8 ns in every view | scripts/check_monitor_views.py |
 
 ## Open items
@@ -128,11 +108,16 @@ Sign-off's release runs leave the kit's extra DRC rules out in a design of
 over 10,000 cells. On releases 1.2 and 1.3 (runs 41 and 42,
 runs/spares.rst) extra1, extra2, extra3 and extra5 ended clean, and extra0
 and extra4 did not finish in 5 h 22 min. They were not run on releases 2.0
-and 2.1.
+to 2.2. The deck's recommended rules are not run by sign-off either, and
+its TM2.bR finds nothing in this KLayout; the project's own check of that
+rule stands in for it.
 
 The clock trim guards the spread of the core_clk tree at slow only. Run
-49's tree came out 0.386 ns apart at fast, inside its budget of 0.40 ns
-(0.410 ns before the trim), with 14 ps to spare.
+51's tree came out 0.386 ns apart at fast, inside its budget of 0.40 ns
+(0.410 ns before the trim), with 14 ps to spare. A layout whose routing
+differs can miss it: run 50's tree ended 0.450 ns apart at fast, where a
+clock net of the weight store runs about 2.1 mm around an SRAM row and
+the trim has no step that shortens it.
 
 ## Earlier releases
 
@@ -151,6 +136,7 @@ eco1-gds`, `make spares-gds` and `make eco2-gds` rebuild them on release
 | 1.3 | f2bcef7 | 40 | release 1.2 with 432 spare cells, SIGNOFF OPEN | runs/spares.rst |
 | (ECO 2) | a5de630 | 44, 45 | functional ECO 2 on release 1.3, setup -1.409 ns, SIGNOFF FAIL | runs/eco2.rst |
 | 2.0 | fb23e64 | 48 | the whole flow from the RTL with both late changes, SIGNOFF OPEN; core_clk insertion 5.005 ns, and tx_sol could be lost at a reset (R2-3) | runs/release_2_0.rst |
+| 2.1 | 7d7e6bf | 49 | the tx_sol repair, the faster rx_ready register and the clock trim stage, SIGNOFF OPEN; the ring's TopMetal2 loops 4 um apart (TM2.bR) | runs/release_2_1.rst |
 
 ## RTL freeze
 
@@ -194,15 +180,16 @@ bench with both mutants that it must catch (`make sram-access-check`), the
 four-state power-on, reset-at-launch and TAPS runs (`make xsim-checks`), the bonding-list
 check, `signoff run --early` on the placed database and `signoff run
 signoff/gfr_chip_spares.toml --only lock,design,bench`. It passed 15 of 15
-steps in 23 minutes in a clean clone with an empty HOME at commit 6159762
-(15:54 to 16:17 UTC, 26 December), and so did 05f6739 before it. The
-commits after 6159762 change only documents.
+steps in 18 minutes in a clean clone with an empty HOME at commit 02c795a
+(11:08 to 11:27 UTC, 27 December). The commits after 02c795a change only
+documents and records.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the
 repair and the clock trim after routing, and runs the whole sign-off and the project's own
 checks on the final database: scan shift and reset simulations,
 utilization, clock tree, analog rail, workload power and IR drop, signal
-layers, fill keep-out, bonding list, monitor views and the bench's reset
+layers, fill keep-out, TopMetal2 space beside wide lines (rule TM2.bR,
+with its planted fault), bonding list, monitor views and the bench's reset
 fault of review case ECO1-R6 (`make bench-r6-fault`). Beside them it adds
 the spare cells to that database (`make spares-gds`) and runs their
 sign-off and own checks, the fill check, the spare list check and the
