@@ -45,8 +45,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pad's vdd and vss bands. The monitor's halo lies inside the core, so the
 # ring never crosses it. Its loops are 10 um wide, so the north and south
 # sides on TopMetal2 keep 5 um between them (rule TM2.bR). The east and west
-# sides on TopMetal1 keep 4 um, so that the Metal1 rails and their via
-# stacks end where they did and no signal route moves.
+# sides on TopMetal1 keep 4 um, because the Metal1 rails end on the outer
+# loop there through via stacks across every routing layer, and a wider
+# ring would move those stacks into the signal routes beside the pads.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
