@@ -25,9 +25,11 @@ for rule TM2.bR of the kit. The runs of this record are:
   11:01 UTC).
 - Run 51, the release: ``make signoff`` of 02c795a (5 um on TopMetal2
   only) from a clean clone into an empty build folder, with ``--record`` on
-  both sign-off runs (from 11:08 UTC).
-- CI: ``.ci/run`` of 02c795a in a clean clone with an empty HOME passed 15
-  of 15 steps (11:08 to 11:27 UTC).
+  both sign-off runs (11:08 to 13:17 UTC), then ``make chip-image
+  spare-list spares-image``, ``make spares-handoff`` and ``signoff run
+  signoff/gfr_chip_spares.toml --release`` in the same checkout.
+- CI: ``.ci/run`` of 02c795a (11:08 to 11:27 UTC) and of ca5098b (13:23 to
+  13:41 UTC) in clean clones with an empty HOME passed 15 of 15 steps.
 
 2. Rule TM2.bR
 ==============
@@ -157,3 +159,35 @@ fill, keep-out,
 bonding list, monitor
 views, ECO1-R6 fault
 =====================  ==============================================================
+
+6. Release run and hand-off views
+=================================
+
+``signoff run signoff/gfr_chip_spares.toml --release`` in run 51's
+checkout (02c795a, 13:18 to 13:52 UTC, with its own output folder) ended::
+
+  SIGNOFF FAIL gfr_chip_spares (not signed off): 25 passed; failed: gatesim,
+  routing, power, ir, slack; not applicable: lock, rebuilt, levels, faults
+
+The failed items are the five pending rows, which a release does not let
+stand. The record check passed 18 of 18 against the figures that run 51's
+``--record`` wrote, and drc passed again.
+
+``make spares-handoff`` beside it (13:20 to 13:23 UTC) wrote the hand-off
+views from release 2.2's database and read them back in OpenROAD, OpenSTA
+and KLayout with no mismatch (worst setup -0.045 ns and hold +0.220 ns at
+slow read back as sign-off gives them), caught every planted fault of the
+read-back, and wrote the spare list equal to the committed one. Its port
+timing table (build/spares/handoff/port_timing.txt) equals release 2.1's.
+
+7. Not checked
+==============
+
+The kit's extra DRC rules were not run on release 2.2, nor were the
+recommended rules of the deck's other tables. The TM2.bR check covers
+drawn TopMetal2 only, as the kit's rule does, and leaves fill out. Run 51
+is one build of 02c795a. Its recorded figures equal run 49's, a build of
+release 2.1's flow, and that is the only evidence here that the flow with
+the trim stage repeats. The trim's rule for a budget broken at the start was exercised on
+run 50 only, and it does not guard the spread at fast, which run 50
+missed.

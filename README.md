@@ -29,7 +29,8 @@ build folder, with `--record` on both sign-off runs (11:08 to 13:17 UTC, 27
 December, empty HOME). Sign-off's deck does not report TM2.bR, so a
 project check of it (`make gds-topmetal2-space`) runs among the own
 checks of both levels. It reported the two markers on release 2.1's
-power grid and passes on release 2.2.
+power grid and passes on release 2.2. The commits after 02c795a change
+only records, documents and one comment of the power grid script.
 
 **The chip is not signed off.** Both sign-off runs end SIGNOFF OPEN, with
 rx_ready's output setup (-0.045 ns) and the four `tool:` rows open. Every
@@ -39,7 +40,7 @@ project check passes.
 |---|---|---|
 | `signoff run signoff/gfr_chip.toml --record` (the chip's database) | SIGNOFF OPEN, 23 checks passed | rx_ready -0.045 ns and the four `tool:` rows |
 | `signoff run signoff/gfr_chip_spares.toml --record` (release 2.2's database) | SIGNOFF OPEN, 24 checks passed, frozen and goals among them | the same five items |
-| `signoff run signoff/gfr_chip_spares.toml --release` | RELEASE_VERDICT | the same five items, which a release does not let stand |
+| `signoff run signoff/gfr_chip_spares.toml --release` (02c795a, 13:18 to 13:52 UTC) | SIGNOFF FAIL, 25 checks passed, the record check (18 of 18) among them | the same five items, which a release does not let stand |
 | own checks, chip's database | 13 of 13 passed | -- |
 | own checks, release 2.2's database | 14 of 14 passed | -- |
 
@@ -180,9 +181,9 @@ bench with both mutants that it must catch (`make sram-access-check`), the
 four-state power-on, reset-at-launch and TAPS runs (`make xsim-checks`), the bonding-list
 check, `signoff run --early` on the placed database and `signoff run
 signoff/gfr_chip_spares.toml --only lock,design,bench`. It passed 15 of 15
-steps in 18 minutes in a clean clone with an empty HOME at commit 02c795a
-(11:08 to 11:27 UTC, 27 December). The commits after 02c795a change only
-documents and records.
+steps in 18 minutes in a clean clone with an empty HOME at commit ca5098b
+(13:23 to 13:41 UTC, 27 December), and so did 02c795a, the release's, before
+it. The commits after ca5098b change only documents and records.
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, with the
 repair and the clock trim after routing, and runs the whole sign-off and the project's own
